@@ -1,0 +1,155 @@
+=====================================
+Starthroat-FSE interface specification
+=====================================
+
+This is what the engine shows at its ports and registers, in enough detail to verify it from outside. The function behind it is in the block specification (doc/spec.rst).
+
+Ports
+=====
+
+================== ===== ======= ============== ===========================================
+port               dir   width   clock          function
+================== ===== ======= ============== ===========================================
+``clk_core``       in    1                      core clock, 1.35 GHz, from the chip PLL
+``clk_apb``        in    1                      APB clock, 100 MHz, asynchronous to core
+``rst_core_n``     in    1       async          core, half and quarter reset, active low
+``rst_apb_n``      in    1       async          APB reset, active low
+``div_sync``       in    1       ``clk_core``   divider phase, high for one cycle in four
+``scan_mode``      in    1       static         0 in function, 1 in scan
+``scan_en``        in    1       ``clk_scan``   shift enable
+``scan_in``        in    16      ``clk_scan``   scan chain inputs
+``scan_out``       out   16      ``clk_scan``   scan chain outputs
+``apb_psel``       in    1       ``clk_apb``    APB4 subordinate
+``apb_penable``    in    1       ``clk_apb``
+``apb_pwrite``     in    1       ``clk_apb``
+``apb_paddr``      in    12      ``clk_apb``    byte address, bits 1:0 ignored
+``apb_pwdata``     in    32      ``clk_apb``
+``apb_pstrb``      in    4       ``clk_apb``    write byte strobes
+``apb_pprot``      in    3       ``clk_apb``    ignored
+``apb_prdata``     out   32      ``clk_apb``
+``apb_pready``     out   1       ``clk_apb``
+``apb_pslverr``    out   1       ``clk_apb``
+``irq``            out   1       ``clk_apb``    level interrupt
+``axi_arvalid``    out   1       ``clk_half``   AXI4 read address channel
+``axi_arready``    in    1       ``clk_half``
+``axi_araddr``     out   40      ``clk_half``
+``axi_arlen``      out   8       ``clk_half``   beats - 1
+``axi_arsize``     out   3       ``clk_half``   always 4 (16 bytes)
+``axi_arburst``    out   2       ``clk_half``   always 01 (INCR)
+``axi_arid``       out   4       ``clk_half``   stream number 0..5
+``axi_arcache``    out   4       ``clk_half``   always 0011
+``axi_arprot``     out   3       ``clk_half``   always 000
+``axi_rvalid``     in    1       ``clk_half``   AXI4 read data channel
+``axi_rready``     out   1       ``clk_half``
+``axi_rdata``      in    128     ``clk_half``
+``axi_rresp``      in    2       ``clk_half``
+``axi_rlast``      in    1       ``clk_half``
+``axi_rid``        in    4       ``clk_half``
+``pix_valid``      out   1       ``clk_quarter`` pixel stream
+``pix_ready``      in    1       ``clk_quarter``
+``pix_data``       out   120     ``clk_quarter`` four pixels, leftmost in bits 29:0
+``pix_sof``        out   1       ``clk_quarter`` first quad of the frame
+``pix_eol``        out   1       ``clk_quarter`` last quad of a row
+``disp_vsync``     in    1       async          frame start on its rising edge
+================== ===== ======= ============== ===========================================
+
+The AXI port and the pixel stream run on the divided clocks. Their neighbours divide the same PLL output in the same phase (``div_sync``), so a port on ``clk_half`` changes and is sampled only at core edges where ``clk_half`` rises, and likewise for ``clk_quarter``. ``disp_vsync`` must stay high for at least 4 core cycles and low for at least 4.
+
+Pixel stream
+------------
+
+A quad is transferred at a ``clk_quarter`` edge where ``pix_valid`` and ``pix_ready`` are both high. ``pix_valid``, ``pix_data``, ``pix_sof`` and ``pix_eol`` hold while ``pix_valid`` is high and ``pix_ready`` is low. The frame's quads come in raster order, width/4 per row, exactly once each.
+
+AXI4 read port
+--------------
+
+The engine issues one burst per source row and keeps at most one burst outstanding per ``arid`` (six in all). Every burst is INCR of 16-byte beats and lies within one 4 KB page. ``axi_rready`` is high whenever ``rst_core_n`` is high and the core is out of reset, so the fabric never sees backpressure on R. Beats of different IDs may interleave. A beat with ``axi_rresp`` other than OKAY is written to the ring bank as received and sets ``AXI_ERROR``. Read data for an ID with no burst outstanding also sets ``AXI_ERROR`` and is dropped.
+
+APB
+---
+
+Transfers follow APB4 with no wait states: ``apb_pready`` is high in the access phase whenever ``rst_apb_n`` is high. An address outside the map below gives ``apb_pslverr`` = 1; the write is ignored and the read returns 0. Writes honour ``apb_pstrb``. Reserved bits read 0. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+
+Registers
+=========
+
+Registers marked S are shadow registers: writes go to the shadow set, and the engine uses the values only from the frame start that takes the next commit. Reads of an S register return the shadow value.
+
+Global registers
+----------------
+
+======= ==================== ===== ==================================================================
+offset  name                 type  fields
+======= ==================== ===== ==================================================================
+0x000   ``ID``               RO    31:0 = 0x46534501
+0x004   ``CTRL``             RW S  0 ``ENABLE``: run frames on ``disp_vsync``
+0x008   ``COMMIT``           RW    write 1 to bit 0 to commit. Read: 0 ``PENDING`` (held set waits for a frame start), 1 ``QUEUED`` (a second commit waits for the first)
+0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED``, 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY``
+0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``
+0x014   ``IRQ_ENABLE``       RW    5:0, one bit per ``IRQ_STATUS`` bit
+0x018   ``FRAME_COUNT``      RO    15:0 frames completed since the core reset, wrapping
+0x01C   ``UNDERFLOW_COUNT``  RO    15:0 stall cycles of the last completed frame, saturating
+0x020   ``FRAME_SIZE``       RW S  11:0 width in pixels (multiple of 16, 16 to 3680), 27:16 height (1 to 3680)
+0x024   ``GAZE``             RW S  11:0 x, 27:16 y, in panel pixels
+0x028   ``FOVEA_RADIUS_SQ``  RW S  24:0 square of the fovea radius in pixels
+0x02C   ``MIDDLE_RADIUS_SQ`` RW S  24:0 square of the middle ring's outer radius
+======= ==================== ===== ==================================================================
+
+Ring registers
+--------------
+
+Ring ``k`` (0 fovea, 1 middle, 2 periphery) has its registers at 0x040 + 0x40 * ``k``. All are RW S.
+
+======= ================== ==================================================================
+offset  name               fields
+======= ================== ==================================================================
++0x00   ``ORIGIN``         11:0 x, 27:16 y of the window's top-left pixel
++0x04   ``SIZE``           10:0 base width in texels, 26:16 base height in texels (1 to 1024)
++0x08   ``BASE_ADDR_LO``   31:12 address bits 31:12 of base row 0 (bits 11:0 read 0)
++0x0C   ``BASE_ADDR_HI``   7:0 address bits 39:32
++0x10   ``COARSE_ADDR_LO`` 31:12 address bits 31:12 of coarse row 0
++0x14   ``COARSE_ADDR_HI`` 7:0 address bits 39:32
++0x18   ``PITCH``          7:0 base row pitch, 23:16 coarse row pitch, in 4 KB pages (1 to 255)
++0x1C   ``BAND_START``     24:0 squared distance where the blend towards the coarse level starts
++0x20   ``BAND_SCALE``     15:0 blend slope (see the block specification, Ring and blend)
+======= ================== ==================================================================
+
+All registers reset to 0 except ``ID``. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` are updated at the end of each frame.
+
+Frames
+======
+
+A frame starts at a rising edge of ``disp_vsync`` while the engine is idle. The engine first takes a pending commit (setting ``COMMIT_TAKEN``), then runs the frame if the active ``ENABLE`` is 1 and otherwise stays idle. A rising edge of ``disp_vsync`` while a frame is still running is ignored and sets ``FRAME_OVERRUN``. At the end of a frame, once the last quad has been accepted, ``FRAME_DONE`` is set and, if the frame stalled, ``UNDERFLOW``. The first ``pix_valid`` follows ``disp_vsync`` within the start latency of the block specification.
+
+Resets
+======
+
+Each reset must be low for at least 80 ns with ``clk_core``, ``clk_apb`` and ``div_sync`` running. No port accepts a transfer while the logic behind it is in reset.
+
+=================== ==============================================================================================
+reset               what it does alone
+=================== ==============================================================================================
+``rst_core_n``      Stops the frame at once. ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` go low asynchronously and stay low until the reset ends. The active configuration is cleared, so ``ENABLE`` is 0 and no frame runs until a commit is taken. ``FRAME_COUNT`` and the core's status are cleared. The APB registers, the shadow and held sets and a pending commit are kept, and the commit is taken at the first frame start after the reset. APB accesses work throughout, with ``STATUS.CORE_RESET`` = 1. The fabric's ``ARESETn`` is ``rst_core_n`` too, so no read data is outstanding after it. The phase counter is not reset.
+``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS``. ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless the frame start that takes it comes first (within two core cycles of the assertion either outcome can occur). Frames keep running with the active set.
+both                As ``rst_core_n`` and ``rst_apb_n`` together. After release the engine is idle with ``ENABLE`` = 0.
+=================== ==============================================================================================
+
+The first APB access after ``rst_apb_n`` ends is served at the first ``clk_apb`` edge. The core domain leaves reset within 8 core cycles of ``rst_core_n`` rising if the phase is locked. A ``disp_vsync`` rising edge after that starts a frame.
+
+Contention and ordering
+=======================
+
+========================================================== ==============================================================================================
+case                                                       outcome
+========================================================== ==============================================================================================
+Two lanes request one bank in one cycle                    Both are served, oldest queue head first, lower lane number on a tie. The order affects timing only, never pixel values.
+Fill write and read on one bank                            The write waits for reads unless its stream's margin is below 2 output rows or it has waited 4 cycles. A read never sees a row before its last write (a row is valid only after it).
+Refill of a slot that still has queued reads               Cannot happen: a slot is refilled only after the selector has left its row and its queued reads are served.
+Two banks return to one lane in one cycle                  Both words are kept (they land on different return ports).
+APB write to a shadow register while a commit is pending   Allowed. The held set is unchanged, so the pending commit uses the values that were committed.
+Commit while a commit is pending                           Queued. The second copies the shadow set into the held set after the first is acknowledged, and takes effect one frame later.
+Commit during a frame start load                           The commit is taken at this frame start if its request reached the core before the load, else at the next one. The order is free.
+Commit during vertical blanking                            Taken at the next frame start.
+APB access during ``rst_core_n``                           Served normally. Committed values wait for the frame start after the reset.
+``disp_vsync`` during a running frame                      Ignored, ``FRAME_OVERRUN`` is set.
+========================================================== ==============================================================================================
