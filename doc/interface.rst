@@ -1,45 +1,45 @@
-=====================================
+======================================
 Starthroat-FSE interface specification
-=====================================
+======================================
 
 This is what the engine shows at its ports and registers, in enough detail to verify it from outside. The function behind it is in the block specification (doc/spec.rst).
 
 Ports
 =====
 
-================== ===== ======= ============== ===========================================
-port               dir   width   clock          function
-================== ===== ======= ============== ===========================================
-``clk_core``       in    1                      core clock, 1.35 GHz, from the chip PLL
-``clk_apb``        in    1                      APB clock, 100 MHz, asynchronous to core
-``rst_core_n``     in    1       async          core, half and quarter reset, active low
-``rst_apb_n``      in    1       async          APB reset, active low
-``div_sync``       in    1       ``clk_core``   divider phase, high for one cycle in four
-``scan_mode``      in    1       static         0 in function, 1 in scan
-``scan_en``        in    1       ``clk_scan``   shift enable
-``scan_in``        in    16      ``clk_scan``   scan chain inputs
-``scan_out``       out   16      ``clk_scan``   scan chain outputs
-``apb_psel``       in    1       ``clk_apb``    APB4 subordinate
+================== ===== ======= =============== ===========================================
+port               dir   width   clock           function
+================== ===== ======= =============== ===========================================
+``clk_core``       in    1                       core clock, 1.35 GHz, from the chip PLL
+``clk_apb``        in    1                       APB clock, 100 MHz, asynchronous to core
+``rst_core_n``     in    1       async           core, half and quarter reset, active low
+``rst_apb_n``      in    1       async           APB reset, active low
+``div_sync``       in    1       ``clk_core``    divider phase, high for one cycle in four
+``scan_mode``      in    1       static          0 in function, 1 in scan
+``scan_en``        in    1       ``clk_scan``    shift enable
+``scan_in``        in    16      ``clk_scan``    scan chain inputs
+``scan_out``       out   16      ``clk_scan``    scan chain outputs
+``apb_psel``       in    1       ``clk_apb``     APB4 subordinate
 ``apb_penable``    in    1       ``clk_apb``
 ``apb_pwrite``     in    1       ``clk_apb``
-``apb_paddr``      in    12      ``clk_apb``    byte address, bits 1:0 ignored
+``apb_paddr``      in    12      ``clk_apb``     byte address, bits 1:0 ignored
 ``apb_pwdata``     in    32      ``clk_apb``
-``apb_pstrb``      in    4       ``clk_apb``    write byte strobes
-``apb_pprot``      in    3       ``clk_apb``    ignored
+``apb_pstrb``      in    4       ``clk_apb``     write byte strobes
+``apb_pprot``      in    3       ``clk_apb``     ignored
 ``apb_prdata``     out   32      ``clk_apb``
 ``apb_pready``     out   1       ``clk_apb``
 ``apb_pslverr``    out   1       ``clk_apb``
-``irq``            out   1       ``clk_apb``    level interrupt
-``axi_arvalid``    out   1       ``clk_half``   AXI4 read address channel
+``irq``            out   1       ``clk_apb``     level interrupt
+``axi_arvalid``    out   1       ``clk_half``    AXI4 read address channel
 ``axi_arready``    in    1       ``clk_half``
 ``axi_araddr``     out   40      ``clk_half``
-``axi_arlen``      out   8       ``clk_half``   beats - 1
-``axi_arsize``     out   3       ``clk_half``   always 4 (16 bytes)
-``axi_arburst``    out   2       ``clk_half``   always 01 (INCR)
-``axi_arid``       out   4       ``clk_half``   stream number 0..5
-``axi_arcache``    out   4       ``clk_half``   always 0011
-``axi_arprot``     out   3       ``clk_half``   always 000
-``axi_rvalid``     in    1       ``clk_half``   AXI4 read data channel
+``axi_arlen``      out   8       ``clk_half``    beats - 1
+``axi_arsize``     out   3       ``clk_half``    always 4 (16 bytes)
+``axi_arburst``    out   2       ``clk_half``    always 01 (INCR)
+``axi_arid``       out   4       ``clk_half``    stream number 0..5
+``axi_arcache``    out   4       ``clk_half``    always 0011
+``axi_arprot``     out   3       ``clk_half``    always 000
+``axi_rvalid``     in    1       ``clk_half``    AXI4 read data channel
 ``axi_rready``     out   1       ``clk_half``
 ``axi_rdata``      in    128     ``clk_half``
 ``axi_rresp``      in    2       ``clk_half``
@@ -50,8 +50,8 @@ port               dir   width   clock          function
 ``pix_data``       out   120     ``clk_quarter`` four pixels, leftmost in bits 29:0
 ``pix_sof``        out   1       ``clk_quarter`` first quad of the frame
 ``pix_eol``        out   1       ``clk_quarter`` last quad of a row
-``disp_vsync``     in    1       async          frame start on its rising edge
-================== ===== ======= ============== ===========================================
+``disp_vsync``     in    1       async           frame start on its rising edge
+================== ===== ======= =============== ===========================================
 
 The AXI port and the pixel stream run on the divided clocks. Their neighbours divide the same PLL output in the same phase (``div_sync``), so a port on ``clk_half`` changes and is sampled only at core edges where ``clk_half`` rises, and likewise for ``clk_quarter``. ``disp_vsync`` must stay high for at least 4 core cycles and low for at least 4.
 

@@ -1,6 +1,6 @@
-=================================
+==================================
 Starthroat-FSE block specification
-=================================
+==================================
 
 Starthroat-FSE is the foveated scanout engine of one eye of the headset display processor. The GPU renders three nested density rings into DRAM: a full-density fovea, a half-density middle ring and a quarter-density periphery, each with its next-coarser mip level. The engine reads those six images over an AXI4 read port, filters every output pixel from the ring that covers it, and streams the 3680 x 3680 panel at 90 Hz as quads of four RGB10 pixels to the display compressor.
 
@@ -166,15 +166,15 @@ The packer takes quads from the lanes in run order (lane ``r mod NUM_LANES`` for
 Clocks
 ======
 
-============== ============================ =========== ============ ======================
-clock          source                       frequency   period       contents
-============== ============================ =========== ============ ======================
-``clk_core``   port ``clk_core``            1.35 GHz    740.74 ps    always-on control, selector, banks, lanes, packer core side
-``clk_half``   root gate, every 2nd edge    675 MHz     1,481.48 ps  fill unit, AXI4 port
-``clk_quarter`` root gate, every 4th edge   337.5 MHz   2,962.96 ps  output macros, packer quarter side, pixel stream
-``clk_apb``    port ``clk_apb``             100 MHz     10 ns        APB registers
-``clk_scan``   both clock ports, shift      100 MHz     10 ns        every register, shift only
-============== ============================ =========== ============ ======================
+=============== ========================= ========= =========== ===========================================================
+clock           source                    frequency period      contents
+=============== ========================= ========= =========== ===========================================================
+``clk_core``    port ``clk_core``         1.35 GHz  740.74 ps   always-on control, selector, banks, lanes, packer core side
+``clk_half``    root gate, every 2nd edge 675 MHz   1,481.48 ps fill unit, AXI4 port
+``clk_quarter`` root gate, every 4th edge 337.5 MHz 2,962.96 ps output macros, packer quarter side, pixel stream
+``clk_apb``     port ``clk_apb``          100 MHz   10 ns       APB registers
+``clk_scan``    both clock ports, shift   100 MHz   10 ns       every register, shift only
+=============== ========================= ========= =========== ===========================================================
 
 A 2-bit phase counter on the ungated core clock drives three root clock gates that stand side by side: the core datapath gate, the half gate, which passes every second core edge, and the quarter gate, which passes every fourth. Every divided edge is a core rising edge delayed by the same gate, so the divided clocks are edge-aligned with core. Each divided pulse is one core high phase wide, which is what the generated clocks ``-edges {1 2 5}`` and ``-edges {1 2 9}`` describe.
 
