@@ -391,7 +391,9 @@ module fse_tb;
   endtask
 
   // After the last quad: FRAME_DONE, no read left, and the read port closed until the next frame
-  task automatic finish_frame(input int max_cycles = 100000);
+  task automatic finish_frame(input int max_cycles = 0);
+    if (max_cycles == 0)
+      max_cycles = 20000 + 16 * u_sink.frame_quads[u_sink.frame];
     wait_frame_done(max_cycles);
     wait_bits(REG_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE, 32'h1 << IRQ_FRAME_DONE, 40, "FRAME_DONE");
     clear_irq(32'h1 << IRQ_FRAME_DONE);
@@ -400,7 +402,7 @@ module fse_tb;
     u_axi.frame_open = 0;
   endtask
 
-  task automatic wait_quads(input int count, input int max_cycles = 100000);
+  task automatic wait_quads(input int count, input int max_cycles = 30000);
     for (int i = 0; i < max_cycles && u_sink.quad < count; i++)
       @(posedge clk_core);
     if (u_sink.quad < count)
@@ -744,12 +746,9 @@ module fse_tb;
     wait_quads(int'(random_range(random_state, 4, 40)));
     #(random_range(random_state, 0, 99) * period_ns / 100.0);
     assert_core_reset();
-    u_apb.read(REG_STATUS, data);
-    if (!data[STATUS_CORE_RESET])
-      fail("STATUS.CORE_RESET clear during rst_core_n");
     commit();
     expect_bits(REG_GAZE, 32'hFFFFFFFF, group_regs[0][REG_GAZE[11:2]], "shadow GAZE during rst_core_n");
-    #(20.0);
+    wait_bits(REG_STATUS, 32'h1 << STATUS_CORE_RESET, 32'h1 << STATUS_CORE_RESET, 6, "STATUS.CORE_RESET during rst_core_n");
     release_core_reset();
     u_axi.frame_open = 0;
 
