@@ -1,0 +1,78 @@
+# Starthroat-FSE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Physical flow: synthesis through placement
+# ---------------------------------------------------------------------------
+
+THREADS ?= 8
+NUM_LANES ?= 4
+FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SIGNOFF_CONFIG ?= signoff/fse.toml
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/fse_synth.v
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/fse_floorplan.odb
+PDN_DB := $(FLOW_DIR)/pdn/fse_pdn.odb
+SCAN_DB := $(FLOW_DIR)/scan/fse_scan.odb
+PLACE_DB := $(FLOW_DIR)/place/fse_place.odb
+PLACE_DEF := $(FLOW_DIR)/place/fse_place.def
+PICTURE := $(FLOW_DIR)/place/fse_place.png
+
+LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl
+SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py constraints/fse_func.sdc constraints/fse_func_base.sdc $(RTL_FILES)
+FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+PDN_INPUTS := $(LAYOUT_COMMON) flow/pdn.tcl
+SCAN_INPUTS := $(LAYOUT_COMMON) flow/scan_swap.tcl
+PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+
+export FSE_BUILD := $(FLOW_DIR)
+export FSE_THREADS := $(THREADS)
+
+.PHONY: flow synth synth-lanes2 floorplan pdn scan place picture check-floorplan early FORCE
+
+flow: place picture check-floorplan
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+place: $(PLACE_DEF)
+picture: $(PICTURE)
+
+# Content stamps
+# A stage reruns only when the content of its inputs (or of the stage before) changes,
+# never for a newer date alone: each stamp is rewritten only when its sum differs.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; cat $(3); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,synth,lanes=$(NUM_LANES),$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call stamp,floorplan,,$(STAMPS)/synth.sum $(FLOORPLAN_INPUTS))
+$(STAMPS)/pdn.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call stamp,pdn,,$(STAMPS)/floorplan.sum $(PDN_INPUTS))
+$(STAMPS)/scan.sum: $(STAMPS)/pdn.sum FORCE
+	$(call stamp,scan,,$(STAMPS)/pdn.sum $(SCAN_INPUTS))
+$(STAMPS)/place.sum: $(STAMPS)/scan.sum FORCE
+	$(call stamp,place,,$(STAMPS)/scan.sum $(PLACE_INPUTS))
+$(STAMPS)/picture.sum: $(STAMPS)/place.sum FORCE
+	$(call stamp,picture,,$(STAMPS)/place.sum flow/picture.tcl)
+
+include tools/tools.mk
+
+$(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl \
+	    --report $(FLOW_DIR)/place/floorplan_report.txt
+
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)

@@ -1,0 +1,55 @@
+# Flow settings by stage (um unless noted)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FSE_BUILD)
+set threads $::env(FSE_THREADS)
+set flow_sdc constraints/fse_flow.sdc
+
+# Kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+set lib_dir $platform/lib/NLDM
+set slow_libs {}
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+    foreach vt {LVT SLVT} {
+        lappend slow_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+# RVT buffers only for the port driving cell of the constraints
+lappend slow_libs [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHLx* ICGx*}
+
+# Floorplan
+set utilization 0.62
+set aspect 1.5
+set growth 0.16
+set scan_swap_area 0.07
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set fill_width_min 30.0
+set output_channel 12.96
+set halo_x 2.16
+set halo_y 1.08
+set mouth_depth 8.1
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan swap
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set tie_group 16
+
+# Placement
+set place_density 0.60
+set setup_margin 0
