@@ -1,4 +1,4 @@
-# Power grid: rails on M1 and M2, straps M5 to M9, macros joined by M5 straps
+# Power grid
 
 source flow/settings.tcl
 source flow/read_kit.tcl

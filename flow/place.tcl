@@ -1,4 +1,4 @@
-# Timing-driven placement, electrical repair and legalization
+# Placement
 
 source flow/settings.tcl
 source flow/read_kit.tcl

@@ -1,6 +1,4 @@
-# Scan flop swap: every DFFHQN becomes the SDFH of the same drive and Vt
-# The reset synchronizers' flops have an asynchronous reset (DFFASRHQN) and stay as they are.
-# SE goes to scan_en. SI is tied low, in groups, until the chains are stitched after placement.
+# Scan flop swap
 
 source flow/settings.tcl
 source flow/read_kit.tcl
@@ -11,6 +9,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster $tie_low_cell]
 
+# Every DFFHQN becomes the SDFH of the same drive and Vt. The reset synchronizers' flops
+# have an asynchronous reset (DFFASRHQN), which no scan flop has, so they stay as they are.
+# SI is tied low, in groups, until the chains are stitched after placement.
 set swapped 0
 set kept 0
 set tie_net NULL

@@ -9,6 +9,8 @@ import sys
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_BAND = (0.46, 0.64)
 DENSITY_WINDOW_UM = 40.0
+# Global placement stops at 10% overflow, so a window may stand a little above the target.
+DENSITY_TOLERANCE = 0.05
 PIN_SIDES = {
     "west": ["clk_core", "clk_apb", "rst_core_n", "rst_apb_n", "div_sync", "scan_mode", "scan_en", "apb_*", "irq"],
     "east": ["scan_in*", "scan_out*"],
@@ -218,7 +220,7 @@ def main():
                  if free[j][i] > 0.25 * step * step]
     worst, i, j = max(densities)
     limit = float(settings["place_density"])
-    result("density", worst <= limit + 0.05,
+    result("density", worst <= limit + DENSITY_TOLERANCE,
            f"densest {step:.0f} um window {100 * worst:.1f}% at ({core[0] + i * step:.0f}, {core[1] + j * step:.0f}) um, "
            f"placement target {100 * limit:.0f}%")
 
