@@ -143,7 +143,7 @@ Contention and ordering
 case                                                       outcome
 ========================================================== ==============================================================================================
 Two lanes request one bank in one cycle                    Both are served, oldest queue head first, lower lane number on a tie. The order affects timing only, never pixel values.
-Fill write and read on one bank                            The write waits for reads unless its stream's margin is below 2 output rows or it has waited 4 cycles. A read never sees a row before its last write (a row is valid only after it).
+Fill write and read on one bank                            The write waits one cycle for a read unless its stream's margin is below 2 output rows. A read never sees a row before its last write (a row is valid only after it).
 Refill of a slot that still has queued reads               Cannot happen: a slot is refilled only after the selector has left its row and its queued reads are served.
 Two banks return to one lane in one cycle                  Both words are kept (they land on different return ports).
 APB write to a shadow register while a commit is pending   Allowed. The held set is unchanged, so the pending commit uses the values that were committed.

@@ -27,7 +27,7 @@ name               meaning                                  value
 run length         pixels handed to one lane in a row        16
 fill window W      scheduling decisions a stream may wait    4
 write threshold    margin below which fill writes go first   2 output rows
-write wait         core cycles a fill write may wait         4
+write wait         core cycles a fill write may wait         1
 output buffer      quads per output macro (ping and pong)    64
 =================  =======================================  =========
 
@@ -127,7 +127,7 @@ A row becomes valid only after its last SRAM write. These rules keep a slot from
 Fill unit
 ---------
 
-The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. Read data of different IDs may interleave. ``axi_rready`` is high whenever the core domain is out of reset, because the bank write buffers always drain (see below).
+The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. Read data of different IDs may interleave. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
 
 The scheduler chooses among streams that have a free slot for their next target row. A stream's margin is the number of output rows from the selector's current row until the stream's first missing row is needed: for first missing row ``m`` and scale ``2**L`` it is ``max(0, ((m - v1(y)) << L) - 1)``. The stream with the smallest margin is served, with ties going to the lower stream number, except that a stream which has been passed over in W = 4 decisions is served first. A fovea row is needed every output row and a periphery coarse row every eighth, so this serves the ring nearest underflow first without starving the others.
 
@@ -149,7 +149,7 @@ The selector stalls only when a row that a pixel needs is not yet valid (an unde
 Bank slices
 -----------
 
-Each of the 18 slices has one request queue per lane (two entries, which the issue rules can never overflow), a four-entry fill write buffer, the arbiter, the SRAM and a read register. As in the virtual output queueing of input-queued switches ("Switching and error recovery in terabit ATM networks", sections 1.6.1 and 2.1.2), a request waiting for a busy bank blocks nothing queued for other banks. The arbiter serves the oldest queue head first. A fill write takes the bank ahead of reads when its stream's margin is below 2 output rows or when it has waited 4 core cycles; otherwise it takes the first cycle with no read. A write arrives at most every second core cycle, so the write buffer never fills.
+Each of the 18 slices has one request queue per lane (two entries, which the issue rules can never overflow), the arbiter, the SRAM and a read register. As in the virtual output queueing of input-queued switches ("Switching and error recovery in terabit ATM networks", sections 1.6.1 and 2.1.2), a request waiting for a busy bank blocks nothing queued for other banks. The arbiter serves the oldest queue head first. The fill capture register holds each write for two core cycles, one beat per ``clk_half`` cycle, so the slices need no write buffer. A fill write takes the bank in its first cycle when its stream's margin is below 2 output rows or no read is waiting, and in its second cycle in any case. Reads therefore wait at most one cycle for a write, and a write never waits longer than the capture register holds it.
 
 The grant drives the SRAM's ``ce_in``, ``we_in`` and ``addr_in`` in the same cycle. The read word is registered at the bank and then crosses the return crossbar to the lane's return port, where it is written into the slot selected by its word parity. With no contention a request returns 4 core cycles after the selector issues it (request register, queue and grant, SRAM, bank read register, lane slot), inside the 5-cycle limit. The crossbar is one stage and is not pipelined further. Two slices may return to one lane in the same cycle. They always land on different ports.
 

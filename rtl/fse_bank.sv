@@ -1,12 +1,12 @@
 // Bank slice of one ring bank
 //
-// Each lane has a two-entry request queue here, and fill writes wait in a four-entry
-// buffer. The arbiter grants one SRAM access a cycle, and the grant drives the SRAM
-// pins in the cycle it is made. Every queued read carries its rank, the number of
-// queued reads that arrived in earlier cycles, so the oldest queue heads are
-// registered flags and the grant only picks the lowest lane among them. A fill write
-// goes first when its stream is urgent or it has waited WRITE_WAIT cycles, and
-// otherwise takes a cycle with no read.
+// Each lane has a two-entry request queue here. The arbiter grants one SRAM access a
+// cycle, and the grant drives the SRAM pins in the cycle it is made. Every queued read
+// carries its rank, the number of queued reads that arrived in earlier cycles, so the
+// oldest queue heads are registered flags and the grant only picks the lowest lane
+// among them. A fill write is held for two core cycles by the capture register beside
+// the fill unit, so the bank keeps no copy: the write takes its first cycle when its
+// stream is urgent or no read waits, and its second cycle in any case.
 module fse_bank
   import fse_pkg::*;
 #(
@@ -29,8 +29,6 @@ module fse_bank
   localparam int READ_ENTRIES = 2 * NUM_LANES;
   localparam int RANK_BITS = $clog2(READ_ENTRIES);
   localparam int COUNT_BITS = $clog2(READ_ENTRIES + 1);
-  localparam int WRITE_ENTRIES = 4;
-  localparam int AGE_BITS = $clog2(WRITE_WAIT + 1);
 
   logic [NUM_LANES-1:0]                     arrive;
   logic [NUM_LANES-1:0][7:0]                arrive_addr;
@@ -46,15 +44,8 @@ module fse_bank
   logic [NUM_LANES-1:0][1:0][RANK_BITS-1:0] queue_rank_next;
   logic [NUM_LANES-1:0]                     oldest_next;
 
-  logic [WRITE_ENTRIES-1:0]                 write_valid;
-  logic [WRITE_ENTRIES-1:0][7:0]            write_addr;
-  logic [WRITE_ENTRIES-1:0]                 write_last;
-  logic [WRITE_ENTRIES-1:0][WORD_BITS-1:0]  write_data;
-  logic [WRITE_ENTRIES-1:0][AGE_BITS-1:0]   write_age;
-  logic [1:0]                               write_head;
-  logic [1:0]                               write_next;
-  logic [1:0]                               write_tail;
-  logic                                     write_take;
+  logic                                     write_arrive;
+  logic                                     write_late;
 
   logic                                     head_present;
   logic                                     write_pending;
@@ -121,7 +112,9 @@ module fse_bank
     end
   end
 
-  assign write_pending = |write_valid;
+  assign write_arrive = wr.valid && wr.bank == 5'(BANK_ID);
+  assign write_pending = write_arrive || write_late;
+  assign write_due = write_late;
   assign write_grant = write_pending && (urgent || write_due || !head_present);
   assign read_pop = head_present && !(write_pending && (urgent || write_due));
   assign read_grant = first_oldest & {NUM_LANES{read_pop}};
@@ -129,8 +122,8 @@ module fse_bank
   // SRAM pins straight from the grant
   assign sram_ce = write_pending || head_present;
   assign sram_we = write_grant;
-  assign sram_addr = write_grant ? write_addr[write_head] : read_addr;
-  assign sram_wdata = write_data[write_head];
+  assign sram_addr = write_grant ? wr.addr : read_addr;
+  assign sram_wdata = wr.data;
 
   fse_sram_256x128 u_sram (
     .clk   (clk),
@@ -206,48 +199,12 @@ module fse_bank
     queue_rank <= queue_rank_next;
   end
 
-  // Fill write buffer
-  // The due flag of the next head is registered, so the grant reads a flop.
-  assign write_take = wr.valid && wr.bank == 5'(BANK_ID);
-  assign write_next = write_head + 2'(write_grant);
-
+  // Fill write
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_due <= 1'b0;
+      write_late <= 1'b0;
     end else begin
-      write_due <= write_valid[write_next] && write_age[write_next] >= AGE_BITS'(WRITE_WAIT - 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= '0;
-      write_age <= '0;
-      write_head <= '0;
-      write_tail <= '0;
-    end else begin
-      for (int entry = 0; entry < WRITE_ENTRIES; entry++) begin
-        if (write_valid[entry] && write_age[entry] != AGE_BITS'(WRITE_WAIT)) begin
-          write_age[entry] <= write_age[entry] + 1'b1;
-        end
-      end
-      if (write_grant) begin
-        write_valid[write_head] <= 1'b0;
-        write_head <= write_head + 1'b1;
-      end
-      if (write_take) begin
-        write_valid[write_tail] <= 1'b1;
-        write_age[write_tail] <= '0;
-        write_tail <= write_tail + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_take) begin
-      write_addr[write_tail] <= wr.addr;
-      write_last[write_tail] <= wr.last;
-      write_data[write_tail] <= wr.data;
+      write_late <= write_arrive && !write_grant;
     end
   end
 
@@ -257,8 +214,8 @@ module fse_bank
       row_done <= 1'b0;
       row_done_half <= 1'b0;
     end else begin
-      row_done <= write_grant && write_last[write_head];
-      row_done_half <= write_addr[write_head][7];
+      row_done <= write_grant && wr.last;
+      row_done_half <= wr.addr[7];
     end
   end
 
@@ -316,13 +273,13 @@ module fse_bank
   assert property (@(posedge clk) disable iff (rst) (|oldest) == head_present)
     else $error("bank %0d: queued reads but no oldest queue head", BANK_ID);
 
-  assert property (@(posedge clk) disable iff (rst) !(write_take && write_valid[write_tail]))
-    else $error("bank %0d: fill write buffer overflowed", BANK_ID);
+  assert property (@(posedge clk) disable iff (rst) !(write_arrive && write_late))
+    else $error("bank %0d: fill write arrived while the previous one still waited", BANK_ID);
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
                      read_grant[lane] || !$past(arrive == NUM_LANES'(1 << lane) && queue_valid == '0
-                                                && !write_pending && !write_take && !rst))
+                                                && !write_pending && !write_arrive && !rst))
       else $error("bank %0d: uncontended request of lane %0d was not granted the next cycle", BANK_ID, lane);
   end
 

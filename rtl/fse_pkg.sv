@@ -11,7 +11,6 @@ package fse_pkg;
   localparam int PIXEL_BITS = 30;
   localparam int QUAD_BITS = 120;
   localparam int FILL_WINDOW = 4;
-  localparam int WRITE_WAIT = 4;
   localparam int URGENT_ROWS = 2;
 
   // Committed configuration of one ring
