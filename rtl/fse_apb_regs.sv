@@ -80,7 +80,11 @@ module fse_apb_regs
   logic [15:0] underflow_count;
 
   // Reset
-  fse_reset_sync u_reset_sync (
+  // One stage, because the first access after rst_apb_n rises must be served without a wait
+  // state. At 100 MHz the stage has a whole period to settle before any register uses it.
+  fse_reset_sync #(
+    .STAGES(1)
+  ) u_reset_sync (
     .clk(clk),
     .rst_in_n(rst_n),
     .scan_mode(scan_mode),

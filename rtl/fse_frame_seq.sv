@@ -54,16 +54,18 @@ module fse_frame_seq
 
   logic [STAGES-1:0]                  stage_valid;
   logic                               running;
+  logic                               started;
   logic [11:0]                        y1;
-  logic [11:0]                        release1;
+  logic [NUM_RINGS-1:0][12:0]         offset_cur;
+  logic [NUM_RINGS-1:0][12:0]         offset_release;
   logic [11:0]                        y2;
   logic [11:0]                        y3;
   logic [11:0]                        y4;
   logic [NUM_STREAMS-1:0][9:0]        last_row;
-  logic signed [NUM_STREAMS-1:0][17:0] position_cur;
-  logic signed [NUM_STREAMS-1:0][17:0] position_release;
+  logic [NUM_STREAMS-1:0][17:0]       position_cur;
+  logic [NUM_STREAMS-1:0][17:0]       position_release;
   logic [NUM_STREAMS-1:0][9:0]        v0_cur;
-  logic [NUM_STREAMS-1:0][9:0]        v0_next;
+  logic [NUM_STREAMS-1:0]             v0_step;
   logic [NUM_STREAMS-1:0][9:0]        v0_release;
   logic [NUM_STREAMS-1:0][9:0]        row0_cur;
   logic [NUM_STREAMS-1:0][9:0]        row1_cur;
@@ -99,11 +101,10 @@ module fse_frame_seq
   endfunction
 
   // V = ((2 * (y - oy) + 1) << (3 - L)) - 8, in sixteenths of a texel
-  function automatic logic signed [17:0] row_position(input logic [11:0] y, input logic [11:0] origin,
-                                                      input int level);
-    logic signed [17:0] offset;
-    offset = signed'(18'(y)) - signed'(18'(origin));
-    return (((offset <<< 1) + 18'sd1) <<< (3 - level)) - 18'sd8;
+  function automatic logic signed [17:0] row_position(input logic signed [12:0] offset, input int level);
+    logic signed [17:0] wide;
+    wide = 18'(offset);
+    return (((wide <<< 1) + 18'sd1) <<< (3 - level)) - 18'sd8;
   endfunction
 
   // Frame state
@@ -125,15 +126,19 @@ module fse_frame_seq
     end
   end
 
-  // Stage 1: rows and image sizes
+  // Stage 1: row offsets from each ring's window and image sizes
   always_ff @(posedge clk) begin
     if (rst) begin
       y1 <= '0;
-      release1 <= '0;
+      offset_cur <= '0;
+      offset_release <= '0;
       last_row <= '0;
     end else begin
       y1 <= walk_y;
-      release1 <= release_y;
+      for (int k = 0; k < NUM_RINGS; k++) begin
+        offset_cur[k] <= signed'({1'b0, walk_y}) - signed'({1'b0, cfg.ring[k].origin_y});
+        offset_release[k] <= signed'({1'b0, release_y}) - signed'({1'b0, cfg.ring[k].origin_y});
+      end
       for (int s = 0; s < NUM_STREAMS; s++) begin
         if (s % 2 == 0)
           last_row[s] <= 10'(cfg.ring[s / 2].height - 11'd1);
@@ -152,30 +157,31 @@ module fse_frame_seq
     end else begin
       y2 <= y1;
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        position_cur[s] <= row_position(y1, cfg.ring[s / 2].origin_y, stream_level(s));
-        position_release[s] <= row_position(release1, cfg.ring[s / 2].origin_y, stream_level(s));
+        position_cur[s] <= row_position(offset_cur[s / 2], stream_level(s));
+        position_release[s] <= row_position(offset_release[s / 2], stream_level(s));
       end
     end
   end
 
-  // Stage 3: clamped v0 for this row, the next row and the release row
+  // Stage 3: clamped v0 for this row and the release row
+  // The next output row moves V by 16 >> L, so its v0 is this v0 or the one after.
   always_ff @(posedge clk) begin
     if (rst) begin
       y3 <= '0;
       v0_cur <= '0;
-      v0_next <= '0;
+      v0_step <= '0;
       v0_release <= '0;
     end else begin
       y3 <= y2;
       for (int s = 0; s < NUM_STREAMS; s++) begin
         v0_cur[s] <= clamp_row(position_cur[s], last_row[s]);
-        v0_next[s] <= clamp_row(position_cur[s] + 18'(16 >> stream_level(s)), last_row[s]);
+        v0_step[s] <= !position_cur[s][17] && ({1'b0, position_cur[s][3:0]} + 5'(16 >> stream_level(s)) >= 5'd16);
         v0_release[s] <= clamp_row(position_release[s], last_row[s]);
       end
     end
   end
 
-  // Stage 4: v1 = min(v0 + 1, last row)
+  // Stage 4: v1 = min(v0 + 1, last row), for this row and the next
   always_ff @(posedge clk) begin
     if (rst) begin
       y4 <= '0;
@@ -189,11 +195,24 @@ module fse_frame_seq
     end else begin
       y4 <= y3;
       for (int s = 0; s < NUM_STREAMS; s++) begin
+        logic [9:0] plus1;
+        logic [9:0] plus2;
+        logic       at_last;
+        logic       near_last;
+        plus1 = v0_cur[s] + 10'd1;
+        plus2 = v0_cur[s] + 10'd2;
+        at_last = (v0_cur[s] == last_row[s]);
+        near_last = (plus1 == last_row[s]);
         row0_cur[s] <= v0_cur[s];
-        row1_step[s] <= (v0_cur[s] != last_row[s]);
-        row1_cur[s] <= (v0_cur[s] == last_row[s]) ? v0_cur[s] : v0_cur[s] + 10'd1;
-        row0_next[s] <= v0_next[s];
-        row1_next[s] <= (v0_next[s] == last_row[s]) ? v0_next[s] : v0_next[s] + 10'd1;
+        row1_step[s] <= !at_last;
+        row1_cur[s] <= at_last ? v0_cur[s] : plus1;
+        if (v0_step[s] && !at_last) begin
+          row0_next[s] <= plus1;
+          row1_next[s] <= near_last ? plus1 : plus2;
+        end else begin
+          row0_next[s] <= v0_cur[s];
+          row1_next[s] <= at_last ? v0_cur[s] : plus1;
+        end
         row_release[s] <= v0_release[s];
         row0_upper_plus1[s] <= v0_cur[s][9:2] + 8'd1;
       end
@@ -269,6 +288,15 @@ module fse_frame_seq
     end
   end
 
+  // The selector is held until rows v0 and v1 of every stream are valid for the first output
+  // row, so the prefetch completes before the first pixel and row 0 never stalls on it.
+  always_ff @(posedge clk) begin
+    if (rst || frame_start)
+      started <= 1'b0;
+    else if (stage_valid[STAGES-1] && stream_ready_cur == '1)
+      started <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       ready_y <= '0;
@@ -281,8 +309,8 @@ module fse_frame_seq
     end else begin
       ready_y <= y4;
       for (int k = 0; k < NUM_RINGS; k++) begin
-        ready_cur[k] <= stage_valid[STAGES-1] && stream_ready_cur[2 * k] && stream_ready_cur[2 * k + 1];
-        ready_next[k] <= stage_valid[STAGES-1] && stream_ready_next[2 * k] && stream_ready_next[2 * k + 1];
+        ready_cur[k] <= started && stream_ready_cur[2 * k] && stream_ready_cur[2 * k + 1];
+        ready_next[k] <= started && stream_ready_next[2 * k] && stream_ready_next[2 * k + 1];
       end
       for (int s = 0; s < NUM_STREAMS; s++) begin
         fetch_valid[s] <= stage_valid[STAGES-1] && running && want_fetch[s];

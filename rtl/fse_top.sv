@@ -366,47 +366,53 @@ module fse_top
   // is, the bank's read register holds it at most four cycles after the request.
   // Banks 6k+p and 6k+p+2 share a lane's return port, so they must never return to one lane in
   // one cycle, or one word would be dropped.
+  function automatic logic [3:0] bank_requests(input bank_req_t [NUM_TARGETS-1:0] bus, input logic [4:0] bank);
+    logic [3:0] count;
+    count = '0;
+    for (int t = 0; t < NUM_TARGETS; t++)
+      if (bus[t].valid && bus[t].bank == bank)
+        count = count + 4'd1;
+    return count;
+  endfunction
+
+  function automatic logic single_request(input bank_req_t [NUM_LANES-1:0][NUM_TARGETS-1:0] bus, input int lane,
+                                          input logic [4:0] bank);
+    logic [3:0] total;
+    total = '0;
+    for (int l = 0; l < NUM_LANES; l++)
+      total = total + bank_requests(bus[l], bank);
+    return (total == 4'd1) && (bank_requests(bus[lane], bank) == 4'd1);
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic write_to(input fill_wr_t write, input logic [4:0] bank);
+    return write.valid && (write.bank == bank);
+  endfunction
+
+  function automatic logic return_to(input bank_ret_t word, input logic [1:0] lane);
+    return word.valid && (word.lane == lane);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Checked four cycles after the request, looking back over the return window. The checks take
+  // $past of the ports themselves and run on the ungated core clock, which the simulator samples
+  // reliably.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_return_check
-    logic [3:0] requests;
-    logic       write_hit;
-
-    always_comb begin
-      requests = '0;
-      for (int l = 0; l < NUM_LANES; l++)
-        for (int t = 0; t < NUM_TARGETS; t++)
-          if (req[l][t].valid && req[l][t].bank == 5'(b))
-            requests = requests + 4'd1;
-    end
-
-    assign write_hit = wr.valid && (wr.bank == 5'(b));
-
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
-      logic single;
-
-      always_comb begin
-        single = 1'b0;
-        for (int t = 0; t < NUM_TARGETS; t++)
-          if (req[l][t].valid && req[l][t].bank == 5'(b))
-            single = (requests == 4'd1);
-      end
-
-      logic returned;
-
-      assign returned = ret[b].valid && ret[b].lane == 2'(l);
-
-      // Checked four cycles after the request, looking back over the return window.
       /* verilator lint_off TICKCOUNT */
-      return_in_time: assert property (@(posedge clk) disable iff (rst)
-          $past(single, 4) && $past(pending[b], 5) == 2'b00 && !$past(write_hit, 4) && !$past(write_hit, 5)
-          && !$past(write_hit, 6) && !$past(write_hit, 7) && !$past(write_hit, 8) && !$past(write_hit, 9)
-          && !$past(write_hit, 10) && !$past(write_hit, 11) && !$past(write_hit, 12)
-          |-> returned || $past(returned, 1) || $past(returned, 2) || $past(returned, 3))
+      return_in_time: assert property (@(posedge clk_core) disable iff (rst)
+          single_request($past(req, 4), l, 5'(b)) && $past(pending[b], 5) == 2'b00
+          && !write_to($past(wr, 4), 5'(b)) && !write_to($past(wr, 5), 5'(b)) && !write_to($past(wr, 6), 5'(b))
+          && !write_to($past(wr, 7), 5'(b)) && !write_to($past(wr, 8), 5'(b)) && !write_to($past(wr, 9), 5'(b))
+          && !write_to($past(wr, 10), 5'(b)) && !write_to($past(wr, 11), 5'(b)) && !write_to($past(wr, 12), 5'(b))
+          |-> return_to(ret[b], 2'(l)) || return_to($past(ret[b], 1), 2'(l)) || return_to($past(ret[b], 2), 2'(l))
+              || return_to($past(ret[b], 3), 2'(l)))
         else $error("request of lane %0d to bank %0d not returned within five core cycles", l, b);
       /* verilator lint_on TICKCOUNT */
 
       if ((b % 6) < 2) begin : g_shared_port
-        no_port_collision: assert property (@(posedge clk) disable iff (rst)
-            !(ret[b].valid && ret[b].lane == 2'(l) && ret[b + 2].valid && ret[b + 2].lane == 2'(l)))
+        no_port_collision: assert property (@(posedge clk_core) disable iff (rst)
+            !(return_to(ret[b], 2'(l)) && return_to(ret[b + 2], 2'(l))))
           else $error("banks %0d and %0d returned to lane %0d in one cycle", b, b + 2, l);
       end
     end
