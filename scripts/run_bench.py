@@ -118,9 +118,9 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+verilator"))
 
 
-def run_one(binary, plusargs, period, folder, timeout):
+def run_one(binary, plusargs, period, folder, timeout, extra=()):
     name = run_name(plusargs)
-    command = [binary, "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"]
+    command = [binary, "+verilator+seed+1", *extra] + plusargs.split() + [f"+period_ns={period}"]
     log = os.path.join(folder, "runs", name.replace("=", "_").replace(",", "_") + ".log")
     start = time.time()
     try:
@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--only", action="append", help="run only entries whose name contains this")
     parser.add_argument("--design", action="append", help="design files in place of the listed RTL")
+    parser.add_argument("--extra", default="", help="runtime options put before every run's plusargs, "
+                        "such as +verilator+rand+reset+2 for a random start")
     args = parser.parse_args()
 
     setup = design_setup()
@@ -166,7 +168,8 @@ def main():
     for plusargs in setup["plusargs"]:
         if args.only and not any(word in run_name(plusargs) for word in args.only):
             continue
-        name, ok, seconds, log, lines, figures = run_one(binary, plusargs, setup["period"], folder, args.timeout)
+        name, ok, seconds, log, lines, figures = run_one(binary, plusargs, setup["period"], folder, args.timeout,
+                                                          args.extra.split())
         total += seconds
         print(f"{'PASS' if ok else 'FAIL'} {name} ({seconds:.1f} s)")
         for line in figures:

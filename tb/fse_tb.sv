@@ -9,8 +9,8 @@ module fse_tb;
   realtime period_ns = 0.74074;
   logic clk_core = 0;
   logic clk_apb = 0;
-  logic rst_core_n = 1;
-  logic rst_apb_n = 1;
+  logic rst_core_n = 0;
+  logic rst_apb_n = 0;
   logic disp_vsync = 0;
   logic div_sync;
   logic half_edge;
@@ -286,8 +286,10 @@ module fse_tb;
       u_apb.write(group_offset[group][i], group_data[group][i]);
   endtask
 
+  // A frame start takes a commit only once its request has crossed to the core, so leave it time
   task automatic commit();
     u_apb.write(REG_COMMIT, 32'h1);
+    #(200.0);
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
@@ -330,12 +332,11 @@ module fse_tb;
     rst_core_n = 1;
   endtask
 
-  // Both resets from the first nanosecond, so the assertion is an edge even from a random state
+  // Both resets are low from time zero; +reset_ns overrides the length
   task automatic power_on_reset(input realtime length);
-    #(1.0);
-    rst_core_n = 0;
-    rst_apb_n = 0;
-    u_sink.abort();
+    real value;
+    if ($value$plusargs("reset_ns=%f", value))
+      length = value;
     #(length);
     #(random_range(random_state, 0, 300) * 0.01);
     rst_apb_n = 1;
@@ -476,6 +477,7 @@ module fse_tb;
     for (int f = 0; f < 3; f++) begin
       program_group(f);
       commit();
+      clear_irq(32'h3F);
       start_frame();
       finish_frame(100000);
       if (f == 2) begin
@@ -713,7 +715,7 @@ module fse_tb;
     commit();
     expect_bits(REG_COMMIT, 32'h3, 32'h1, "PENDING");
     start_frame();
-    expect_bits(REG_STATUS, 32'hF, 32'hE, "STATUS in a frame");
+    wait_bits(REG_STATUS, 32'hF, 32'hE, 10, "STATUS in a frame");
     vsync_pulse();
     finish_frame();
     expect_bits(REG_IRQ_STATUS, 32'h31, 32'h30, "FRAME_OVERRUN and COMMIT_TAKEN");
@@ -737,6 +739,7 @@ module fse_tb;
   // Core reset alone, the first frame right after it, and resets across quad and AR handshakes
   task automatic test_reset_core();
     logic [31:0] data;
+    int quad;
     power_on_reset(100.0);
     program_group(0);
     commit();
@@ -775,8 +778,10 @@ module fse_tb;
       start_frame();
       wait_quads(int'(random_range(random_state, 3, 20)));
       @(u_sink.accepted);
+      quad = u_sink.quad;
       wait_core_cycles(i);
       #(0.3 * period_ns);
+      $display("%0.3f ns: core reset in cycle %0d after quad %0d was taken", $realtime, i, quad - 1);
       assert_core_reset();
       u_axi.frame_open = 0;
       #(80.0);
@@ -799,6 +804,7 @@ module fse_tb;
       u_axi.grant_next = 1;
       wait_core_cycles(i);
       #(0.3 * period_ns);
+      $display("%0.3f ns: core reset in cycle %0d of an AR handshake (arvalid %b)", $realtime, i, axi_arvalid);
       assert_core_reset();
       u_axi.frame_open = 0;
       u_axi.hold_arready = 0;
@@ -884,21 +890,19 @@ module fse_tb;
     #(1000.0);
     expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_PHASE_MISMATCH, 32'h0, "PHASE_MISMATCH with a steady div_sync");
     program_group(0);
-    commit();
     for (int phase = 0; phase < 4; phase++) begin
-      if (phase > 0) begin
-        #(random_range(random_state, 0, 99) * period_ns / 100.0);
-        assert_core_reset();
-        commit();
-        #(80.0);
+      #(random_range(random_state, 0, 99) * period_ns / 100.0);
+      assert_core_reset();
+      commit();
+      #(80.0);
+      @(posedge clk_core);
+      while (!quarter_edge)
         @(posedge clk_core);
-        while (!quarter_edge)
-          @(posedge clk_core);
-        wait_core_cycles(phase);
-        #(0.5 * period_ns);
-        release_core_reset();
-        wait_core_cycles(20);
-      end
+      wait_core_cycles(phase);
+      #(0.5 * period_ns);
+      $display("%0.3f ns: core reset released %0d cycles after quarter phase 0", $realtime, phase);
+      release_core_reset();
+      wait_core_cycles(20);
       start_frame();
       finish_frame();
       #(1500.0);
