@@ -101,7 +101,7 @@ module fse_apb_regs
   assign ring_hit = (word[9:6] == '0) && (word[5:4] != 2'd0) && (ring_word <= RING_BAND_SCALE);
   assign mapped = ring_hit || (word <= ADDR_MIDDLE_RADIUS_SQ);
   assign setup = psel && !penable;
-  assign write = psel && penable && pwrite && mapped && rst_sync_n;
+  assign write = psel && penable && pwrite && mapped;
 
   always_comb begin
     for (int i = 0; i < 4; i++)

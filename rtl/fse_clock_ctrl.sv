@@ -19,7 +19,6 @@ module fse_clock_ctrl (
   output logic clk,
   output logic clk_half,
   output logic clk_quarter,
-  output logic port_enable,
   output logic rst,
   output logic locked,
   output logic phase_mismatch,
@@ -63,7 +62,6 @@ module fse_clock_ctrl (
   );
 
   assign hold = !rst_sync_n;
-  assign port_enable = rst_sync_n;
 
   // Divider phase
   // The counter and its lock have no reset: both align at the first div_sync pulse, and

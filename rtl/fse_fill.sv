@@ -9,7 +9,8 @@ module fse_fill
   input  logic                        clk_half,
   input  logic                        clk,
   input  logic                        rst,
-  input  logic                        port_enable,
+  input  logic                        rst_core_n,
+  input  logic                        scan_mode,
   input  logic                        capture_enable,
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                        cfg,
@@ -63,6 +64,7 @@ module fse_fill
   logic [27:0]                 product_base;
   logic [7:0]                  product_length;
 
+  logic                        port_enable;
   logic                        ar_valid;
   logic                        rready;
   logic                        accept;
@@ -197,7 +199,16 @@ module fse_fill
     end
   end
 
-  // The asserted reset forces both port controls low before any clock edge.
+  // Port reset
+  // The asserted reset forces both port controls low before any clock edge. The synchronizer
+  // runs on clk_half, so its release is timed like every other AXI output.
+  fse_reset_sync u_port_reset (
+    .clk(clk_half),
+    .rst_in_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(port_enable)
+  );
+
   assign axi_arvalid = ar_valid && port_enable;
   assign axi_rready = rready && port_enable;
   assign axi_arsize = 3'd4;
@@ -288,7 +299,7 @@ module fse_fill
   write_every_second_cycle: assert property (@(posedge clk) disable iff (rst) wr.valid |=> !wr.valid)
     else $error("fill capture fired in two consecutive core cycles");
 
-  ports_low_in_reset: assert property (@(posedge clk) (rst || !port_enable) |-> !axi_arvalid && !axi_rready)
+  ports_low_in_reset: assert property (@(posedge clk) !port_enable |-> !axi_arvalid && !axi_rready)
     else $error("AXI port control active while the core reset is asserted");
 
 endmodule

@@ -58,19 +58,15 @@ module fse_frame_seq
   logic [11:0]                        y1;
   logic [NUM_RINGS-1:0][12:0]         offset_cur;
   logic [NUM_RINGS-1:0][12:0]         offset_release;
-  logic [11:0]                        y2;
   logic [11:0]                        y3;
   logic [11:0]                        y4;
   logic [NUM_STREAMS-1:0][9:0]        last_row;
-  logic [NUM_STREAMS-1:0][17:0]       position_cur;
-  logic [NUM_STREAMS-1:0][17:0]       position_release;
   logic [NUM_STREAMS-1:0][9:0]        v0_cur;
   logic [NUM_STREAMS-1:0]             v0_step;
   logic [NUM_STREAMS-1:0][9:0]        v0_release;
   logic [NUM_STREAMS-1:0][9:0]        row0_cur;
-  logic [NUM_STREAMS-1:0][9:0]        row1_cur;
-  logic [NUM_STREAMS-1:0][9:0]        row0_next;
-  logic [NUM_STREAMS-1:0][9:0]        row1_next;
+  logic [NUM_STREAMS-1:0]             next0_offset;
+  logic [NUM_STREAMS-1:0][1:0]        next1_offset;
   logic [NUM_STREAMS-1:0][9:0]        row_release;
   logic [NUM_STREAMS-1:0][7:0]        row0_upper_plus1;
   logic [NUM_STREAMS-1:0]             row1_step;
@@ -148,22 +144,7 @@ module fse_frame_seq
     end
   end
 
-  // Stage 2: positions
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      y2 <= '0;
-      position_cur <= '0;
-      position_release <= '0;
-    end else begin
-      y2 <= y1;
-      for (int s = 0; s < NUM_STREAMS; s++) begin
-        position_cur[s] <= row_position(offset_cur[s / 2], stream_level(s));
-        position_release[s] <= row_position(offset_release[s / 2], stream_level(s));
-      end
-    end
-  end
-
-  // Stage 3: clamped v0 for this row and the release row
+  // Stage 2: clamped v0 for this row and the release row
   // The next output row moves V by 16 >> L, so its v0 is this v0 or the one after.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,82 +153,92 @@ module fse_frame_seq
       v0_step <= '0;
       v0_release <= '0;
     end else begin
-      y3 <= y2;
+      y3 <= y1;
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        v0_cur[s] <= clamp_row(position_cur[s], last_row[s]);
-        v0_step[s] <= !position_cur[s][17] && ({1'b0, position_cur[s][3:0]} + 5'(16 >> stream_level(s)) >= 5'd16);
-        v0_release[s] <= clamp_row(position_release[s], last_row[s]);
+        logic [17:0] position_cur;
+        logic [17:0] position_release;
+        position_cur = row_position(offset_cur[s / 2], stream_level(s));
+        position_release = row_position(offset_release[s / 2], stream_level(s));
+        v0_cur[s] <= clamp_row(position_cur, last_row[s]);
+        v0_step[s] <= !position_cur[17] && ({1'b0, position_cur[3:0]} + 5'(16 >> stream_level(s)) >= 5'd16);
+        v0_release[s] <= clamp_row(position_release, last_row[s]);
       end
     end
   end
 
-  // Stage 4: v1 = min(v0 + 1, last row), for this row and the next
+  // Stage 3: v1 = min(v0 + 1, last row), for this row and the next, as offsets from v0
   always_ff @(posedge clk) begin
     if (rst) begin
       y4 <= '0;
       row0_cur <= '0;
       row1_step <= '0;
-      row1_cur <= '0;
-      row0_next <= '0;
-      row1_next <= '0;
+      next0_offset <= '0;
+      next1_offset <= '0;
       row_release <= '0;
       row0_upper_plus1 <= '0;
     end else begin
       y4 <= y3;
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        logic [9:0] plus1;
-        logic [9:0] plus2;
-        logic       at_last;
-        logic       near_last;
-        plus1 = v0_cur[s] + 10'd1;
-        plus2 = v0_cur[s] + 10'd2;
+        logic at_last;
+        logic near_last;
+        logic advance;
         at_last = (v0_cur[s] == last_row[s]);
-        near_last = (plus1 == last_row[s]);
+        near_last = (v0_cur[s] + 10'd1 == last_row[s]);
+        advance = v0_step[s] && !at_last;
         row0_cur[s] <= v0_cur[s];
         row1_step[s] <= !at_last;
-        row1_cur[s] <= at_last ? v0_cur[s] : plus1;
-        if (v0_step[s] && !at_last) begin
-          row0_next[s] <= plus1;
-          row1_next[s] <= near_last ? plus1 : plus2;
-        end else begin
-          row0_next[s] <= v0_cur[s];
-          row1_next[s] <= at_last ? v0_cur[s] : plus1;
-        end
+        next0_offset[s] <= advance;
+        if (advance)
+          next1_offset[s] <= near_last ? 2'd1 : 2'd2;
+        else
+          next1_offset[s] <= at_last ? 2'd0 : 2'd1;
         row_release[s] <= v0_release[s];
         row0_upper_plus1[s] <= v0_cur[s][9:2] + 8'd1;
       end
     end
   end
 
-  // Stage 5: slot lookup
-  function automatic logic row_valid(input slot_t [3:0] slots, input logic [9:0] row);
-    return (slots[row[1:0]].state == SLOT_VALID) && (slots[row[1:0]].row == row);
-  endfunction
-
+  // Stage 4: slot lookup
+  // Target row v0 + i lives in slot (v0 + i) mod 4, so every slot is compared once with its own
+  // target and the results are then put in row order.
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      logic [3:0]      missing;
-      logic [3:0]      absent;
-      logic [3:0]      free;
-      logic [3:0][9:0] target;
-      logic [3:0]      in_range;
-      logic            found_fetch;
-      logic            found_margin;
-      logic [1:0]      first_missing;
+      logic [3:0] slot_valid;
+      logic [3:0] slot_present;
+      logic [3:0] slot_free;
+      logic [3:0] slot_in_range;
+      logic [3:0] valid;
+      logic [3:0] missing;
+      logic [3:0] absent;
+      logic [3:0] free;
+      logic       found_fetch;
+      logic       found_margin;
+      logic [1:0] first_missing;
 
-      stream_ready_cur[s] = row_valid(slot[s], row0_cur[s]) && row_valid(slot[s], row1_cur[s]);
-      stream_ready_next[s] = row_valid(slot[s], row0_next[s]) && row_valid(slot[s], row1_next[s]);
+      for (int j = 0; j < 4; j++) begin
+        logic       wraps;
+        logic [9:0] target;
+        logic       match;
+        wraps = 2'(j) < row0_cur[s][1:0];
+        target = wraps ? {row0_upper_plus1[s], 2'(j)} : {row0_cur[s][9:2], 2'(j)};
+        slot_in_range[j] = (target <= last_row[s]) && !(wraps && row0_upper_plus1[s] == '0);
+        match = (slot[s][j].row == target);
+        slot_valid[j] = slot_in_range[j] && match && (slot[s][j].state == SLOT_VALID);
+        slot_present[j] = slot_in_range[j] && match && (slot[s][j].state != SLOT_FREE);
+        slot_free[j] = (slot[s][j].state == SLOT_FREE);
+      end
 
-      // Targets v0 .. v0 + 3, taken in row order starting from v0
       for (int i = 0; i < 4; i++) begin
         logic [1:0] index;
-        index = 2'(row0_cur[s][1:0] + 2'(i));
-        target[i] = (index < row0_cur[s][1:0]) ? {row0_upper_plus1[s], index} : {row0_cur[s][9:2], index};
-        in_range[i] = (i == 0) || (target[i] <= last_row[s] && target[i] > row0_cur[s]);
-        missing[i] = in_range[i] && !((slot[s][index].state == SLOT_VALID) && (slot[s][index].row == target[i]));
-        absent[i] = in_range[i] && !((slot[s][index].state != SLOT_FREE) && (slot[s][index].row == target[i]));
-        free[i] = slot[s][index].state == SLOT_FREE;
+        index = row0_cur[s][1:0] + 2'(i);
+        valid[i] = slot_valid[index];
+        missing[i] = slot_in_range[index] && !slot_valid[index];
+        absent[i] = slot_in_range[index] && !slot_present[index];
+        free[i] = slot_free[index];
       end
+
+      stream_ready_cur[s] = valid[0] && valid[2'(row1_step[s])];
+      stream_ready_next[s] = valid[2'(next0_offset[s])] && valid[next1_offset[s]];
 
       want_fetch[s] = 1'b0;
       want_row[s] = '0;
@@ -256,7 +247,7 @@ module fse_frame_seq
         if (absent[i] && !found_fetch) begin
           found_fetch = 1'b1;
           want_fetch[s] = free[i];
-          want_row[s] = target[i];
+          want_row[s] = row0_cur[s] + 10'(i);
         end
       end
 

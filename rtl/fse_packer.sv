@@ -10,7 +10,8 @@ module fse_packer
   input  logic                                  clk,
   input  logic                                  clk_quarter,
   input  logic                                  rst,
-  input  logic                                  port_enable,
+  input  logic                                  rst_core_n,
+  input  logic                                  scan_mode,
   input  logic                                  quad_load_enable,
   input  logic                                  frame_start,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -55,6 +56,7 @@ module fse_packer
   quad_t                quad_reg;
 
   // Quarter side
+  logic                 port_enable;
   logic                 room;
   logic [1:0]           full;
   logic [1:0][6:0]      count;
@@ -241,7 +243,16 @@ module fse_packer
     end
   end
 
-  // The asserted reset forces pix_valid low before any clock edge.
+  // Port reset
+  // The asserted reset forces pix_valid low before any clock edge. The synchronizer runs on
+  // clk_quarter, so its release is timed like every other stream output.
+  fse_reset_sync u_port_reset (
+    .clk(clk_quarter),
+    .rst_in_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(port_enable)
+  );
+
   assign pix_valid = out_valid && port_enable;
   assign pix_data = out_entry.data;
   assign pix_sof = out_entry.sof;
@@ -256,7 +267,7 @@ module fse_packer
       pix_valid && !pix_ready |=> pix_valid && $stable(pix_data) && $stable(pix_sof) && $stable(pix_eol))
     else $error("pixel stream changed while pix_ready was low");
 
-  pix_low_in_reset: assert property (@(posedge clk) (rst || !port_enable) |-> !pix_valid)
+  pix_low_in_reset: assert property (@(posedge clk) !port_enable |-> !pix_valid)
     else $error("pix_valid high while the core reset is asserted");
 
 endmodule

@@ -61,7 +61,6 @@ module fse_top
   logic clk_half;
   logic clk_quarter;
   logic rst;
-  logic port_enable;
   logic locked;
   logic phase_mismatch;
   logic config_load;
@@ -144,7 +143,6 @@ module fse_top
     .clk(clk),
     .clk_half(clk_half),
     .clk_quarter(clk_quarter),
-    .port_enable(port_enable),
     .rst(rst),
     .locked(locked),
     .phase_mismatch(phase_mismatch),
@@ -245,7 +243,8 @@ module fse_top
     .clk_half(clk_half),
     .clk(clk),
     .rst(rst),
-    .port_enable(port_enable),
+    .rst_core_n(rst_core_n),
+    .scan_mode(scan_mode),
     .capture_enable(capture_enable),
     .cfg(cfg),
     .fetch_valid(fetch_valid),
@@ -344,7 +343,8 @@ module fse_top
     .clk(clk),
     .clk_quarter(clk_quarter),
     .rst(rst),
-    .port_enable(port_enable),
+    .rst_core_n(rst_core_n),
+    .scan_mode(scan_mode),
     .quad_load_enable(quad_load_enable),
     .frame_start(frame_start),
     .cfg(cfg),
