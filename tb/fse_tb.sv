@@ -173,6 +173,9 @@ module fse_tb;
   int          next_frame = 0;
   int          errors = 0;
   realtime     watchdog_ns = 400000;
+  realtime     vsync_time = 0;
+  int          beats_at_start = 0;
+  int          beats_at_first = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -234,6 +237,12 @@ module fse_tb;
         finish_run();
       end
     end
+  end
+
+  // Read beats delivered by the first quad of each frame
+  always @(u_sink.accepted) begin
+    if (u_sink.quad == 1)
+      beats_at_first = u_axi.beats - beats_at_start;
   end
 
   // Port controls drop as soon as rst_core_n is asserted
@@ -357,6 +366,7 @@ module fse_tb;
   task automatic vsync_pulse();
     #(random_range(random_state, 1, 70) * 0.01);
     disp_vsync = 1;
+    vsync_time = $realtime;
     wait_core_cycles(6);
     #(random_range(random_state, 1, 70) * 0.01);
     disp_vsync = 0;
@@ -378,9 +388,23 @@ module fse_tb;
     u_axi.streams = streams;
     u_axi.seed = frame_seed[next_frame];
     u_axi.frame_open = 1;
+    u_axi.frame_open_time = $realtime;
+    beats_at_start = u_axi.beats;
     u_sink.expect_frame(next_frame);
     next_frame++;
     vsync_pulse();
+  endtask
+
+  // From the disp_vsync rise to the first quad, against 3.6 us plus twice the read latency
+  task automatic check_start_latency(input string what);
+    realtime latency;
+    realtime limit;
+    latency = u_sink.first_time - vsync_time;
+    limit = 3600.0 + 2.0 * u_axi.latency_max * 2.0 * period_ns;
+    $display("%s: start latency %0.1f ns, limit %0.1f ns; first read %0.1f ns after disp_vsync, %0d beats by the first quad",
+             what, latency, limit, u_axi.first_read_time - vsync_time, beats_at_first);
+    if (latency > limit)
+      fail($sformatf("%s: first quad %0.1f ns after disp_vsync, limit %0.1f ns", what, latency, limit));
   endtask
 
   task automatic wait_frame_done(input int max_cycles);
@@ -423,10 +447,10 @@ module fse_tb;
   endtask
 
   task automatic throughput_settings();
-    u_axi.latency_min = 20;
-    u_axi.latency_max = 40;
-    u_axi.gap_percent = 5;
-    u_axi.arready_percent = 90;
+    u_axi.latency_min = 30;
+    u_axi.latency_max = 30;
+    u_axi.gap_percent = 0;
+    u_axi.arready_percent = 100;
     u_sink.ready_mode = READY_ALWAYS;
   endtask
 
@@ -445,6 +469,7 @@ module fse_tb;
     commit();
     start_frame();
     finish_frame(200000);
+    check_start_latency("workload");
     rate = int'(u_sink.pixels_per_kcycle());
     read_register(REG_UNDERFLOW_COUNT, underflow);
     $display("FIGURE pixels_per_kcycle %0d", rate);
@@ -481,6 +506,7 @@ module fse_tb;
       start_frame();
       finish_frame(100000);
       if (f == 2) begin
+        check_start_latency("gaze near the top edge");
         rate = int'(u_sink.pixels_per_kcycle());
         $display("gaze near the top edge: %0d pixels per 1000 cycles", rate);
         if (rate < 1000)

@@ -38,11 +38,13 @@ module fse_tb_axi (
   logic [31:0] seed = 0;
   stream_t streams[NUM_STREAMS];
   bit frame_open = 0;
+  realtime frame_open_time = 0;
   int error_beats = 0;
   int stray_id = -1;
 
   // Results
   int errors = 0;
+  realtime first_read_time = 0;
   int bursts = 0;
   int beats = 0;
   int error_beats_sent = 0;
@@ -149,6 +151,8 @@ module fse_tb_axi (
   task automatic accept_address();
     int id = int'(sample_arid);
     longint offset;
+    if (outstanding() == 0 && first_read_time < frame_open_time)
+      first_read_time = $realtime;
     bursts++;
     if (!frame_open)
       fail($sformatf("read of 0x%010x (ID %0d) outside a frame", sample_araddr, id));
