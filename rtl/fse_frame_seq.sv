@@ -228,12 +228,14 @@ module fse_frame_seq
         slot_free[j] = (slot[s][j].state == SLOT_FREE);
       end
 
+      // Until the selector starts, only rows v0 and v1 are fetched, so the prefetch of every
+      // stream finishes before any stream takes bandwidth for its later rows.
       for (int i = 0; i < 4; i++) begin
         logic [1:0] index;
         index = row0_cur[s][1:0] + 2'(i);
         valid[i] = slot_valid[index];
         missing[i] = slot_in_range[index] && !slot_valid[index];
-        absent[i] = slot_in_range[index] && !slot_present[index];
+        absent[i] = slot_in_range[index] && !slot_present[index] && (started || i <= int'(row1_step[s]));
         free[i] = slot_free[index];
       end
 

@@ -396,11 +396,12 @@ module fse_top
 
   // Checked four cycles after the request, looking back over the return window. The checks take
   // $past of the ports themselves and run on the ungated core clock, which the simulator samples
-  // reliably.
+  // reliably. They stay off until the core reset is a known 0, so that a four-state run does not
+  // check the unknown state before the first reset.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_return_check
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
       /* verilator lint_off TICKCOUNT */
-      return_in_time: assert property (@(posedge clk_core) disable iff (rst)
+      return_in_time: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
           single_request($past(req, 4), l, 5'(b)) && $past(pending[b], 5) == 2'b00
           && !write_to($past(wr, 4), 5'(b)) && !write_to($past(wr, 5), 5'(b)) && !write_to($past(wr, 6), 5'(b))
           && !write_to($past(wr, 7), 5'(b)) && !write_to($past(wr, 8), 5'(b)) && !write_to($past(wr, 9), 5'(b))
@@ -411,7 +412,7 @@ module fse_top
       /* verilator lint_on TICKCOUNT */
 
       if ((b % 6) < 2) begin : g_shared_port
-        no_port_collision: assert property (@(posedge clk_core) disable iff (rst)
+        no_port_collision: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
             !(return_to(ret[b], 2'(l)) && return_to(ret[b + 2], 2'(l))))
           else $error("banks %0d and %0d returned to lane %0d in one cycle", b, b + 2, l);
       end
