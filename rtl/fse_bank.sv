@@ -276,10 +276,11 @@ module fse_bank
   assert property (@(posedge clk) disable iff (rst) !(write_arrive && write_late))
     else $error("bank %0d: fill write arrived while the previous one still waited", BANK_ID);
 
+  // An urgent fill write that arrives in the grant cycle is contention too.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
-                     read_grant[lane] || !$past(arrive == NUM_LANES'(1 << lane) && queue_valid == '0
-                                                && !write_pending && !write_arrive && !rst))
+                     read_grant[lane] || (write_arrive && urgent)
+                     || !$past(arrive == NUM_LANES'(1 << lane) && queue_valid == '0 && !write_pending && !rst))
       else $error("bank %0d: uncontended request of lane %0d was not granted the next cycle", BANK_ID, lane);
   end
 
