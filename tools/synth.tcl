@@ -39,6 +39,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Root clock gates
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Clock gates for register enables
+# Shared enables of eight bits or more get a gate in place of their multiplexers, which
+# takes about a quarter of the cells of the bank slices and lanes.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+
 synthesize -effort medium
 report_results
 report_results > $out_dir/results.txt
