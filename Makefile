@@ -8,7 +8,7 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------------------
 
 THREADS ?= 8
-NUM_LANES ?= 4
+NUM_LANES ?= 2
 FLOW_DIR := build/flow
 STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -32,7 +32,7 @@ PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/timing_report.tcl constrain
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)
 
-.PHONY: flow synth synth-lanes2 floorplan pdn scan place picture check-floorplan early FORCE
+.PHONY: flow synth synth-lanes4 floorplan pdn scan place picture check-floorplan early FORCE
 
 flow: place picture check-floorplan
 

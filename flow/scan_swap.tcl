@@ -51,6 +51,36 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates from synthesis
+# Their test enables come tied low. scan_en opens them for shift, as scan_mode opens the
+# three root gates, whose SE the RTL already drives. A tie left with no load goes too.
+set opened 0
+set old_ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    if {[string match *u_icg [$inst getName]]} { continue }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net ne "NULL"} {
+        $test_enable disconnect
+        lappend old_ties $old_net
+    }
+    $test_enable connect $scan_enable
+    incr opened
+}
+foreach net [lsort -unique $old_ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $net
+    }
+}
+puts "SCAN opened $opened clock gates from synthesis to scan_en"
+
 global_connect
 
 # Tie nets kept as wired: repair would otherwise give every tied pin a buffer of its own.
