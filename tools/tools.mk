@@ -38,3 +38,6 @@ $(SCAN_DB): $(STAMPS)/scan.sum $(PDN_DB)
 $(PLACE_DEF): $(STAMPS)/place.sum $(SCAN_DB)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# Simulator for the four-state reset check
+RESET_X_SIM ?= poppy sim -f {files} --top {top}
