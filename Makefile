@@ -76,3 +76,32 @@ check-floorplan: $(PLACE_DEF)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: model-test cases-check bench mutants reset-x ci
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# The committed cases must be exactly what the model generates.
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/make_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
+
+reset-x:
+	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x
+
+# What every landing runs
+ci: model-test cases-check mutants reset-x flow early
