@@ -55,8 +55,16 @@ module fse_fill
   logic [NUM_STREAMS-1:0]      candidate;
   logic [NUM_STREAMS-1:0]      starving;
   logic                        decide;
+  logic [NUM_STREAMS-1:0]      winner;
   logic [2:0]                  choice;
+  logic [9:0]                  chosen_row;
 
+  logic                        select_valid;
+  logic [2:0]                  select_stream;
+  logic [9:0]                  select_row;
+  logic [7:0]                  select_pitch;
+  logic [10:0]                 select_width;
+  logic [27:0]                 select_base;
   logic                        product_valid;
   logic [2:0]                  product_stream;
   logic [13:0]                 product_low;
@@ -89,31 +97,39 @@ module fse_fill
   end
 
   // Scheduler
-  // One burst moves through decision, address and AR stages at a time, which is far more
-  // than the row rate needs.
+  // One burst moves through the decision, selection, address and AR stages at a time, which is
+  // far more than the row rate needs.
   assign candidate = request_valid & ~outstanding;
-  assign decide = (candidate != '0) && !take_valid && !product_valid && !ar_valid;
+  assign decide = (candidate != '0) && !take_valid && !select_valid && !product_valid && !ar_valid;
 
+  // Every pair of streams is compared at once: a starving stream beats one that is not, then
+  // the smaller margin wins, then the lower stream number.
   always_comb begin
-    logic       found;
-    logic [5:0] best;
     for (int s = 0; s < NUM_STREAMS; s++)
       starving[s] = candidate[s] && (waited[s] >= 3'(FILL_WINDOW));
-    found = 1'b0;
-    best = '1;
-    choice = '0;
-    if (starving != '0) begin
-      for (int s = NUM_STREAMS - 1; s >= 0; s--)
-        if (starving[s])
-          choice = 3'(s);
-    end else begin
-      for (int s = 0; s < NUM_STREAMS; s++) begin
-        if (candidate[s] && (!found || request_margin[s] < best)) begin
-          found = 1'b1;
-          best = request_margin[s];
-          choice = 3'(s);
+    for (int a = 0; a < NUM_STREAMS; a++) begin
+      winner[a] = candidate[a];
+      for (int b = 0; b < NUM_STREAMS; b++) begin
+        if (b != a) begin
+          logic [6:0] key_a;
+          logic [6:0] key_b;
+          logic       beats;
+          key_a = {!starving[a], request_margin[a]};
+          key_b = {!starving[b], request_margin[b]};
+          beats = (key_a < key_b) || (key_a == key_b && a < b);
+          if (candidate[b] && !beats)
+            winner[a] = 1'b0;
         end
       end
+    end
+  end
+
+  always_comb begin
+    choice = '0;
+    chosen_row = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      choice = choice | (3'(s) & {3{winner[s]}});
+      chosen_row = chosen_row | (request_row[s] & {10{winner[s]}});
     end
   end
 
@@ -127,14 +143,45 @@ module fse_fill
       take_valid <= decide;
       if (decide) begin
         take_stream <= choice;
-        for (int s = 0; s < NUM_STREAMS; s++)
-          if (choice == 3'(s))
-            take_row <= request_row[s];
+        take_row <= chosen_row;
         for (int s = 0; s < NUM_STREAMS; s++) begin
-          if (!candidate[s] || choice == 3'(s))
+          if (!candidate[s] || winner[s])
             waited[s] <= '0;
           else if (waited[s] < 3'(FILL_WINDOW))
             waited[s] <= waited[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Stream parameters
+  // The active set is launched on the core clock, so it is only selected here and registered on
+  // clk_half before any arithmetic, which keeps the core-to-half path short.
+  always_ff @(posedge clk_half) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select_stream <= '0;
+      select_row <= '0;
+      select_pitch <= '0;
+      select_width <= '0;
+      select_base <= '0;
+    end else begin
+      select_valid <= take_valid;
+      if (take_valid) begin
+        select_stream <= take_stream;
+        select_row <= take_row;
+        for (int k = 0; k < NUM_RINGS; k++) begin
+          if (take_stream[2:1] == 2'(k)) begin
+            if (take_stream[0]) begin
+              select_pitch <= cfg.ring[k].coarse_pitch;
+              select_width <= cfg.ring[k].width;
+              select_base <= cfg.ring[k].coarse_addr;
+            end else begin
+              select_pitch <= cfg.ring[k].base_pitch;
+              select_width <= cfg.ring[k].width;
+              select_base <= cfg.ring[k].base_addr;
+            end
+          end
         end
       end
     end
@@ -150,31 +197,14 @@ module fse_fill
       product_base <= '0;
       product_length <= '0;
     end else begin
-      product_valid <= take_valid;
-      if (take_valid) begin
-        logic [7:0]  pitch;
+      product_valid <= select_valid;
+      if (select_valid) begin
         logic [10:0] width;
-        logic [27:0] base;
-        pitch = '0;
-        width = '0;
-        base = '0;
-        for (int k = 0; k < NUM_RINGS; k++) begin
-          if (take_stream[2:1] == 2'(k)) begin
-            if (take_stream[0]) begin
-              pitch = cfg.ring[k].coarse_pitch;
-              width = (cfg.ring[k].width + 11'd1) >> 1;
-              base = cfg.ring[k].coarse_addr;
-            end else begin
-              pitch = cfg.ring[k].base_pitch;
-              width = cfg.ring[k].width;
-              base = cfg.ring[k].base_addr;
-            end
-          end
-        end
-        product_stream <= take_stream;
-        product_base <= base;
-        product_low <= take_row * pitch[3:0];
-        product_high <= take_row * pitch[7:4];
+        width = select_stream[0] ? (select_width + 11'd1) >> 1 : select_width;
+        product_stream <= select_stream;
+        product_base <= select_base;
+        product_low <= select_row * select_pitch[3:0];
+        product_high <= select_row * select_pitch[7:4];
         product_length <= 8'((width - 11'd1) >> 2);
       end
     end
@@ -273,7 +303,7 @@ module fse_fill
     end
   end
 
-  assign fill_busy = (outstanding != '0) || (request_valid != '0) || take_valid || product_valid || ar_valid
+  assign fill_busy = (outstanding != '0) || (request_valid != '0) || take_valid || select_valid || product_valid || ar_valid
                      || half_wr.valid || half_error;
 
   // Core capture

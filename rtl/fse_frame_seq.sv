@@ -67,6 +67,21 @@ module fse_frame_seq
   logic [NUM_STREAMS-1:0][9:0]        row0_cur;
   logic [NUM_STREAMS-1:0]             next0_offset;
   logic [NUM_STREAMS-1:0][1:0]        next1_offset;
+  logic [NUM_STREAMS-1:0][3:0]        compare_in_range;
+  logic [NUM_STREAMS-1:0][3:0]        compare_valid;
+  logic [NUM_STREAMS-1:0][3:0]        compare_present;
+  logic [NUM_STREAMS-1:0][3:0]        compare_free;
+  logic [11:0]                        y5;
+  logic [NUM_STREAMS-1:0][3:0]        slot_in_range;
+  logic [NUM_STREAMS-1:0][3:0]        slot_valid;
+  logic [NUM_STREAMS-1:0][3:0]        slot_present;
+  logic [NUM_STREAMS-1:0][3:0]        slot_free;
+  logic [NUM_STREAMS-1:0][1:0]        row0_low;
+  logic [NUM_STREAMS-1:0][7:0]        row0_upper;
+  logic [NUM_STREAMS-1:0][7:0]        row0_upper_next;
+  logic [NUM_STREAMS-1:0]             row1_step5;
+  logic [NUM_STREAMS-1:0]             next0_offset5;
+  logic [NUM_STREAMS-1:0][1:0]        next1_offset5;
   logic [NUM_STREAMS-1:0][9:0]        row_release;
   logic [NUM_STREAMS-1:0][7:0]        row0_upper_plus1;
   logic [NUM_STREAMS-1:0]             row1_step;
@@ -198,15 +213,70 @@ module fse_frame_seq
     end
   end
 
-  // Stage 4: slot lookup
+  // Stage 4: slot compare
   // Target row v0 + i lives in slot (v0 + i) mod 4, so every slot is compared once with its own
-  // target and the results are then put in row order.
+  // target. The release test runs on the same slot state and acts on it directly.
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      logic [3:0] slot_valid;
-      logic [3:0] slot_present;
-      logic [3:0] slot_free;
-      logic [3:0] slot_in_range;
+      for (int j = 0; j < 4; j++) begin
+        logic       wraps;
+        logic [9:0] target;
+        logic       match;
+        wraps = 2'(j) < row0_cur[s][1:0];
+        target = wraps ? {row0_upper_plus1[s], 2'(j)} : {row0_cur[s][9:2], 2'(j)};
+        match = (slot[s][j].row == target);
+        compare_in_range[s][j] = (target <= last_row[s]) && !(wraps && row0_upper_plus1[s] == '0);
+        compare_valid[s][j] = compare_in_range[s][j] && match && (slot[s][j].state == SLOT_VALID);
+        compare_present[s][j] = compare_in_range[s][j] && match && (slot[s][j].state != SLOT_FREE);
+        compare_free[s][j] = (slot[s][j].state == SLOT_FREE);
+      end
+
+      // Release: row below v0 of the release row and no read of the slot queued in its bank
+      for (int j = 0; j < 4; j++) begin
+        logic busy;
+        if (s % 2 == 0)
+          busy = pending[6 * (s / 2) + j][0];
+        else
+          busy = pending[6 * (s / 2) + 4 + (j % 2)][j / 2];
+        release_slot[s][j] = (slot[s][j].state == SLOT_VALID) && (slot[s][j].row < row_release[s]) && !busy;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      y5 <= '0;
+      slot_in_range <= '0;
+      slot_valid <= '0;
+      slot_present <= '0;
+      slot_free <= '0;
+      row0_low <= '0;
+      row0_upper <= '0;
+      row0_upper_next <= '0;
+      row1_step5 <= '0;
+      next0_offset5 <= '0;
+      next1_offset5 <= '0;
+    end else begin
+      y5 <= y4;
+      slot_in_range <= compare_in_range;
+      slot_valid <= compare_valid;
+      slot_present <= compare_present;
+      slot_free <= compare_free;
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        row0_low[s] <= row0_cur[s][1:0];
+        row0_upper[s] <= row0_cur[s][9:2];
+        row0_upper_next[s] <= row0_upper_plus1[s];
+      end
+      row1_step5 <= row1_step;
+      next0_offset5 <= next0_offset;
+      next1_offset5 <= next1_offset;
+    end
+  end
+
+  // Stage 5: rows in order from v0, readiness, next fetch and margin
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      logic [3:0][9:0] row_target;
       logic [3:0] valid;
       logic [3:0] missing;
       logic [3:0] absent;
@@ -215,32 +285,20 @@ module fse_frame_seq
       logic       found_margin;
       logic [1:0] first_missing;
 
-      for (int j = 0; j < 4; j++) begin
-        logic       wraps;
-        logic [9:0] target;
-        logic       match;
-        wraps = 2'(j) < row0_cur[s][1:0];
-        target = wraps ? {row0_upper_plus1[s], 2'(j)} : {row0_cur[s][9:2], 2'(j)};
-        slot_in_range[j] = (target <= last_row[s]) && !(wraps && row0_upper_plus1[s] == '0);
-        match = (slot[s][j].row == target);
-        slot_valid[j] = slot_in_range[j] && match && (slot[s][j].state == SLOT_VALID);
-        slot_present[j] = slot_in_range[j] && match && (slot[s][j].state != SLOT_FREE);
-        slot_free[j] = (slot[s][j].state == SLOT_FREE);
-      end
-
       // Until the selector starts, only rows v0 and v1 are fetched, so the prefetch of every
       // stream finishes before any stream takes bandwidth for its later rows.
       for (int i = 0; i < 4; i++) begin
         logic [1:0] index;
-        index = row0_cur[s][1:0] + 2'(i);
-        valid[i] = slot_valid[index];
-        missing[i] = slot_in_range[index] && !slot_valid[index];
-        absent[i] = slot_in_range[index] && !slot_present[index] && (started || i <= int'(row1_step[s]));
-        free[i] = slot_free[index];
+        index = row0_low[s] + 2'(i);
+        row_target[i] = {(index < row0_low[s]) ? row0_upper_next[s] : row0_upper[s], index};
+        valid[i] = slot_valid[s][index];
+        missing[i] = slot_in_range[s][index] && !slot_valid[s][index];
+        absent[i] = slot_in_range[s][index] && !slot_present[s][index] && (started || i <= int'(row1_step5[s]));
+        free[i] = slot_free[s][index];
       end
 
-      stream_ready_cur[s] = valid[0] && valid[2'(row1_step[s])];
-      stream_ready_next[s] = valid[2'(next0_offset[s])] && valid[next1_offset[s]];
+      stream_ready_cur[s] = valid[0] && valid[2'(row1_step5[s])];
+      stream_ready_next[s] = valid[2'(next0_offset5[s])] && valid[next1_offset5[s]];
 
       want_fetch[s] = 1'b0;
       want_row[s] = '0;
@@ -249,7 +307,7 @@ module fse_frame_seq
         if (absent[i] && !found_fetch) begin
           found_fetch = 1'b1;
           want_fetch[s] = free[i];
-          want_row[s] = row0_cur[s] + 10'(i);
+          want_row[s] = row_target[i];
         end
       end
 
@@ -264,20 +322,10 @@ module fse_frame_seq
       end
       if (!found_margin)
         want_margin[s] = MARGIN_FULL;
-      else if (first_missing <= 2'(row1_step[s]))
+      else if (first_missing <= 2'(row1_step5[s]))
         want_margin[s] = '0;
       else
-        want_margin[s] = ((6'(first_missing) - 6'(row1_step[s])) << stream_level(s)) - 6'd1;
-
-      // Release: row below v0 of the release row and no read of the slot queued in its bank
-      for (int j = 0; j < 4; j++) begin
-        logic busy;
-        if (s % 2 == 0)
-          busy = pending[6 * (s / 2) + j][0];
-        else
-          busy = pending[6 * (s / 2) + 4 + (j % 2)][j / 2];
-        release_slot[s][j] = (slot[s][j].state == SLOT_VALID) && (slot[s][j].row < row_release[s]) && !busy;
-      end
+        want_margin[s] = ((6'(first_missing) - 6'(row1_step5[s])) << stream_level(s)) - 6'd1;
     end
   end
 
@@ -300,7 +348,7 @@ module fse_frame_seq
       fetch_margin <= '0;
       urgent <= '0;
     end else begin
-      ready_y <= y4;
+      ready_y <= y5;
       for (int k = 0; k < NUM_RINGS; k++) begin
         ready_cur[k] <= started && stream_ready_cur[2 * k] && stream_ready_cur[2 * k + 1];
         ready_next[k] <= started && stream_ready_next[2 * k] && stream_ready_next[2 * k + 1];

@@ -32,7 +32,7 @@ module fse_packer
   output logic                                  stream_valid
 );
 
-  localparam int LANE_BITS = 2;
+  localparam int LANE_BITS = (NUM_LANES > 2) ? 2 : 1;
 
   typedef struct packed {
     logic                 last;
@@ -52,6 +52,8 @@ module fse_packer
   logic [9:0]           last_x;
   logic [11:0]          last_row;
   logic                 pop;
+  logic                 lane_valid;
+  logic [QUAD_BITS-1:0] lane_data;
   logic                 quad_reg_valid;
   quad_t                quad_reg;
 
@@ -83,7 +85,18 @@ module fse_packer
   logic [255:0]         macro_wdata;
 
   // Run order
-  assign pop = quad_load_enable && active && room && quad_valid[run_lane];
+  always_comb begin
+    lane_valid = 1'b0;
+    lane_data = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (run_lane == LANE_BITS'(l)) begin
+        lane_valid = quad_valid[l];
+        lane_data = quad_data[l];
+      end
+    end
+  end
+
+  assign pop = quad_load_enable && active && room && lane_valid;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++)
@@ -132,7 +145,7 @@ module fse_packer
     end else if (quad_load_enable) begin
       quad_reg_valid <= pop;
       if (pop) begin
-        quad_reg.data <= quad_data[run_lane];
+        quad_reg.data <= lane_data;
         quad_reg.sof <= (quad_x == '0) && (row == '0);
         quad_reg.eol <= (quad_x == last_x);
         quad_reg.last <= (quad_x == last_x) && (row == last_row);
