@@ -27,7 +27,7 @@ SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py constraints/fse_func.sdc c
 FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
 PDN_INPUTS := $(LAYOUT_COMMON) flow/pdn.tcl
 SCAN_INPUTS := $(LAYOUT_COMMON) flow/scan_swap.tcl
-PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
 
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)

@@ -10,6 +10,9 @@ set_dont_use $dont_use
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Scan chains
+source flow/scan_stitch.tcl
+
 # Port buffers, electrical repair and setup repair
 estimate_parasitics -placement
 buffer_ports
