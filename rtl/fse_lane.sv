@@ -294,9 +294,17 @@ module fse_lane
     end
   end
 
+  // Quad assembly
+  // Each position is written with a constant part-select: one tool misread the variable
+  // part-select into the two-dimensional FIFO and kept only the first pixel.
   always_ff @(posedge clk) begin
     if (pixel_valid[PIPE_DEPTH-1]) begin
-      quad_fifo[quad_write][PIXEL_BITS*pixel_position+:PIXEL_BITS] <= pixel;
+      case (pixel_position)
+        2'd0: quad_fifo[quad_write][0*PIXEL_BITS+:PIXEL_BITS] <= pixel;
+        2'd1: quad_fifo[quad_write][1*PIXEL_BITS+:PIXEL_BITS] <= pixel;
+        2'd2: quad_fifo[quad_write][2*PIXEL_BITS+:PIXEL_BITS] <= pixel;
+        default: quad_fifo[quad_write][3*PIXEL_BITS+:PIXEL_BITS] <= pixel;
+      endcase
     end
   end
 

@@ -9,8 +9,8 @@ module fse_tb;
   realtime period_ns = 0.74074;
   logic clk_core = 0;
   logic clk_apb = 0;
-  logic rst_core_n = 0;
-  logic rst_apb_n = 0;
+  logic rst_core_n = 1;
+  logic rst_apb_n = 1;
   logic disp_vsync = 0;
   logic div_sync;
   logic half_edge;
@@ -199,6 +199,16 @@ module fse_tb;
     end
     $finish;
   endtask
+
+  // Power-on reset
+  // Both resets fall just after time zero, ahead of the first clock edge. A simulator
+  // starts its variables without an event, so a reset that is low from time zero would
+  // never reach the asynchronous flops of a random start state.
+  initial begin
+    #(0.01);
+    rst_core_n = 0;
+    rst_apb_n = 0;
+  end
 
   // Clocks: clk_core from +period_ns, clk_apb at 10 ns with a random phase
   initial begin
