@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty of each clock; before the clock tree the clocks are ideal. The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS core
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - first synthesis, four lanes
+     - 0eaf675
+     - synthesis
+     - 174,647
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54,116
+     - synthesis_lanes.rst
+   * - synthesis with clock gating, two and four lanes
+     - 0ae11fe
+     - synthesis
+     - 67,437 / 119,597
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synthesis_lanes.rst
+   * - first placement, two lanes
+     - 0ae11fe
+     - placement
+     - 67,437
+     - +7.5
+     - 0
+     - +16.7 (ideal clocks)
+     - 0.0996 (placer)
+     - n/a
+     - 42,255 cells
+     - placement_first.rst
