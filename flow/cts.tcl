@@ -1,0 +1,153 @@
+# Clock tree and repair after it
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $build/place/fse_place.odb
+
+# Supply pins of cells added since the grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+# The platform prices clock wire at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set clock_buffer BUFx12_ASAP7_75t_SL
+
+# Tree nets on upper layers; register leaves keep the signal layers.
+set_routing_layers -clock M5-M7
+
+proc row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} { return $row }
+    }
+    error "no row at $x $y"
+}
+
+# Root gates at the die centre
+# They stand side by side on one row, half, core and quarter from west to east.
+set roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_gate_(core|half|quarter).u_icg$} [$inst getName] -> domain]} {
+        dict set roots $domain $inst
+    }
+}
+if {[dict size $roots] != 3} { error "expected three root clock gates, found [dict keys $roots]" }
+set row [row_at $centre_x $centre_y]
+set row_box [$row getBBox]
+set gate_width [[[dict get $roots core] getMaster] getWidth]
+set span [expr {3 * $gate_width}]
+set x [expr {[$row_box xMin] + (($centre_x - $span / 2 - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+# Step east past any tap cell in the way.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMax] > $x && [$box xMin] < $x + $span} {
+        set x [$box xMax]
+    }
+}
+foreach domain {half core quarter} {
+    set inst [dict get $roots $domain]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus LOCKED
+    set x [expr {$x + $gate_width}]
+}
+
+# Shared trunk from the west port to the root gates
+# Two buffers at even steps along the port's row band; the last one stands next to the gates.
+set port [$block findBTerm clk_core]
+set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+set trunk_loads {}
+foreach domain {half core quarter} {
+    lappend trunk_loads [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == CLK"]
+}
+set trunk_stages 2
+set trunk {}
+for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
+    set x_um [expr {double($centre_x) / $dbu * $stage / ($trunk_stages + 0.2)}]
+    set y_um [expr {(double($port_y) + ($centre_y - $port_y) * $stage / $trunk_stages) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $trunk_loads \
+        -location [list $x_um $y_um] -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+    set trunk [linsert $trunk 0 $buffer]
+    set trunk_loads [get_pins -of_objects $buffer -filter "direction == input"]
+}
+detailed_placement
+dict for {domain inst} $roots { $inst setDoNotTouch 1 }
+foreach buffer $trunk {
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    $net setDoNotTouch 1
+    puts [format "CTS trunk %s at %.2f %.2f drives %s" [$inst getName] \
+        [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$net getName]]
+}
+
+# Trees
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 40 \
+    -apply_ndr none -no_gate_clones -no_inverters
+
+# APB root delay
+# In shift mode clk_scan drives both ports, and the APB registers feed core registers through
+# the configuration crossing. A chain ahead of the APB tree brings its insertion delay up to the
+# core trees', so those paths need no hold buffers. In functional mode the crossing is asynchronous.
+set apb_root [get_pins -of_objects [get_nets clk_apb] -filter "direction == input"]
+set apb_port [$block findBTerm clk_apb]
+set apb_y [expr {([[$apb_port getBBox] yMin] + [[$apb_port getBBox] yMax]) / 2.0 / $dbu}]
+set apb_delay_stages 8
+for {set stage 1} {$stage <= $apb_delay_stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $apb_root \
+        -location [list [expr {4.0 + $stage}] $apb_y] -buffer_name clk_apb_delay_$stage -net_name clk_apb_delay_$stage]
+    set apb_root [get_pins -of_objects $buffer -filter "direction == input"]
+}
+detailed_placement
+
+# SRAM clock pins
+# The tree builder gives each macro a leaf buffer of its own inside the register tree, so
+# macros and their registers are balanced together. A macro straight on a tree net would not be.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
+    puts "CTS macro [$inst getName] on [$net getName] from $driver, [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
+write_db $build/cts/fse_cts_tree.odb
+
+# Constraints again, with propagated clocks and port delays from the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+set report_dir $build/cts
+file mkdir $report_dir/tree
+report_clock_skew -corner ss > $report_dir/tree/skew.txt
+report_clock_skew -corner ff -hold >> $report_dir/tree/skew.txt
+set report_dir $build/cts/tree
+source flow/timing_report.tcl
+set report_dir $build/cts
+
+# Repair at both corners: setup at SS, hold at FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/timing_report.tcl
+report_clock_skew -corner ss > $report_dir/skew.txt
+report_clock_skew -corner ff >> $report_dir/skew.txt
+report_design_area
+
+write_db $build/cts/fse_cts.odb
