@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Clock insertion, skew and crossing skew of the layout at SS and FF in each mode, against the specification."""
+
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = "scripts/clock_report.tcl"
+
+# Limits of the specification (ps)
+INSERTION_LIMIT = {"core_always_on": 380.0, "core_gated": 380.0, "half": 450.0, "quarter": 450.0, "apb": None}
+SKEW_LIMIT = 60.0
+CROSSING_LIMIT = 60.0
+DOMAINS = list(INSERTION_LIMIT)
+CROSSINGS = [("clk_core", "clk_half"), ("clk_half", "clk_core"), ("clk_core", "clk_quarter"), ("clk_quarter", "clk_core")]
+SECTIONS = ["[insertion]", "[crossings]", "[slew]", "[end]"]
+
+
+def is_routed(def_path):
+    with open(def_path) as handle:
+        for line in handle:
+            if "+ ROUTED" in line or "NEW M" in line:
+                return True
+    return False
+
+
+def parasitics_for(corner, args):
+    if args.spef_dir:
+        found = sorted(glob.glob(os.path.join(args.spef_dir, f"*{corner}*.spef")))
+        if len(found) != 1:
+            raise FileNotFoundError(f"expected one SPEF for corner {corner} in {args.spef_dir}, found {len(found)}")
+        return found[0]
+    if args.parasitics != "auto":
+        return args.parasitics
+    return "extract" if is_routed(args.def_path) else "estimate"
+
+
+def run_session(corner, mode, args):
+    stem = os.path.join(args.out, f"{corner}_{mode}")
+    env = dict(os.environ, CLOCK_DEF=args.def_path, CLOCK_CORNER=corner, CLOCK_MODE=mode,
+               CLOCK_REPORT=stem + ".txt", CLOCK_PARASITICS=parasitics_for(corner, args),
+               FSE_THREADS=str(args.threads), CLOCK_IDEAL="1" if args.ideal else "0")
+    if os.path.exists(stem + ".txt"):
+        os.remove(stem + ".txt")
+    command = [args.openroad, "-no_splash", "-threads", str(args.threads), "-exit", SCRIPT]
+    with open(stem + ".log", "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        try:
+            code = subprocess.run(command, cwd=ROOT, env=env, stdout=log, stderr=subprocess.STDOUT,
+                                  timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = f"timed out after {args.timeout} s"
+    return corner, mode, code, stem
+
+
+def parse_report(path):
+    """Return the session's figures, or raise ValueError on a missing section or an unread line."""
+    if not os.path.exists(path):
+        raise ValueError("no report")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for section in SECTIONS:
+        if section not in lines:
+            raise ValueError(f"no {section} section")
+    figures = {"domains": {}, "crossings": {}, "slew": None, "session": lines[0] if lines else ""}
+    for line in lines:
+        words = line.split()
+        if not words or line.startswith("[") or words[0] == "session":
+            continue
+        if words[0] in ("unparsed", "no_arrival"):
+            raise ValueError(line)
+        if words[0] == "sinks":
+            if int(words[5]) != 0:
+                raise ValueError(f"{words[5]} register clock pins are not reached from a clock port")
+        elif words[0] == "domain":
+            fields = dict(zip(words[2::2], words[3::2]))
+            figures["domains"][words[1]] = fields
+        elif words[0] == "crossing":
+            if words[3] == "absent":
+                figures["crossings"][(words[1], words[2])] = None
+            else:
+                fields = dict(zip(words[4::2], words[5::2]))
+                fields["path"] = " ".join(words[words.index("path") + 1:])
+                figures["crossings"].setdefault((words[1], words[2]), {})[words[3]] = fields
+        elif words[0] == "slew":
+            figures["slew"] = dict(zip(words[1::2], words[2::2]))
+        else:
+            raise ValueError(f"unread line: {line}")
+    missing = [domain for domain in DOMAINS if domain not in figures["domains"]]
+    if missing:
+        raise ValueError("no figures for " + ", ".join(missing))
+    return figures
+
+
+def judge(corner, mode, figures, verdicts, lines):
+    def line(name, value, limit, note=""):
+        over = limit is not None and value > limit
+        limit_text = f"limit {limit:.0f}" if limit is not None else "no limit"
+        lines.append(f"clock {corner} {mode} {name} {value:.1f} ps {limit_text} {'FAIL' if over else 'pass'}{note}")
+        if over:
+            verdicts.append(f"{corner} {mode} {name}")
+
+    for domain in DOMAINS:
+        fields = figures["domains"][domain]
+        if int(fields["sinks"]) == 0:
+            lines.append(f"clock {corner} {mode} {domain}: no sinks")
+            verdicts.append(f"{corner} {mode} {domain} has no sinks")
+            continue
+        line(f"insertion_max {domain}", float(fields["insertion_max_ps"]), INSERTION_LIMIT[domain],
+             f" (min {float(fields['insertion_min_ps']):.1f}, {fields['sinks']} sinks, latest {fields['latest']})")
+        line(f"skew {domain}", float(fields["skew_ps"]), SKEW_LIMIT)
+    for launch, capture in CROSSINGS:
+        sides = figures["crossings"].get((launch, capture))
+        if sides is None:
+            # Scan shift has one clock, so it has no such crossing.
+            lines.append(f"clock {corner} {mode} crossing {launch}->{capture}: clocks absent in this mode")
+            if mode == "func":
+                verdicts.append(f"{corner} {mode} crossing {launch}->{capture} absent")
+            continue
+        for side, check in (("max", "setup"), ("min", "hold")):
+            fields = sides.get(side)
+            if fields is None:
+                verdicts.append(f"{corner} {mode} crossing {launch}->{capture} {side} missing")
+                continue
+            if int(fields["paths"]) == 0:
+                lines.append(f"clock {corner} {mode} crossing {launch}->{capture} {check}: no paths")
+                verdicts.append(f"{corner} {mode} crossing {launch}->{capture} {check} has no paths")
+                continue
+            line(f"crossing_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), CROSSING_LIMIT,
+                 f" ({fields['paths']} paths, worst {fields['path']})")
+    slew = figures["slew"]
+    if slew is None:
+        verdicts.append(f"{corner} {mode} slew missing")
+    elif slew["limit_ps"] == "none":
+        lines.append(f"clock {corner} {mode} clock_pin_slew {float(slew['worst_ps']):.1f} ps over {slew['pins']} tree pins,"
+                     " no clock-path max transition in the SDC")
+    else:
+        line("clock_pin_slew", float(slew["worst_ps"]), float(slew["limit_ps"]), f" ({slew['over']} pins over)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", default="build/flow/final/fse_final.def")
+    parser.add_argument("--parasitics", default="auto", choices=["auto", "estimate", "extract"],
+                        help="auto extracts a routed DEF and estimates a placed one")
+    parser.add_argument("--spef-dir", help="folder with one SPEF for each corner, named after it")
+    parser.add_argument("--ideal", action="store_true", help="ideal clocks, for a layout without a tree; never passes")
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--reports", action="store_true", help="judge the reports already in --out, without running")
+    parser.add_argument("--out", default="build/own/clocks")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    failures = []
+    lines = []
+    inputs = [SCRIPT, "flow/settings.tcl"] + [f"constraints/fse_{mode}.sdc" for mode in args.modes]
+    if not args.reports:
+        inputs.append(args.def_path)
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if args.spef_dir and not os.path.isdir(args.spef_dir):
+        missing.append(args.spef_dir)
+    if missing:
+        print("missing input: " + " ".join(missing))
+        print("CLOCKS FAIL")
+        return 1
+    os.makedirs(args.out, exist_ok=True)
+
+    sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
+    if not args.reports:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            runs = list(pool.map(lambda session: run_session(*session, args), sessions))
+        for corner, mode, code, stem in runs:
+            if code != 0:
+                failures.append(f"{corner} {mode} session ended with {code} (log {stem}.log)")
+
+    results = {}
+    for corner, mode in sessions:
+        path = os.path.join(args.out, f"{corner}_{mode}.txt")
+        try:
+            figures = parse_report(path)
+        except ValueError as error:
+            failures.append(f"{corner} {mode} report {path}: {error}")
+            continue
+        lines.append(f"clock {corner} {mode}: {figures['session']}")
+        judge(corner, mode, figures, failures, lines)
+        if "clocks ideal" in figures["session"]:
+            failures.append(f"{corner} {mode} clocks are ideal")
+        results[f"{corner}_{mode}"] = {
+            "session": figures["session"], "domains": figures["domains"], "slew": figures["slew"],
+            "crossings": {f"{launch}->{capture}": sides for (launch, capture), sides in figures["crossings"].items()}}
+
+    for line in lines:
+        print(line)
+    with open(os.path.join(args.out, "clocks.json"), "w") as handle:
+        json.dump({"results": results, "failures": failures}, handle, indent=1)
+    if failures:
+        print(f"CLOCKS FAIL: {len(failures)} items: " + "; ".join(failures))
+        return 1
+    print("CLOCKS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
