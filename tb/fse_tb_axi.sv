@@ -74,6 +74,9 @@ module fse_tb_axi (
   logic [63:0] previous_ports;
   logic [63:0] ports_now;
   bit          reset_fell = 0;
+  bit          reset_low = 0;
+  int          reset_settle = 0;
+  bit          reset_seen = 0;
   bit          checking = 0;
   longint      rready_from = 0;
   longint      cycles = 0;
@@ -118,8 +121,22 @@ module fse_tb_axi (
   end
 
   // Sample the manager's outputs mid-cycle and check that they change only at half edges
+  // This process reads rst_core_n itself, because the bench may move the reset exactly at a
+  // falling clk_core edge, where a process on the reset's own edge could run before or after it.
+  // Checks start at the first reset release, and the two samples after a reset falls are exempt
+  // while the forced outputs settle.
   always @(negedge clk_core) begin
+    bit reset_now;
     cycles++;
+    reset_now = rst_core_n !== 1'b1;
+    if (reset_fell || (reset_now && !reset_low))
+      reset_settle = 2;
+    if (reset_now) begin
+      rready_from = cycles + 12;
+      reset_seen = 1;
+    end else if (reset_seen) begin
+      checking = 1;
+    end
     sample_arvalid = arvalid;
     sample_araddr = araddr;
     sample_arlen = arlen;
@@ -131,21 +148,18 @@ module fse_tb_axi (
     sample_rready = rready;
     ports_now = {sample_arvalid, sample_araddr, sample_arlen, sample_arsize, sample_arburst,
                  sample_arid, sample_arcache, sample_arprot, sample_rready};
-    if (checking && !reset_fell && !last_half && ports_now !== previous_ports)
+    if (checking && reset_settle == 0 && !last_half && ports_now !== previous_ports)
       fail($sformatf("AXI manager outputs changed off the neighbours' half edge (arvalid %b rready %b)",
                      sample_arvalid, sample_rready));
-    if (checking && rst_core_n && cycles > rready_from && sample_rready !== 1'b1)
+    if (checking && !reset_now && cycles > rready_from && sample_rready !== 1'b1)
       fail("rready low out of reset");
     if ($isunknown(ports_now) && checking)
       fail("unknown value on the AXI manager outputs");
     previous_ports = ports_now;
+    reset_low = reset_now;
     reset_fell = 0;
-  end
-
-  // Judge nothing before the first reset has acted
-  always @(posedge rst_core_n) begin
-    rready_from = cycles + 12;
-    checking = 1;
+    if (reset_settle > 0)
+      reset_settle--;
   end
 
   task automatic accept_address();

@@ -57,6 +57,8 @@ module fse_tb_sink (
   bit           holding = 0;
   logic [122:0] held_ports;
   bit           reset_fell = 0;
+  bit           reset_low = 0;
+  int           reset_settle = 0;
   bit           checking = 0;
   int           stall_left = 0;
 
@@ -119,24 +121,31 @@ module fse_tb_sink (
     holding = 0;
   end
 
-  always @(posedge rst_core_n) begin
-    checking = 1;
-  end
-
   // Mid-cycle samples, the phase of every change and the hold rule
+  // As in the AXI subordinate, the sampler reads the reset level itself and exempts the two
+  // samples after the reset falls.
   always @(negedge clk_core) begin
+    bit reset_now;
+    reset_now = rst_core_n !== 1'b1;
+    if (reset_fell || (reset_now && !reset_low))
+      reset_settle = 2;
+    if (!reset_now && reset_low)
+      checking = 1;
     sample_valid = pix_valid;
     sample_data = pix_data;
     sample_sof = pix_sof;
     sample_eol = pix_eol;
     ports_now = {sample_valid, sample_sof, sample_eol, sample_data};
-    if (checking && !reset_fell && !last_quarter && ports_now !== previous_ports)
+    if (checking && reset_settle == 0 && !last_quarter && ports_now !== previous_ports)
       fail($sformatf("pixel stream changed off the neighbours' quarter edge (valid %b)", sample_valid));
-    if (holding && !reset_fell && ports_now !== held_ports)
+    if (holding && reset_settle == 0 && ports_now !== held_ports)
       fail($sformatf("pixel stream changed while stalled: valid %b sof %b eol %b data %030x, held %030x",
                      sample_valid, sample_sof, sample_eol, sample_data, held_ports[119:0]));
     previous_ports = ports_now;
+    reset_low = reset_now;
     reset_fell = 0;
+    if (reset_settle > 0)
+      reset_settle--;
   end
 
   task automatic accept();
