@@ -23,11 +23,11 @@ SECTIONS = ["[insertion]", "[crossings]", "[slew]", "[end]"]
 
 
 def is_routed(def_path):
+    """True when the signal nets carry wires; the supply grid alone does not count."""
     with open(def_path) as handle:
-        for line in handle:
-            if "+ ROUTED" in line or "NEW M" in line:
-                return True
-    return False
+        text = handle.read()
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    return bool(nets and re.search(r"\+ ROUTED|\bNEW M\d", nets.group(1)))
 
 
 def parasitics_for(corner, args):

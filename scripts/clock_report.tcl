@@ -17,7 +17,8 @@ foreach lef $macro_lefs { read_lef $lef }
 set corner_name [dict get {ss SS ff FF tt TT} $corner]
 foreach group {INVBUF SIMPLE AO OA SEQ} {
     foreach vt {LVT SLVT RVT} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_*.lib*]
+        # The kit ships two SIMPLE RVT views at FF; the older one matches the other groups.
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_*.lib*]] 0]
     }
 }
 # The SRAMs have one typical view, used at every corner.
@@ -29,6 +30,10 @@ read_def $def
 if {!$ideal} { set ::clock_tree_built 1 }
 read_sdc constraints/fse_$mode.sdc
 if {!$ideal} { set_propagated_clock [all_clocks] }
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which would leave
+# every gated sink of the shift mode without an arrival. The test controls are left free here instead,
+# so the trees are timed as built. Only clock arrivals and slews are read in this session.
+if {$mode eq "shift"} { unset_case_analysis [get_ports {scan_mode scan_en}] }
 
 # Parasitics
 switch -glob -- $parasitics {

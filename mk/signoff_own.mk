@@ -1,0 +1,43 @@
+# Targets that sign-off does not measure: clocks by domain and crossing, idle power and Vt mix
+
+OWN_DEF ?= build/flow/final/fse_final.def
+OWN_DIR := build/own
+OWN_THREADS ?= 4
+# Sessions of the clock report that run side by side, each with OWN_THREADS / OWN_JOBS threads
+OWN_JOBS ?= 2
+
+.PHONY: own-check own-clocks own-power own-vt own-check-selftest
+
+own-check:
+	$(MAKE) -k own-vt own-clocks own-power
+
+own-clocks:
+	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks \
+	    --jobs $(OWN_JOBS) --threads $$(( $(OWN_THREADS) / $(OWN_JOBS) ))
+
+own-power:
+	python3 scripts/power_idle.py --def $(OWN_DEF) --out $(OWN_DIR)/power --threads $(OWN_THREADS)
+
+own-vt:
+	python3 scripts/vt_mix.py $(OWN_DEF) --report $(OWN_DIR)/vt_mix.json
+
+# Each script must fail on a bad input, for the stated reason.
+# The clock and power cases reuse the reports of own-clocks and own-power, which must have run.
+SELFTEST := $(OWN_DIR)/selftest
+expect_failure = if $(1) > $(SELFTEST)/$(2).txt 2>&1; then echo "$(2): passed a bad input"; exit 1; fi; \
+	grep -q $(3) $(SELFTEST)/$(2).txt || { echo "$(2): failed for another reason"; cat $(SELFTEST)/$(2).txt; exit 1; }; \
+	echo "$(2): failed as it must"
+
+own-check-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/clocks
+	@$(call expect_failure,python3 scripts/vt_mix.py $(SELFTEST)/absent.def,vt_missing,"missing input")
+	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(OWN_DEF) > $(SELFTEST)/all_slvt.def
+	@$(call expect_failure,python3 scripts/vt_mix.py $(SELFTEST)/all_slvt.def,vt_over,"SLVT share over the limit")
+	@$(call expect_failure,python3 scripts/clock_report.py --def $(SELFTEST)/absent.def,clocks_missing,"missing input")
+	@test -f $(OWN_DIR)/clocks/ss_func.txt || { echo "run make own-clocks first"; exit 1; }
+	@grep -v '^crossing \|^\[crossings\]' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_crossings,"no \[crossings\] section")
+	@sed 's/^\(domain core_gated .*insertion_max_ps\) [0-9.]*/\1 999.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_over,"insertion_max core_gated")
+	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")
+	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_DIR)/power --swap-windows --threads $(OWN_THREADS),power_swapped,"idle power over the limit")
