@@ -41,3 +41,65 @@ $(PLACE_DEF): $(STAMPS)/place.sum $(SCAN_DB)
 
 # Simulator for the four-state reset check
 RESET_X_SIM ?= poppy sim -f {files} --top {top}
+
+# Netlist of the last layout stage
+# The scan shift and the equivalence check read it. Taps and fill have no function and stay out.
+LAST_DB ?= $(PLACE_DB)
+LAST_DB_TARGET ?= $(PLACE_DEF)
+SCAN_CHECK_DIR := build/scan-check
+LAYOUT_NETLIST := $(SCAN_CHECK_DIR)/fse_layout.v
+
+$(LAYOUT_NETLIST): $(LAST_DB_TARGET)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $(LAST_DB) $@ \
+	    | $(LAYOUT_RUN) -log $(@D)/netlist.log /dev/stdin > /dev/null
+
+# Cell libraries of the flow, for models and the equivalence check
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,LVT SLVT,\
+    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
+
+# Simulation models of the cells without delays
+# Clock gates get none from the libraries, so the shift uses the project's own (sim/models).
+CELL_MODELS := $(SCAN_CHECK_DIR)/cells.v
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) models $(addprefix --lib ,$(CELL_LIBS)) -o $@ > $(@D)/models.log 2>&1 \
+	    || { tail -5 $(@D)/models.log; exit 1; }
+
+# Simulator for the scan shift
+SCAN_SHIFT_SIM ?= poppy sim -f {files} --top {top}
+
+# Equivalence of the last layout netlist with the RTL
+# eqcheck refuses paths through a symbolic link (build is one) and inputs in its working folder,
+# so it runs in the real folder with its inputs one folder below. scan_out is taken off both sides
+# and scan_en is held low, so the chains are compared in functional mode only.
+EQCHECK_TOOL ?= eqcheck
+EQCHECK_DIR = $(realpath build)/eqcheck
+EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
+
+.PHONY: eqcheck eqcheck-broken
+
+eqcheck: $(EQCHECK_NETLIST)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	@test -n "$(realpath build)" || { echo "no build folder"; exit 1; }
+	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/exit && mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH_TOOL) ref --top fse_top -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/prepare.py --netlist $(EQCHECK_NETLIST) --out $(EQCHECK_DIR)/in/net.v \
+	    --remove-port scan_out --template tools/eqcheck/fse.yaml --job $(EQCHECK_DIR)/job.yaml \
+	    --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
+	cd $(EQCHECK_DIR) && $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	    echo $$status > $(EQCHECK_DIR)/exit; grep -h "Verdict" $(EQCHECK_DIR)/run.log; \
+	    echo "eqcheck exit $$status"; exit $$status
+
+# The same job on a copy in which two output bits trade drivers must end as not equivalent (exit 1).
+eqcheck-broken: $(LAYOUT_NETLIST)
+	python3 tools/eqcheck/swap_outputs.py --netlist $(LAYOUT_NETLIST) --out $(SCAN_CHECK_DIR)/swapped.v
+	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(SCAN_CHECK_DIR)/swapped.v
+	@status=$$(cat $(EQCHECK_DIR)/exit 2>/dev/null); \
+	    if [ "$$status" = 1 ]; then echo "swapped outputs caught (exit 1)"; \
+	    else echo "swapped outputs NOT caught (exit $${status:-none})"; exit 1; fi
