@@ -83,7 +83,7 @@ early: $(PLACE_DEF)
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model-test cases-check bench mutants reset-x ci
+.PHONY: model-test cases-check bench mutants reset-x scan-shift scan-shift-broken ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -102,6 +102,17 @@ mutants:
 
 reset-x:
 	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x
+
+# Scan shift through every chain of the last layout netlist, and once through a broken copy
+SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
+SCAN_SHIFT = SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" python3 scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) \
+    --chains $(SCAN_CHAINS) --models $(CELL_MODELS) $(wildcard sim/models/*.v) --build-dir $(SCAN_CHECK_DIR)
+
+scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(SCAN_SHIFT)
+
+scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
 ci: model-test cases-check mutants reset-x flow early
