@@ -30,7 +30,12 @@ model = ["sim/models/fakeram7_64x256.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the clock gates' test enables are connected after synthesis"
+reason = "scan flops, chains, lockup latches and the clock gates' test enables are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the launching clock is low"
 
 [power]
 workload = "test=workload"
