@@ -68,7 +68,7 @@ The engine issues one burst per source row and keeps at most one burst outstandi
 APB
 ---
 
-Transfers follow APB4 with no wait states: ``apb_pready`` is high in the access phase whenever ``rst_apb_n`` is high. An address outside the map below gives ``apb_pslverr`` = 1; the write is ignored and the read returns 0. Writes honour ``apb_pstrb``. Reserved bits read 0. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+Transfers follow APB4 with no wait states once the APB reset has been synchronized. ``apb_pready`` is low while ``rst_apb_n`` is low and for the two ``clk_apb`` rising edges after it rises, which the reset synchronizer takes, and high from the third edge on. An access started in the first cycle after the reset is therefore held with wait states and then completes. For example, a setup phase that starts right after ``rst_apb_n`` rises enters its access phase at the first edge, waits at the second and completes at the third. An address outside the map below gives ``apb_pslverr`` = 1; the write is ignored and the read returns 0. Writes honour ``apb_pstrb``. Reserved bits read 0. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 
 Registers
 =========
@@ -134,7 +134,7 @@ reset               what it does alone
 both                As ``rst_core_n`` and ``rst_apb_n`` together. After release the engine is idle with ``ENABLE`` = 0.
 =================== ==============================================================================================
 
-The first APB access after ``rst_apb_n`` ends is served at the first ``clk_apb`` edge. The core domain leaves reset within 8 core cycles of ``rst_core_n`` rising if the phase is locked. A ``disp_vsync`` rising edge after that starts a frame.
+The core domain leaves reset within 8 core cycles of ``rst_core_n`` rising if the phase is locked. A ``disp_vsync`` rising edge after that starts a frame.
 
 Contention and ordering
 =======================

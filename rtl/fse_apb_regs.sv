@@ -1,6 +1,7 @@
 // APB4 register file with the shadow configuration, status and interrupt.
-// Transfers have no wait states. Read data and the error response are registered at the end of
-// the setup phase, because the port budget leaves no time for a path from apb_paddr to apb_prdata.
+// Transfers have no wait states, except while the reset synchronizer holds pready low for two
+// edges after rst_apb_n rises. Read data and the error response are registered at the end of the
+// setup phase, because the port budget leaves no time for a path from apb_paddr to apb_prdata.
 module fse_apb_regs
   import fse_pkg::*;
 (
@@ -66,6 +67,7 @@ module fse_apb_regs
   logic        rst_sync_n;
   logic [9:0]  word;
   logic        setup;
+  logic        respond;
   logic        write;
   logic        ring_hit;
   logic [1:0]  ring;
@@ -80,10 +82,8 @@ module fse_apb_regs
   logic [15:0] underflow_count;
 
   // Reset
-  // One stage, because the first access after rst_apb_n rises must be served without a wait
-  // state. At 100 MHz the stage has a whole period to settle before any register uses it.
   fse_reset_sync #(
-    .STAGES(1)
+    .STAGES(2)
   ) u_reset_sync (
     .clk(clk),
     .rst_in_n(rst_n),
@@ -101,7 +101,7 @@ module fse_apb_regs
   assign ring_hit = (word[9:6] == '0) && (word[5:4] != 2'd0) && (ring_word <= RING_BAND_SCALE);
   assign mapped = ring_hit || (word <= ADDR_MIDDLE_RADIUS_SQ);
   assign setup = psel && !penable;
-  assign write = psel && penable && pwrite && mapped;
+  assign write = psel && penable && pready && pwrite && mapped;
 
   always_comb begin
     for (int i = 0; i < 4; i++)
@@ -240,14 +240,14 @@ module fse_apb_regs
   end
 
   // Response
+  // Loaded at the end of the setup phase and again in every wait state, and cleared otherwise.
+  // These two registers have no reset: an access held by the synchronizer must complete with the
+  // read image of the registers, and rst is still asserted at its last wait edge.
+  assign respond = setup || (psel && !pready);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      prdata <= '0;
-      pslverr <= 1'b0;
-    end else begin
-      prdata <= (setup && !pwrite && mapped) ? read_value : '0;
-      pslverr <= setup && !mapped;
-    end
+    prdata <= (respond && !pwrite && mapped) ? read_value : '0;
+    pslverr <= respond && !mapped;
   end
 
   assign irq = rst_sync_n && ((irq_status & irq_enable) != '0);

@@ -174,6 +174,7 @@ module fse_tb;
   int          errors = 0;
   realtime     watchdog_ns = 400000;
   realtime     vsync_time = 0;
+  realtime     apb_first_rise = 0;
   int          beats_at_start = 0;
   int          beats_at_first = 0;
 
@@ -226,6 +227,7 @@ module fse_tb;
     if ($value$plusargs("seed=%d", value))
       seed = value;
     random_state = seed * 32'h2545f491 + 1;
+    apb_first_rise = 5.1 + (seed % 97) * 0.1;
     #(0.1 + (seed % 97) * 0.1);
     forever begin
       #5.0;
@@ -358,17 +360,33 @@ module fse_tb;
       length = value;
     #(length);
     #(random_range(random_state, 0, 300) * 0.01);
-    rst_apb_n = 1;
+    release_apb_reset();
     #(random_range(random_state, 0, 300) * 0.01);
     rst_core_n = 1;
     wait_bits(REG_STATUS, 32'h3, 32'h2, 20, "phase lock and core reset release");
     clear_irq(32'h3F);
   endtask
 
+  // A release on a rising clk_apb edge is moved 10 ps later. On the edge the synchronizer's first
+  // stage could take either level, and the pready edge count would be the simulator's choice.
+  task automatic release_apb_reset();
+    realtime since_rise;
+    since_rise = $realtime - apb_first_rise + 0.005;
+    if (since_rise > 0.0 && since_rise - 10.0 * $floor(since_rise / 10.0) < 0.01)
+      #(0.01);
+    rst_apb_n = 1;
+  endtask
+
   task automatic apb_reset(input realtime length);
     rst_apb_n = 0;
     #(length);
-    rst_apb_n = 1;
+    release_apb_reset();
+  endtask
+
+  // An access that starts right after rst_apb_n rises waits at the synchronizer's second edge
+  task automatic expect_one_wait(input string what);
+    if (u_apb.last_waits != 1)
+      fail($sformatf("%s: %0d wait states, expected 1", what, u_apb.last_waits));
   endtask
 
   // Frames
@@ -869,6 +887,7 @@ module fse_tb;
     #(random_range(random_state, 0, 999) * 0.01);
     apb_reset(80.0);
     u_apb.write(REG_IRQ_ENABLE, 32'h1 << IRQ_FRAME_DONE, 4'hF, 0, 1);
+    expect_one_wait("first write after rst_apb_n");
     u_apb.expect_read(REG_IRQ_ENABLE, 32'h1 << IRQ_FRAME_DONE, 32'hFFFFFFFF, "first write after rst_apb_n");
     expect_bits(REG_FRAME_SIZE, 32'hFFFFFFFF, 32'h0, "shadow FRAME_SIZE after rst_apb_n");
     expect_bits(REG_CTRL, 32'hFFFFFFFF, 32'h0, "shadow CTRL after rst_apb_n");
@@ -889,6 +908,7 @@ module fse_tb;
     #(random_range(random_state, 0, 999) * 0.01);
     apb_reset(80.0);
     u_apb.read(REG_COMMIT, data, 0, 1);
+    expect_one_wait("first read after rst_apb_n");
     if (data[1:0] != 2'b00)
       fail($sformatf("COMMIT reads 0x%08x right after rst_apb_n", data));
     #(500.0);
@@ -903,9 +923,13 @@ module fse_tb;
     rst_apb_n = 0;
     assert_core_reset();
     #(80.0);
-    rst_apb_n = 1;
+    release_apb_reset();
     release_core_reset();
     u_axi.frame_open = 0;
+    u_apb.read(REG_ID, data, 0, 1);
+    expect_one_wait("ID read after both resets");
+    if (data !== 32'h4653_4501)
+      fail($sformatf("ID reads 0x%08x in an access held by the APB reset", data));
     wait_core_cycles(20);
     expect_bits(REG_STATUS, 32'hD, 32'h0, "STATUS after both resets");
     vsync_without_frame(2000.0);

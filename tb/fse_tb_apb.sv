@@ -1,4 +1,4 @@
-// APB4 manager with no-wait-state and reset checks
+// APB4 manager with wait-state and reset checks
 `timescale 1ns/1ps
 
 module fse_tb_apb (
@@ -21,9 +21,13 @@ module fse_tb_apb (
 
   localparam realtime DRIVE_DELAY = 0.5;
 
+  localparam int MAX_WAITS = 4;
+
   int errors = 0;
   int unsigned random_state = 1;
   bit busy = 0;
+  int last_waits = 0;
+  int edges_released = 0;
 
   initial begin
     psel = 0;
@@ -63,11 +67,16 @@ module fse_tb_apb (
     @(posedge clk_apb);
     #(DRIVE_DELAY);
 
-    // Access phase, which must complete at its first edge
+    // Access phase, with the wait states that the pready rule below allows
     penable = 1;
+    last_waits = 0;
     @(negedge clk_apb);
+    while (pready !== 1'b1 && last_waits < MAX_WAITS) begin
+      last_waits++;
+      @(negedge clk_apb);
+    end
     if (pready !== 1'b1)
-      fail($sformatf("pready %b in the access phase to 0x%03x", pready, address));
+      fail($sformatf("access to 0x%03x not done after %0d wait states", address, last_waits));
     read_data = prdata;
     error = pslverr;
     @(posedge clk_apb);
@@ -104,13 +113,25 @@ module fse_tb_apb (
                      what, address, data, expected, mask));
   endtask
 
-  // No access completes and irq is low while the APB reset is asserted
+  // pready is low during rst_apb_n and for the two clk_apb edges after it rises, and high at
+  // every later edge. The bench releases rst_apb_n off the rising edge, so the count is exact.
+  always @(posedge clk_apb) begin
+    if (rst_apb_n !== 1'b1)
+      edges_released = 0;
+    else if (edges_released < 2)
+      edges_released++;
+  end
+
+  // Sampled just after the falling edge, so an assertion of rst_apb_n at that edge has settled.
   always @(negedge clk_apb) begin
-    if (rst_apb_n === 1'b0) begin
+    #(0.001);
+    if (rst_apb_n === 1'b0 || edges_released < 2) begin
       if (pready !== 1'b0)
-        fail("pready high during rst_apb_n");
+        fail($sformatf("pready high %0d edges after rst_apb_n rose", edges_released));
       if (irq !== 1'b0)
         fail("irq high during rst_apb_n");
+    end else if (pready !== 1'b1) begin
+      fail($sformatf("pready %b with rst_apb_n released", pready));
     end
   end
 
