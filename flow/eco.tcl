@@ -1,0 +1,80 @@
+# Hold ECO on the routed database, one sign-off mode a session
+# Each endpoint that misses hold on extracted wires gets a chain of small buffers right at its
+# pin, sized from its slack. The timer's own hold repair judged these ends met on its working
+# parasitics, and left the macros' inputs short by up to 24 ps at FF.
+
+source flow/settings.tcl
+source flow/corners.tcl
+set eco_mode $::env(FSE_ECO_MODE)
+read_db $build/[dict get {func route/fse_route.odb shift eco/fse_eco_func.odb} $eco_mode]
+set ::clock_tree_built 1
+read_sdc constraints/fse_$eco_mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+set report_dir $build/eco/${eco_mode}_before
+file mkdir $report_dir
+source flow/timing_report.tcl
+
+# Ends short of the margin, worst corner first
+set hold_margin 3.0
+set buffer_delay 8.0
+set hold_buffer BUFx2_ASAP7_75t_L
+set short {}
+foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    with_output_to_variable text {
+        report_checks -path_group [list $group] -path_delay min -format end -group_path_count 100000 -endpoint_path_count 1
+    }
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin required arrival slack]} {
+            if {$slack < $hold_margin} { dict set short $pin $slack }
+        }
+    }
+}
+puts "ECO $eco_mode: [dict size $short] ends under $hold_margin ps of hold slack"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+if {[dict size $short]} {
+    global_route -start_incremental
+    dict for {pin slack} $short {
+        set stages [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+        # An output port takes its chain behind the driver of its net.
+        set port [get_ports -quiet $pin]
+        if {[llength $port]} {
+            set net [get_nets -of_objects $port]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        } else {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        }
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            if {[llength $port]} {
+                insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $port] \
+                    -location $location -buffer_name eco_hold -net_name eco_hold
+            } else {
+                insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+                    -location $location -buffer_name eco_hold -net_name eco_hold
+            }
+            incr added
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco/${eco_mode}_drc.rpt -verbose 1
+}
+puts "ECO $eco_mode: $added hold buffers"
+
+write_db $build/eco/fse_eco_$eco_mode.odb
+if {$eco_mode eq "shift"} {
+    file copy -force $build/eco/fse_eco_shift.odb $build/eco/fse_eco.odb
+    set report_dir $build/eco
+    source flow/route_checks.tcl
+}
