@@ -21,6 +21,12 @@ SCAN_DB := $(FLOW_DIR)/scan/fse_scan.odb
 PLACE_DB := $(FLOW_DIR)/place/fse_place.odb
 PLACE_DEF := $(FLOW_DIR)/place/fse_place.def
 PICTURE := $(FLOW_DIR)/place/fse_place.png
+CTS_DB := $(FLOW_DIR)/cts/fse_cts.odb
+ROUTE_DB := $(FLOW_DIR)/route/fse_route.odb
+ROUTE_CHECKS := $(FLOW_DIR)/eco/checks.txt
+FINAL_DEF := $(FLOW_DIR)/final/fse_final.def
+FINAL_GDS := $(FLOW_DIR)/final/fse_final.gds
+FINAL_PICTURE := $(FLOW_DIR)/final/fse_final_small.png
 
 LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl
 SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py constraints/fse_func.sdc constraints/fse_func_base.sdc $(RTL_FILES)
@@ -28,11 +34,17 @@ FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pin
 PDN_INPUTS := $(LAYOUT_COMMON) flow/pdn.tcl
 SCAN_INPUTS := $(LAYOUT_COMMON) flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+CTS_INPUTS := $(ROUTED_COMMON) flow/cts.tcl
+ROUTE_INPUTS := $(ROUTED_COMMON) flow/route.tcl
+ECO_INPUTS := $(ROUTED_COMMON) flow/eco.tcl flow/route_checks.tcl flow/corner_timing.tcl \
+    constraints/fse_func.sdc constraints/fse_shift.sdc
+FINAL_INPUTS := $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py flow/final_picture.tcl
 
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)
 
-.PHONY: flow synth synth-lanes4 floorplan pdn scan place picture check-floorplan early FORCE
+.PHONY: flow synth synth-lanes4 floorplan pdn scan place picture check-floorplan early cts route final layout FORCE
 
 flow: place picture check-floorplan
 
@@ -42,6 +54,9 @@ pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 place: $(PLACE_DEF)
 picture: $(PICTURE)
+cts: $(CTS_DB)
+final: $(FINAL_GDS) $(FINAL_PICTURE)
+layout: route final
 
 # Content stamps
 # A stage reruns only when the content of its inputs (or of the stage before) changes,
@@ -64,6 +79,14 @@ $(STAMPS)/place.sum: $(STAMPS)/scan.sum FORCE
 	$(call stamp,place,,$(STAMPS)/scan.sum $(PLACE_INPUTS))
 $(STAMPS)/picture.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,picture,,$(STAMPS)/place.sum flow/picture.tcl)
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call stamp,cts,,$(STAMPS)/place.sum $(CTS_INPUTS))
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call stamp,route,,$(STAMPS)/cts.sum $(ROUTE_INPUTS))
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call stamp,eco,,$(STAMPS)/route.sum $(ECO_INPUTS))
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
+	$(call stamp,final,,$(STAMPS)/eco.sum $(FINAL_INPUTS))
 
 include tools/tools.mk
 
@@ -116,3 +139,23 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 
 # What every landing runs
 ci: model-test cases-check mutants reset-x flow early
+
+# Routed layout
+# route fails on every check of the routed database that signoff/pending does not list by its key.
+route: $(ROUTE_CHECKS)
+	@test -s $(ROUTE_CHECKS) || { echo "route: no checks in $(ROUTE_CHECKS)"; exit 1; }
+	@status=0; while read -r key count detail; do \
+	    [ "$$count" = 0 ] && continue; \
+	    if grep -qs "^$$key[[:space:]]" signoff/pending; then echo "route: pending $$key $$count $$detail"; \
+	    else echo "route: FAIL $$key $$count $$detail"; status=1; fi; \
+	done < $(ROUTE_CHECKS); exit $$status
+
+$(FINAL_GDS): $(FINAL_DEF)
+	klayout -zz -r flow/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)" \
+	    -rd cells="$(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)" \
+	    -rd empty='fakeram.*' > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
+
+$(FINAL_PICTURE): $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
