@@ -103,3 +103,29 @@ eqcheck-broken: $(LAYOUT_NETLIST)
 	@status=$$(cat $(EQCHECK_DIR)/exit 2>/dev/null); \
 	    if [ "$$status" = 1 ]; then echo "swapped outputs caught (exit 1)"; \
 	    else echo "swapped outputs NOT caught (exit $${status:-none})"; exit 1; fi
+
+# Clock tree, routing, ECO and fill
+$(CTS_DB): $(STAMPS)/cts.sum $(PLACE_DEF)
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+
+$(ROUTE_DB): $(STAMPS)/route.sum $(CTS_DB)
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/route.log flow/route.tcl > /dev/null
+
+# The ECO's checks, then sign-off timing at each mode and corner, one corner a session.
+# Constraints that match nothing show only as warnings of the timer while the SDC is read.
+$(ROUTE_CHECKS): $(STAMPS)/eco.sum $(ROUTE_DB)
+	@mkdir -p $(@D)
+	FSE_ECO_MODE=func $(LAYOUT_RUN) -log $(@D)/eco_func.log flow/eco.tcl > /dev/null
+	FSE_ECO_MODE=shift $(LAYOUT_RUN) -log $(@D)/eco_shift.log flow/eco.tcl > /dev/null
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} FSE_STAGE=eco $(LAYOUT_RUN) \
+	        -log $(@D)/timing_$${run%:*}_$${run#*:}.log flow/corner_timing.tcl > /dev/null || exit 1; \
+	done
+	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_f[f]/checks.txt; \
+	  echo "route_unmatched_constraints $$(cat $(@D)/eco_*.log $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
+
+$(FINAL_DEF): $(STAMPS)/final.sum $(ROUTE_CHECKS)
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/final.log flow/final.tcl > /dev/null
