@@ -24,7 +24,7 @@ class Failure(Exception):
 
 
 def read_chains(path):
-    """Chains in shift order as lists of (kind, name), from the stitching report."""
+    """Chains in shift order as lists of (kind, name, clock tree), from the stitching report."""
     chains = []
     counts = []
     with open(path) as text:
@@ -38,16 +38,34 @@ def read_chains(path):
                 chains.append([])
                 counts.append((int(words[3]), int(words[5])))
             elif words[0] in ("flop", "lockup") and len(words) == 3 and chains:
-                chains[-1].append((words[0], words[1]))
+                chains[-1].append((words[0], words[1], words[2]))
             else:
                 raise Failure(f"{path}:{number}: cannot read '{line.strip()}'")
     if len(chains) != CHAINS:
         raise Failure(f"{path} holds {len(chains)} chains, expected {CHAINS}")
     for index, (chain, (flops, lockups)) in enumerate(zip(chains, counts)):
-        kinds = [kind for kind, _ in chain]
+        kinds = [kind for kind, _, _ in chain]
         if kinds.count("flop") != flops or kinds.count("lockup") != lockups:
             raise Failure(f"{path}: chain {index} does not hold the {flops} flops and {lockups} lockups of its header")
     return chains
+
+
+def check_structure(chains):
+    """Balance, lockup latches where the tree changes, and no chain ending on a synchronizer's first stage."""
+    lengths = [sum(1 for kind, _, _ in chain if kind == "flop") for chain in chains]
+    if max(lengths) - min(lengths) > 1:
+        raise Failure(f"chains of {min(lengths)} to {max(lengths)} flops are not balanced within one")
+    for index, chain in enumerate(chains):
+        if chain[-1][0] != "flop" or re.search(r"_sync\.meta\b", verilog_name(chain[-1][1])):
+            raise Failure(f"chain {index} ends on {chain[-1][1]}")
+        for before, after in zip(chain, chain[1:]):
+            if after[0] == "lockup" and (before[0] != "flop" or before[2] != after[2]):
+                raise Failure(f"chain {index}: lockup {after[1]} does not follow a flop of its own tree")
+            if after[0] == "flop" and before[0] == "lockup" and before[2] == after[2]:
+                raise Failure(f"chain {index}: lockup {before[1]} stays in its own tree")
+            if after[0] == "flop" and before[0] == "flop" and before[2] != after[2]:
+                raise Failure(f"chain {index}: {before[1]} to {after[1]} changes tree without a lockup latch")
+    return lengths
 
 
 def verilog_name(name):
@@ -120,11 +138,11 @@ def main():
     os.makedirs(args.build_dir, exist_ok=True)
 
     chains = read_chains(args.chains)
-    lengths = [sum(1 for kind, _ in chain if kind == "flop") for chain in chains]
+    lengths = check_structure(chains)
     netlist = os.path.abspath(args.netlist)
     broken = None
     if args.break_chain is not None:
-        flops = [name for kind, name in chains[args.break_chain] if kind == "flop"]
+        flops = [name for kind, name, _ in chains[args.break_chain] if kind == "flop"]
         pair = [flops[len(flops) // 4], flops[3 * len(flops) // 4]]
         netlist = os.path.join(os.path.abspath(args.build_dir), "broken.v")
         break_chain(args.netlist, netlist, pair)
