@@ -4,6 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+if {$lockup_master eq "NULL"} { error "no lockup latch cell DLLx1_ASAP7_75t_L in the libraries" }
 
 # Clock trees in chain order
 # A flop belongs to the tree of the net that reaches its clock pin through the synthesized
