@@ -83,6 +83,16 @@ set_input_delay {*}[at_mean_arrival clk_apb] -min 0 $apb_in
 set_output_delay {*}[at_mean_arrival clk_apb] -max 5000 $apb_out
 set_output_delay {*}[at_mean_arrival clk_apb] -min 0 $apb_out
 
+# Scan data
+# In function mode scan_in reaches only SI pins and scan_out only shows the last flop of a
+# chain, so both take the core clock with no outside budget. Shift mode gives them 3.0 ns.
+set scan_data_in [get_ports {scan_in[*]}]
+set scan_data_out [get_ports {scan_out[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_data_in
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_data_in
+set_output_delay {*}[at_mean_arrival clk_core] -max 0 $scan_data_out
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_data_out
+
 # APB crossings
 set core_clocks [get_clocks {clk_core clk_half clk_quarter}]
 # APB is asynchronous to the core clocks, so each crossing is bounded to one core period without hold.

@@ -248,10 +248,13 @@ def main():
     # Scan
     plain = [c[0] for c in cells if c[1].startswith("DFFHQN")]
     scan = [c for c in cells if c[1].startswith("SDFH")]
-    others = sorted({c[1] for c in cells if re.match(r"(DFF|SDF|DHL|DLL)", c[1]) and not c[1].startswith("SDFH")})
+    lockups = [c for c in cells if c[0].startswith("scan_lockup_") and re.match(r"(DLL|DHL)x", c[1])]
+    others = sorted({c[1] for c in cells if re.match(r"(DFF|SDF|DHL|DLL)", c[1]) and not c[1].startswith("SDFH")
+                     and c not in lockups})
     async_only = all(master.startswith("DFFASRHQN") for master in others)
     result("scan_swap", not plain and scan and async_only,
-           f"{len(scan)} SDFH flops, {len(plain)} DFFHQN left, other flops: {', '.join(others) or 'none'}")
+           f"{len(scan)} SDFH flops, {len(lockups)} lockup latches, {len(plain)} DFFHQN left, "
+           f"other flops: {', '.join(others) or 'none'}")
 
     lines.append(f"{'FAIL' if faults else 'PASS'} floorplan: {len(faults)} of {len(lines)} checks failed")
     output = "\n".join(lines)
