@@ -89,6 +89,7 @@ $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,,$(STAMPS)/eco.sum $(FINAL_INPUTS))
 
 include tools/tools.mk
+include mk/signoff_own.mk
 
 $(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
@@ -121,7 +122,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
 
 reset-x:
 	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x
