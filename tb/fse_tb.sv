@@ -265,6 +265,13 @@ module fse_tb;
                      axi_arvalid, axi_rready, pix_valid));
   end
 
+  always @(negedge clk_core) begin
+    #(0.001);
+    if (rst_core_n === 1'b0 && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || pix_valid !== 1'b0))
+      fail($sformatf("controls high during rst_core_n: arvalid %b rready %b pix_valid %b",
+                     axi_arvalid, axi_rready, pix_valid));
+  end
+
   // Case files
 
   task automatic load_case();
@@ -985,6 +992,17 @@ module fse_tb;
     clear_irq(32'h3F);
     start_frame();
     finish_frame();
+
+    // With div_sync stopped the phase is no longer locked, until the pulses come back
+    #(500.0);
+    u_clock.pulses_off = 1;
+    #(500.0);
+    expect_bits(REG_STATUS, 32'h1 << STATUS_PHASE_LOCKED, 32'h0, "PHASE_LOCKED with div_sync stopped");
+    u_clock.pulses_off = 0;
+    #(500.0);
+    expect_bits(REG_STATUS, 32'h1 << STATUS_PHASE_LOCKED, 32'h1 << STATUS_PHASE_LOCKED, "PHASE_LOCKED after div_sync resumed");
+    expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_PHASE_MISMATCH, 32'h1 << IRQ_PHASE_MISMATCH, "PHASE_MISMATCH after div_sync stopped");
+    clear_irq(32'h3F);
 
     // A shift during a core reset
     #(500.0);

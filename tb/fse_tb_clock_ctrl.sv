@@ -18,6 +18,7 @@ module fse_tb_clock_ctrl (
   int  count = 0;
   int  neighbour_phase = 0;
   bit  skip_next = 0;
+  bit  pulses_off = 0;
   bit  started = 0;
 
   initial begin
@@ -33,7 +34,7 @@ module fse_tb_clock_ctrl (
   always @(posedge clk_core) begin
     count <= (count + 1) % 4;
     #(DRIVE_DELAY);
-    div_sync = (count == 3) && !skip_next;
+    div_sync = (count == 3) && !skip_next && !pulses_off;
     if (count == 3)
       skip_next = 0;
   end
