@@ -136,6 +136,27 @@ def case_definitions(rng):
 
     phase = make_config(rng, 64, 2, (30, 1), 8, 20)
     cases["phase"] = ([phase], [(0, s) for s in seeds(7)])
+
+    # Added after the cases above, so that their draws stay as they were.
+    # A slow display keeps the lanes full. Every stop comes at a run boundary, so a lane then holds
+    # one run in its filter and the selector fills the next. On the fovea frame the coarse level
+    # is blended in everywhere, and a lane's runs start on a coarse word. On the periphery frame
+    # three runs a row give lane 0 both sides of every row end, where its rows move on.
+    fovea = make_config(rng, 48, 32, (24, 16), 100, 200)
+    fovea.rings[0].width = 64
+    fovea.rings[1].width = 16
+    fovea.rings[0].band_start, fovea.rings[0].band_scale = 0, 1024
+    periphery = make_config(rng, 48, 40, (24, 20), 0, 0)
+    periphery.rings[2].origin_y = 1
+    groups, frames = cases["backpressure"]
+    cases["backpressure"] = (groups + [fovea, periphery],
+                             frames + [(1, s) for s in seeds(1)] + [(2, s) for s in seeds(1)])
+
+    # Periphery rows longer than 512 texels reach the upper half of the base banks, and from row 4
+    # on every pixel also reads odd coarse rows, at the full rate
+    wide = make_config(rng, 2304, 11, (100, 5), 0, 0)
+    groups, frames = cases["gaze"]
+    cases["gaze"] = (groups + [wide], frames + [(len(groups), s) for s in seeds(1)])
     return cases
 
 

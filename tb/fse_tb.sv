@@ -257,7 +257,7 @@ module fse_tb;
       beats_at_first = u_axi.beats - beats_at_start;
   end
 
-  // Port controls drop as soon as rst_core_n is asserted
+  // Port controls drop as soon as rst_core_n is asserted and stay low until it rises
   always @(negedge rst_core_n) begin
     #(0.001);
     if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || pix_valid !== 1'b0)
@@ -532,20 +532,22 @@ module fse_tb;
 
   task automatic test_gaze();
     int unsigned rate;
+    string what;
     throughput_settings();
     power_on_reset(100.0);
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < num_frames; f++) begin
       program_group(f);
       commit();
       clear_irq(32'h3F);
       start_frame();
       finish_frame(100000);
-      if (f == 2) begin
-        check_start_latency("gaze near the top edge");
+      if (f >= 2) begin
+        what = (f == 2) ? "gaze near the top edge" : "wide periphery";
+        check_start_latency(what);
         rate = int'(u_sink.pixels_per_kcycle());
-        $display("gaze near the top edge: %0d pixels per 1000 cycles", rate);
+        $display("%s: %0d pixels per 1000 cycles", what, rate);
         if (rate < 1000)
-          fail($sformatf("%0d pixels per 1000 core cycles with the gaze near the top edge", rate));
+          fail($sformatf("%0d pixels per 1000 core cycles with the %s", rate, what));
         expect_bits(REG_UNDERFLOW_COUNT, 32'hFFFF, 32'h0, "UNDERFLOW_COUNT");
         expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, 32'h0, "UNDERFLOW");
       end
@@ -588,6 +590,15 @@ module fse_tb;
     program_group(0);
     commit();
     for (int f = 0; f < num_frames; f++) begin
+      if (frame_group[f] != frame_group[(f > 0) ? f - 1 : 0]) begin
+        program_group(frame_group[f]);
+        commit();
+      end
+      // The frames after the first two keep the lanes full with a steady slow display
+      if (f >= 2) begin
+        u_sink.row_stall_percent = 0;
+        u_sink.ready_percent = 10;
+      end
       start_frame();
       finish_frame(400000);
       u_sink.ready_percent = 30;
