@@ -8,8 +8,9 @@ OWN_JOBS ?= 2
 
 .PHONY: own-check own-clocks own-power own-vt own-check-selftest
 
+# Every check runs even when one before it fails.
 own-check:
-	$(MAKE) -k own-vt own-clocks own-power
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own-vt own-clocks own-power
 
 own-clocks:
 	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks \

@@ -90,10 +90,24 @@ def read_saif(path, window_ns):
         raise Failure(f"{path}: no TIMESCALE")
     unit_ns = int(timescale.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[timescale.group(2)]
     window = window_ns / unit_ns
+    net_pattern = re.compile(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$")
     nets = {}
-    for name, high, toggles in re.findall(r"^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\).*?\(TC (\d+)\)\)", text, re.M):
-        name = re.sub(r"\\(.)", r"\1", name)
-        nets[name] = (int(toggles) / (window_ns * 1e-9), min(1.0, int(high) / window))
+    scope = []
+    for line in text.splitlines():
+        line = line.strip()
+        if line.startswith("(INSTANCE "):
+            scope.append(line.split()[1])
+        elif line == "(NET":
+            scope.append("(NET")
+        elif line == ")":
+            if scope:
+                scope.pop()
+        elif scope[-3:] == ["bench", "dut", "(NET"]:
+            found = net_pattern.match(line)
+            if not found:
+                raise Failure(f"{path}: unread line {line}")
+            name = re.sub(r"\\(.)", r"\1", found.group(1))
+            nets[name] = (int(found.group(3)) / (window_ns * 1e-9), min(1.0, int(found.group(2)) / window))
     if not nets:
         raise Failure(f"{path}: no nets")
     return nets
@@ -124,7 +138,8 @@ def main():
     parser.add_argument("--out", default="build/own/power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--reuse", metavar="DIR", help="take the simulation and its SAIF files from an earlier run's folder")
+    parser.add_argument("--reuse", metavar="DIR",
+                        help="take the built simulation from an earlier run's folder, with its runs where present")
     parser.add_argument("--swap-windows", action="store_true",
                         help="measure the active window as idle and the reverse, which must fail")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
@@ -151,6 +166,8 @@ def measure(args):
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         raise Failure("missing input: " + " ".join(missing))
+    if not bench["files"][-1].endswith(f"{bench['top']}.sv"):
+        raise Failure(f"design.json's bench files do not end with the top, {bench['top']}.sv")
     if WORKLOAD not in bench["plusargs"]:
         raise Failure(f"design.json has no {WORKLOAD} run")
     out = args.out
@@ -171,17 +188,25 @@ def measure(args):
             args.timeout, dict(os.environ, TMPDIR="/tmp", TERM="xterm"))
         with open(os.path.join(out, "fse_power_top.sv"), "w") as handle:
             handle.write(HARNESS)
+        # Only the netlist's own nets are traced: tracing the cells' insides multiplied the generated C++
+        # several times over, and the compiler then took hours. The bench's top file stays traced, or
+        # nothing below it is.
+        with open(os.path.join(out, "tracing.vlt"), "w") as handle:
+            handle.write("`verilator_config\n")
+            for path in [f"{out}/cells.v"] + models + bench["files"][:-1]:
+                handle.write(f'tracing_off -file "*{os.path.basename(path)}"\n')
         command = [args.verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-MULTITOP", "--trace-saif", "--trace-underscore", "--x-initial", "unique",
                    "--x-assign", "unique", "-j", str(args.threads), "--Mdir", os.path.join(out, "obj"),
-                   "-o", "power_sim", "--top-module", "fse_power_top", "-CFLAGS", "-O1", "-Itb",
-                   f"{out}/cells.v"] + models + [f"{out}/fse_netlist.v"] + bench["files"] + [f"{out}/fse_power_top.sv"]
+                   "--output-split", "20000", "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000",
+                   "-MAKEFLAGS", "OPT_SLOW=-O0", "-o", "power_sim", "--top-module", "fse_power_top",
+                   f"{out}/tracing.vlt", f"{out}/cells.v"] + models + [f"{out}/fse_netlist.v"] + bench["files"] + [f"{out}/fse_power_top.sv"]
         run(command, os.path.join(out, "build.log"), args.timeout)
 
     # Workload on the netlist
     plusargs = [WORKLOAD, f"+period_ns={CORE_PERIOD_NS}", "+verilator+rand+reset+0"]
     log_path = os.path.join(sim_dir, "workload.log")
-    if not args.reuse:
+    if not (args.reuse and os.path.exists(log_path)):
         run([sim_binary] + plusargs, log_path, args.timeout)
     with open(log_path) as handle:
         log = handle.read()
@@ -199,11 +224,9 @@ def measure(args):
     # Activity of each window
     for window, (start, end) in windows.items():
         saif = os.path.join(sim_dir, f"window_{start:.0f}_{end:.0f}.saif")
-        if not args.reuse:
+        if not (args.reuse and os.path.exists(saif)):
             run([sim_binary] + plusargs + [f"+saif={saif}", f"+from_ns={start}", f"+to_ns={end}"],
-                os.path.join(out, f"window_{start:.0f}_{end:.0f}.log"), args.timeout)
-        if not os.path.exists(saif):
-            raise Failure(f"missing input: {saif}")
+                os.path.join(sim_dir, f"window_{start:.0f}_{end:.0f}.log"), args.timeout)
         nets = read_saif(saif, end - start)
         with open(os.path.join(out, f"activity_{window}.txt"), "w") as handle:
             for name, (density, duty) in sorted(nets.items()):
