@@ -84,7 +84,7 @@ offset  name                 type  fields
 0x000   ``ID``               RO    31:0 = 0x46534501
 0x004   ``CTRL``             RW S  0 ``ENABLE``: run frames on ``disp_vsync``
 0x008   ``COMMIT``           RW    write 1 to bit 0 to commit. Read: 0 ``PENDING`` (held set waits for a frame start), 1 ``QUEUED`` (a second commit waits for the first)
-0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED``, 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY``
+0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED`` (falls when ``div_sync`` misses a phase-0 edge, rises at the next pulse), 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY``
 0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``
 0x014   ``IRQ_ENABLE``       RW    5:0, one bit per ``IRQ_STATUS`` bit
 0x018   ``FRAME_COUNT``      RO    15:0 frames completed since the core reset, wrapping

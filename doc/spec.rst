@@ -204,7 +204,7 @@ From the rising edge of ``disp_vsync`` to the first ``pix_valid`` the engine nee
 Resets
 ======
 
-``rst_core_n`` resets the core, half and quarter domains, and ``rst_apb_n`` the APB domain. Both are active low and asynchronous at the pin, and each goes through a reset synchronizer (asynchronous assertion, synchronous release, bypassed by ``scan_mode``). Every other register has a synchronous reset, because the kit's scan flops have no asynchronous reset. The divided clocks run while their domain is in reset.
+``rst_core_n`` resets the core, half and quarter domains, and ``rst_apb_n`` the APB domain. Both are active low and asynchronous at the pin, and each goes through a reset synchronizer (asynchronous assertion, synchronous release, bypassed by ``scan_mode``). Every other control register has a synchronous reset, because the kit's scan flops have no asynchronous reset. Data registers that are read only under a valid flag or a synchronized request (word slots, queue entries, the held configuration set, the APB read data) have no reset. The divided clocks run while their domain is in reset.
 
 Each reset must be held low for at least 80 ns (8 ``clk_apb`` cycles, which is 108 ``clk_core`` cycles) with both clocks and ``div_sync`` running. That covers the 2-stage synchronizer of each domain and of the other domain's view of the commit handshake, 4 quarter edges, and one edge of every pipeline register.
 
