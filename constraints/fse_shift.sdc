@@ -5,6 +5,8 @@
 set_case_analysis 1 [get_ports scan_mode]
 # Shift keeps the scan enable asserted.
 set_case_analysis 1 [get_ports scan_en]
+# The chip's test controller holds both resets released while it shifts.
+set_case_analysis 1 [get_ports {rst_core_n rst_apb_n}]
 
 # clk_scan
 create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_apb}]

@@ -191,7 +191,10 @@ module fse_clock_ctrl (
     end
   end
 
-  assign frame_busy = (state != IDLE);
+  // Registered, because it crosses to the APB clock through a synchronizer.
+  always_ff @(posedge clk_core) begin
+    frame_busy <= (state != IDLE);
+  end
 
   // Checks
   capture_phase: assert property (@(posedge clk_core) disable iff (!locked) capture_enable |-> !phase[0])
