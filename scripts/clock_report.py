@@ -134,7 +134,7 @@ def judge(corner, mode, figures, verdicts, lines):
                 verdicts.append(f"{corner} {mode} crossing {launch}->{capture} {check} has no paths")
                 continue
             line(f"crossing_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), CROSSING_LIMIT,
-                 f" ({fields['paths']} paths, worst {fields['path']})")
+                 f" ({fields['paths']} paths, {fields.get('port_paths', '0')} port paths left out, worst {fields['path']})")
     slew = figures["slew"]
     if slew is None:
         verdicts.append(f"{corner} {mode} slew missing")

@@ -151,11 +151,17 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
         with_output_to_variable text [list report_checks -from [get_clocks $launch] -to [get_clocks $capture] \
             -path_delay $side -group_path_count 1000000 -endpoint_path_count 2 -format full -digits 3]
         set paths 0
+        set port_paths 0
         set worst 0.0
         set worst_path "none"
         foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
             regexp {^\s*(\S+)} $block -> start
             regexp {Endpoint:\s*(\S+)} $block -> end
+            # Only register to register paths count; a port's budget is judged by sign-off.
+            if {[regexp {\((input|output) port } $block]} {
+                incr port_paths
+                continue
+            }
             set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
             if {[llength $delays] != 4} {
                 puts $report "unparsed $launch $capture $side $start $end"
@@ -170,7 +176,8 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
                 set worst_path "$start $end"
             }
         }
-        puts $report [format "crossing %s %s %s paths %d worst_skew_ps %.1f path %s" $launch $capture $side $paths $worst $worst_path]
+        puts $report [format "crossing %s %s %s paths %d port_paths %d worst_skew_ps %.1f path %s" \
+            $launch $capture $side $paths $port_paths $worst $worst_path]
     }
 }
 

@@ -11,6 +11,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 IDLE_LIMIT_PCT = 15.0
+UNANNOTATED_LIMIT = 0.01
 WORKLOAD = "+test=workload"
 CORE_PERIOD_NS = 0.74074
 WINDOWS = {"full": ("active_start_ns", "active_end_ns"), "idle": ("blank_start_ns", "blank_end_ns")}
@@ -126,8 +127,11 @@ def parse_power(text):
             if not row:
                 raise Failure(f"power report, window {head.group(1)}: no {group} row")
             rows[group] = [float(value) for value in row.groups()]
+        unannotated = re.search(r"^unannotated\s+(\d+)", block, re.M)
+        if not unannotated:
+            raise Failure(f"power report, window {head.group(1)}: no annotation count")
         windows[head.group(1)] = {"annotated_pins": int(head.group(2)), "unknown_nets": int(head.group(3)),
-                                  "rows": rows}
+                                  "unannotated_pins": int(unannotated.group(1)), "rows": rows}
     return windows
 
 
@@ -243,13 +247,20 @@ def measure(args):
     if set(measured) != set(windows):
         raise Failure("power report lacks a window")
 
+    # Power from guessed activity is no measurement, so every pin but a few must take the simulation's.
+    for window, figures in measured.items():
+        share = figures["unannotated_pins"] / max(1, figures["annotated_pins"] + figures["unannotated_pins"])
+        if share > UNANNOTATED_LIMIT:
+            raise Failure(f"{figures['unannotated_pins']} pins have no simulated activity in the {window} window")
+
     cell_mw = {}
     print(f"power workload {WORKLOAD} on {args.def_path}, TT, parasitics {parasitics}")
     for window, (start, end) in windows.items():
         rows = measured[window]["rows"]
         cell_mw[window] = 1e3 * sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock"))
         print(f"power {window} window {start:.0f} to {end:.0f} ns ({(end - start) / CORE_PERIOD_NS:.0f} core cycles), "
-              f"{measured[window]['annotated_pins']} pins annotated, {measured[window]['unknown_nets']} nets unknown")
+              f"{measured[window]['annotated_pins']} pins annotated, {measured[window]['unannotated_pins']} not, "
+              f"{measured[window]['unknown_nets']} simulated nets not in the layout")
         print(f"figure {window}_cell_mw {cell_mw[window]:.4f} (sequential {1e3 * rows['Sequential'][3]:.4f}, "
               f"combinational {1e3 * rows['Combinational'][3]:.4f}, clock {1e3 * rows['Clock'][3]:.4f}, "
               f"leakage {1e3 * sum(rows[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.4f}; "

@@ -82,7 +82,6 @@ foreach window {full idle} {
     puts $report $text
     with_output_to_variable text { report_activity_annotation }
     puts $report $text
-    report_power -highest_power_instances 20 -digits 6 > $out_dir/top_instances_$window.txt
 }
 puts $report "end"
 close $report
