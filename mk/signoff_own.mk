@@ -25,6 +25,7 @@ own-vt:
 # Each script must fail on a bad input, for the stated reason.
 # The clock and power cases reuse the reports of own-clocks and own-power, which must have run.
 SELFTEST := $(OWN_DIR)/selftest
+OWN_POWER_RUN ?= $(OWN_DIR)/power
 expect_failure = if $(1) > $(SELFTEST)/$(2).txt 2>&1; then echo "$(2): passed a bad input"; exit 1; fi; \
 	grep -q $(3) $(SELFTEST)/$(2).txt || { echo "$(2): failed for another reason"; cat $(SELFTEST)/$(2).txt; exit 1; }; \
 	echo "$(2): failed as it must"
@@ -41,4 +42,4 @@ own-check-selftest:
 	@sed 's/^\(domain core_gated .*insertion_max_ps\) [0-9.]*/\1 999.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_over,"insertion_max core_gated")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")
-	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_DIR)/power --swap-windows --threads $(OWN_THREADS),power_swapped,"idle power over the limit")
+	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_POWER_RUN) --swap-windows --threads $(OWN_THREADS),power_swapped,"idle power over the limit")
