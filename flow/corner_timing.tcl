@@ -9,7 +9,7 @@ set stage $::env(FSE_STAGE)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
-set process [dict get {ss SS ff FF} $corner]
+set process [dict get {ss SS tt TT ff FF} $corner]
 foreach group {INVBUF SIMPLE AO OA SEQ} {
     foreach vt {LVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
@@ -23,7 +23,8 @@ read_db $build/$stage/fse_$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/fse_$mode.sdc
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+# Without -for_timing the extraction only checks the nets and the timer keeps no wires.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -exact
 
 set report_dir $build/$stage/${mode}_$corner
 file mkdir $report_dir

@@ -1,7 +1,7 @@
-# Hold ECO on the routed database, one sign-off mode a session
-# Each endpoint that misses hold on extracted wires gets a chain of small buffers right at its
-# pin, sized from its slack. The timer's own hold repair judged these ends met on its working
-# parasitics, and left the macros' inputs short by up to 24 ps at FF.
+# Timing ECO on the routed database, one sign-off mode a session
+# The router's repair works on extracted wires of both corners: setup at SS, hold at FF and the
+# slew and capacitance limits. An end that it leaves short of hold gets a chain of small buffers
+# right at its pin, sized from its slack.
 
 source flow/settings.tcl
 source flow/corners.tcl
@@ -13,12 +13,21 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+# Without -for_timing the extraction only checks the nets and the timer keeps no wires.
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
+extract_parasitics -for_timing {*}$extract_args
 set report_dir $build/eco/${eco_mode}_before
 file mkdir $report_dir
 source flow/timing_report.tcl
 
-# Ends short of the margin, worst corner first
+# Repair on extracted wires
+# Margins of 5 ps cover the few picoseconds between this timer and sign-off's.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args $extract_args
+set report_dir $build/eco/${eco_mode}_repaired
+file mkdir $report_dir
+source flow/timing_report.tcl
+
+# Ends that the repair left short, worst corner first
 set hold_margin 3.0
 set buffer_delay 8.0
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -49,10 +58,13 @@ if {[dict size $short]} {
             set net [get_nets -of_objects $port]
             set driver [get_pins -of_objects $net -filter "direction == output"]
             set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            lassign [$inst getLocation] x y
         } else {
+            # At the pin itself: a macro's origin can lie 80 um from its pins.
             set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+            lassign [[$inst findITerm [get_name [get_pins $pin]]] getAvgXY] found x y
+            if {!$found} { lassign [$inst getLocation] x y }
         }
-        lassign [$inst getLocation] x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         for {set stage 0} {$stage < $stages} {incr stage} {
             if {[llength $port]} {
