@@ -100,17 +100,39 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 4
 
 # APB root delay
 # In shift mode clk_scan drives both ports, and the APB registers feed core registers through
-# the configuration crossing. A chain ahead of the APB tree brings its insertion delay up to the
-# core trees', so those paths need no hold buffers. In functional mode the crossing is asynchronous.
+# the configuration crossing. A chain ahead of the APB tree brings the held set's clock up to the
+# clock of the active set, which sits behind a clock gate of the core tree, so those paths need no
+# hold buffers. The chain grows a stage at a time until the mean early arrivals meet. In
+# functional mode the crossing is asynchronous.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
+    expr {$total / [llength $pins]}
+}
+set held_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.held*}] -filter "name == CLK"]
+set active_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.active*}] -filter "name == CLK"]
+if {![llength $held_clocks] || ![llength $active_clocks]} { error "no registers of the configuration crossing" }
 set apb_root [get_pins -of_objects [get_nets clk_apb] -filter "direction == input"]
 set apb_port [$block findBTerm clk_apb]
 set apb_y [expr {([[$apb_port getBBox] yMin] + [[$apb_port getBBox] yMax]) / 2.0 / $dbu}]
-set apb_delay_stages 8
-for {set stage 1} {$stage <= $apb_delay_stages} {incr stage} {
+set gap [expr {[mean_arrival $active_clocks] - [mean_arrival $held_clocks]}]
+set stage_delay 0.0
+set stage 0
+while {$gap > $stage_delay / 2} {
+    incr stage
+    if {$stage > 30} { error [format "APB root delay still %.1f ps short after 30 stages" $gap] }
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $apb_root \
         -location [list [expr {4.0 + $stage}] $apb_y] -buffer_name clk_apb_delay_$stage -net_name clk_apb_delay_$stage]
     set apb_root [get_pins -of_objects $buffer -filter "direction == input"]
+    estimate_parasitics -placement
+    set last_gap $gap
+    set gap [expr {[mean_arrival $active_clocks] - [mean_arrival $held_clocks]}]
+    set stage_delay [expr {$last_gap - $gap}]
 }
+puts [format "CTS APB root delay of %d stages, %.1f ps left between held and active clocks" $stage $gap]
 detailed_placement
 
 # SRAM clock pins
