@@ -11,10 +11,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Clock tree nets
-# Every net of the tree above the register leaves gets double width and spacing on M5 to M7.
+# Every net of the tree above the register leaves gets double spacing on M5 to M7.
 # The leaves stay on the signal layers, because 12,000 clock pins on M1 need the short way down.
+# Double width is left out: the router writes it as taper without the spacing (DRT-9973), since
+# the kit has no cut as wide as such a wire.
 set_routing_layers -signal $signal_layers -clock M5-M7
-create_ndr -name clock_double -width *2 -spacing *2
+create_ndr -name clock_double -spacing *2
 set tree_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -30,7 +32,7 @@ foreach net [$block getNets] {
         incr tree_nets
     }
 }
-puts "ROUTE double width and spacing on $tree_nets clock tree nets"
+puts "ROUTE double spacing on $tree_nets clock tree nets"
 
 # Global routing
 set report_dir $build/route
