@@ -114,6 +114,29 @@ def read_saif(path, window_ns):
     return nets
 
 
+def netlist_pins(path):
+    """Instance pins on each net of the simulated netlist, as instance/PIN without escapes."""
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(";", text.index("module ")) + 1:text.rindex("endmodule")]
+    pins = {}
+    for statement in body.split(";"):
+        found = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not found or found.group(1) in ("wire", "input", "output", "inout", "assign"):
+            continue
+        instance = found.group(2).lstrip("\\")
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)", found.group(3)):
+            pins.setdefault(net.lstrip("\\"), []).append(f"{instance}/{pin}")
+    if not pins:
+        raise Failure(f"{path}: no instances")
+    # A port is a pin of the top too.
+    for width, name in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):\d+\]\s+)?(\S+)\s*;", body, re.M):
+        for bit in (range(int(width) + 1) if width else [None]):
+            port = name if bit is None else f"{name}[{bit}]"
+            pins.setdefault(port, []).append(port)
+    return pins
+
+
 def parse_power(text):
     """Per window: annotation counts and the report's group rows in watts."""
     windows = {}
@@ -226,15 +249,18 @@ def measure(args):
         windows = {"full": windows["idle"], "idle": windows["full"]}
 
     # Activity of each window
+    pins_of = netlist_pins(os.path.join(sim_dir, "fse_netlist.v"))
     for window, (start, end) in windows.items():
         saif = os.path.join(sim_dir, f"window_{start:.0f}_{end:.0f}.saif")
         if not (args.reuse and os.path.exists(saif)):
             run([sim_binary] + plusargs + [f"+saif={saif}", f"+from_ns={start}", f"+to_ns={end}"],
                 os.path.join(sim_dir, f"window_{start:.0f}_{end:.0f}.log"), args.timeout)
         nets = read_saif(saif, end - start)
+        # Activity goes to the pins on each net, because the layout's net names need not be the netlist's.
         with open(os.path.join(out, f"activity_{window}.txt"), "w") as handle:
             for name, (density, duty) in sorted(nets.items()):
-                handle.write(f"{{{name}}} {density:.6e} {duty:.6f}\n")
+                for pin in pins_of.get(name, []):
+                    handle.write(f"{{{pin}}} {density:.6e} {duty:.6f}\n")
 
     # Power at TT
     parasitics = args.parasitics
@@ -260,7 +286,7 @@ def measure(args):
         cell_mw[window] = 1e3 * sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock"))
         print(f"power {window} window {start:.0f} to {end:.0f} ns ({(end - start) / CORE_PERIOD_NS:.0f} core cycles), "
               f"{measured[window]['annotated_pins']} pins annotated, {measured[window]['unannotated_pins']} not, "
-              f"{measured[window]['unknown_nets']} simulated nets not in the layout")
+              f"{measured[window]['unknown_nets']} simulated pins and nets not in the layout")
         print(f"figure {window}_cell_mw {cell_mw[window]:.4f} (sequential {1e3 * rows['Sequential'][3]:.4f}, "
               f"combinational {1e3 * rows['Combinational'][3]:.4f}, clock {1e3 * rows['Clock'][3]:.4f}, "
               f"leakage {1e3 * sum(rows[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.4f}; "

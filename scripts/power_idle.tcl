@@ -50,13 +50,15 @@ if {$::env(POWER_PARASITICS) eq "extract"} {
     estimate_parasitics -placement
 }
 
-# Pins of each net, by the name that the simulator gives it (no escapes)
-set pins_of {}
+# Every pin and port by the name that the simulator gives it (no escapes)
+set pin_named {}
 foreach net [get_nets *] {
-    dict set pins_of [string map {\\ {}} [get_full_name $net]] [get_pins -quiet -of_objects $net]
+    foreach pin [get_pins -quiet -of_objects $net] {
+        dict set pin_named [string map {\\ {}} [get_full_name $pin]] $pin
+    }
 }
 foreach port [get_ports *] {
-    dict lappend pins_of [string map {\\ {}} [get_full_name $port]] [sta::get_port_pin $port]
+    dict set pin_named [string map {\\ {}} [get_full_name $port]] [sta::get_port_pin $port]
 }
 
 # Each window sets every net it names: transitions per second and the share of time high.
@@ -67,14 +69,12 @@ foreach window {full idle} {
     set unknown 0
     while {[gets $activity_file line] >= 0} {
         lassign $line name density duty
-        if {![dict exists $pins_of $name]} {
+        if {![dict exists $pin_named $name]} {
             incr unknown
             continue
         }
-        foreach pin [dict get $pins_of $name] {
-            sta::set_power_pin_activity $pin $density $duty
-            incr annotated
-        }
+        sta::set_power_pin_activity [dict get $pin_named $name] $density $duty
+        incr annotated
     }
     close $activity_file
     with_output_to_variable text { report_power -digits 6 }
