@@ -7,6 +7,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -179,6 +180,10 @@ def main():
 
     sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
     if not args.reports:
+        # Every session reads one copy of the layout, which the flow may rewrite meanwhile.
+        layout = os.path.join(args.out, "layout.def")
+        shutil.copyfile(args.def_path, layout)
+        args.def_path = layout
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = list(pool.map(lambda session: run_session(*session, args), sessions))
         for corner, mode, code, stem in runs:

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -199,10 +200,18 @@ def measure(args):
         raise Failure(f"design.json has no {WORKLOAD} run")
     out = args.out
     os.makedirs(out, exist_ok=True)
-    env = dict(os.environ, POWER_DEF=args.def_path, POWER_OUT=out, FSE_THREADS=str(args.threads))
+
+    # Netlist, simulation and power all read one copy of the layout, which the flow may rewrite meanwhile.
+    sim_dir = args.reuse or out
+    layout = os.path.join(sim_dir, "layout.def")
+    if args.reuse:
+        if not os.path.exists(layout):
+            raise Failure(f"missing input: {layout}")
+    else:
+        shutil.copyfile(args.def_path, layout)
+    env = dict(os.environ, POWER_DEF=layout, POWER_OUT=out, FSE_THREADS=str(args.threads))
 
     # Netlist and cell models
-    sim_dir = args.reuse or out
     sim_binary = os.path.join(sim_dir, "obj", "power_sim")
     if args.reuse and not os.path.exists(sim_binary):
         raise Failure(f"missing input: {sim_binary}")
@@ -265,7 +274,7 @@ def measure(args):
     # Power at TT
     parasitics = args.parasitics
     if parasitics == "auto":
-        parasitics = "extract" if is_routed(args.def_path) else "estimate"
+        parasitics = "extract" if is_routed(layout) else "estimate"
     run([args.openroad, "-no_splash", "-threads", str(args.threads), "-exit", "scripts/power_idle.tcl"],
         os.path.join(out, "power.log"), args.timeout, dict(env, POWER_STEP="power", POWER_PARASITICS=parasitics))
     with open(os.path.join(out, "power.txt")) as handle:
@@ -280,7 +289,7 @@ def measure(args):
             raise Failure(f"{figures['unannotated_pins']} pins have no simulated activity in the {window} window")
 
     cell_mw = {}
-    print(f"power workload {WORKLOAD} on {args.def_path}, TT, parasitics {parasitics}")
+    print(f"power workload {WORKLOAD} on {args.def_path} (copied to {layout}), TT, parasitics {parasitics}")
     for window, (start, end) in windows.items():
         rows = measured[window]["rows"]
         cell_mw[window] = 1e3 * sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock"))
