@@ -1,12 +1,32 @@
 # Timing ECO on the routed database, one sign-off mode a session
-# The router's repair works on extracted wires of both corners: setup at SS, hold at FF and the
-# slew and capacitance limits. An end that it leaves short of hold gets a chain of small buffers
-# right at its pin, sized from its slack.
+# With both corners loaded, the router's repair works on extracted wires: setup at SS, hold at FF
+# and the slew and capacitance limits. Sessions of one corner each, as sign-off times them, then
+# give every end still short of hold a chain of small buffers right at its pin, sized from its slack.
 
 source flow/settings.tcl
-source flow/corners.tcl
 set eco_mode $::env(FSE_ECO_MODE)
-read_db $build/[dict get {func route/fse_route.odb shift eco/fse_eco_func.odb} $eco_mode]
+set eco_corner $::env(FSE_ECO_CORNER)
+if {$eco_corner eq "both"} {
+    source flow/corners.tcl
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    set process [dict get {ss SS tt TT ff FF} $eco_corner]
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        foreach vt {LVT SLVT} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+        }
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*]
+    read_liberty $lib_dir/fakeram_256x128.lib
+    read_liberty $lib_dir/fakeram7_64x256.lib
+}
+if {$eco_mode eq "func" && $eco_corner eq "both"} {
+    read_db $build/route/fse_route.odb
+} else {
+    read_db $build/eco/fse_eco.odb
+}
 set ::clock_tree_built 1
 read_sdc constraints/fse_$eco_mode.sdc
 source $platform/setRC.tcl
@@ -16,16 +36,15 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # Without -for_timing the extraction only checks the nets and the timer keeps no wires.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
 extract_parasitics -for_timing {*}$extract_args
-set report_dir $build/eco/${eco_mode}_before
+set report_dir $build/eco/${eco_mode}_${eco_corner}_before
 file mkdir $report_dir
 source flow/timing_report.tcl
 
 # Repair on extracted wires
 # Margins of 5 ps cover the few picoseconds between this timer and sign-off's.
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args $extract_args
-set report_dir $build/eco/${eco_mode}_repaired
-file mkdir $report_dir
-source flow/timing_report.tcl
+if {$eco_corner eq "both"} {
+    repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args $extract_args
+}
 
 # Ends that the repair left short, worst corner first
 set hold_margin 3.0
@@ -43,7 +62,7 @@ foreach group [sta::path_group_names] {
         }
     }
 }
-puts "ECO $eco_mode: [dict size $short] ends under $hold_margin ps of hold slack"
+puts "ECO $eco_mode $eco_corner: [dict size $short] ends under $hold_margin ps of hold slack"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,13 +99,8 @@ if {[dict size $short]} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
-    detailed_route -output_drc $build/eco/${eco_mode}_drc.rpt -verbose 1
+    detailed_route -output_drc $build/eco/${eco_mode}_${eco_corner}_drc.rpt -verbose 1
 }
-puts "ECO $eco_mode: $added hold buffers"
+puts "ECO $eco_mode $eco_corner: $added hold buffers"
 
-write_db $build/eco/fse_eco_$eco_mode.odb
-if {$eco_mode eq "shift"} {
-    file copy -force $build/eco/fse_eco_shift.odb $build/eco/fse_eco.odb
-    set report_dir $build/eco
-    source flow/route_checks.tcl
-}
+write_db $build/eco/fse_eco.odb
