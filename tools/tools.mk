@@ -113,17 +113,22 @@ $(ROUTE_DB): $(STAMPS)/route.sum $(CTS_DB)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) -log $(@D)/route.log flow/route.tcl > /dev/null
 
-# The ECO's checks, then sign-off timing at each mode and corner, one corner a session.
+# ECO sessions with both corners, then hold chains a mode and corner at a time, the checks of
+# the routed database, and sign-off timing at each mode and corner, one corner a session.
 # Constraints that match nothing show only as warnings of the timer while the SDC is read.
 $(ROUTE_CHECKS): $(STAMPS)/eco.sum $(ROUTE_DB)
 	@mkdir -p $(@D)
-	FSE_ECO_MODE=func $(LAYOUT_RUN) -log $(@D)/eco_func.log flow/eco.tcl > /dev/null
-	FSE_ECO_MODE=shift $(LAYOUT_RUN) -log $(@D)/eco_shift.log flow/eco.tcl > /dev/null
-	for run in func:ss func:ff shift:ss shift:ff; do \
+	for run in func:both shift:both func:tt func:ff shift:tt shift:ff; do \
+	    FSE_ECO_MODE=$${run%:*} FSE_ECO_CORNER=$${run#*:} $(LAYOUT_RUN) \
+	        -log $(@D)/eco_$${run%:*}_$${run#*:}.log flow/eco.tcl > /dev/null || exit 1; \
+	done
+	printf 'source flow/settings.tcl\nsource flow/read_kit.tcl\nread_db %s\nset report_dir %s\nsource flow/route_checks.tcl\n' \
+	    $(FLOW_DIR)/eco/fse_eco.odb $(@D) | $(LAYOUT_RUN) -log $(@D)/route_checks.log /dev/stdin > /dev/null
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
 	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} FSE_STAGE=eco $(LAYOUT_RUN) \
 	        -log $(@D)/timing_$${run%:*}_$${run#*:}.log flow/corner_timing.tcl > /dev/null || exit 1; \
 	done
-	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_f[f]/checks.txt; \
+	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
 	  echo "route_unmatched_constraints $$(cat $(@D)/eco_*.log $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
 
 $(FINAL_DEF): $(STAMPS)/final.sum $(ROUTE_CHECKS)
