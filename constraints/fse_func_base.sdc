@@ -85,12 +85,12 @@ set_output_delay {*}[at_mean_arrival clk_apb] -min 0 $apb_out
 
 # Scan data
 # In function mode scan_in reaches only SI pins and scan_out only shows the last flop of a
-# chain, so both take the core clock with no outside budget. Shift mode gives them 3.0 ns.
+# chain, so both take the core clock with a small outside budget. Shift mode gives them 3.0 ns.
 set scan_data_in [get_ports {scan_in[*]}]
 set scan_data_out [get_ports {scan_out[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 0 $scan_data_in
+set_input_delay {*}[at_mean_arrival clk_core] -max 150 $scan_data_in
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_data_in
-set_output_delay {*}[at_mean_arrival clk_core] -max 0 $scan_data_out
+set_output_delay {*}[at_mean_arrival clk_core] -max 150 $scan_data_out
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_data_out
 
 # APB crossings
