@@ -45,26 +45,64 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 workload = "test=workload"
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
-# bumps in rows 50 um apart, fed where they cross each rail's M9 straps
+# Bumps with 16 um pads, each rail on a square array of 48.6 um, the two offset by half a pitch both
+# ways (34.4 um to the nearest bump of the other rail). A bump lands on a crossing of its rail's M8 and
+# M9 straps and feeds the M9 straps under its pad at the nine crossings there, one line a bump.
 sources.VDD = [
-    ["M9", 9.68, 33.5], ["M9", 44.24, 33.5], ["M9", 78.80, 33.5], ["M9", 113.36, 33.5], ["M9", 147.92, 33.5],
-    ["M9", 182.48, 33.5], ["M9", 217.04, 33.5], ["M9", 251.60, 33.5], ["M9", 286.16, 33.5], ["M9", 320.72, 33.5],
-    ["M9", 9.68, 83.5], ["M9", 44.24, 83.5], ["M9", 78.80, 83.5], ["M9", 113.36, 83.5], ["M9", 147.92, 83.5],
-    ["M9", 182.48, 83.5], ["M9", 217.04, 83.5], ["M9", 251.60, 83.5], ["M9", 286.16, 83.5], ["M9", 320.72, 83.5],
-    ["M9", 9.68, 133.5], ["M9", 44.24, 133.5], ["M9", 78.80, 133.5], ["M9", 113.36, 133.5], ["M9", 147.92, 133.5],
-    ["M9", 182.48, 133.5], ["M9", 217.04, 133.5], ["M9", 251.60, 133.5], ["M9", 286.16, 133.5], ["M9", 320.72, 133.5],
-    ["M9", 9.68, 183.5], ["M9", 44.24, 183.5], ["M9", 78.80, 183.5], ["M9", 113.36, 183.5], ["M9", 147.92, 183.5],
-    ["M9", 182.48, 183.5], ["M9", 217.04, 183.5], ["M9", 251.60, 183.5], ["M9", 286.16, 183.5], ["M9", 320.72, 183.5],
+    ["M9", 10.08, 15.48], ["M9", 15.48, 15.48], ["M9", 20.88, 15.48], ["M9", 10.08, 20.88], ["M9", 15.48, 20.88], ["M9", 20.88, 20.88], ["M9", 10.08, 26.28], ["M9", 15.48, 26.28], ["M9", 20.88, 26.28],
+    ["M9", 58.68, 15.48], ["M9", 64.08, 15.48], ["M9", 69.48, 15.48], ["M9", 58.68, 20.88], ["M9", 64.08, 20.88], ["M9", 69.48, 20.88], ["M9", 58.68, 26.28], ["M9", 64.08, 26.28], ["M9", 69.48, 26.28],
+    ["M9", 107.28, 15.48], ["M9", 112.68, 15.48], ["M9", 118.08, 15.48], ["M9", 107.28, 20.88], ["M9", 112.68, 20.88], ["M9", 118.08, 20.88], ["M9", 107.28, 26.28], ["M9", 112.68, 26.28], ["M9", 118.08, 26.28],
+    ["M9", 155.88, 15.48], ["M9", 161.28, 15.48], ["M9", 166.68, 15.48], ["M9", 155.88, 20.88], ["M9", 161.28, 20.88], ["M9", 166.68, 20.88], ["M9", 155.88, 26.28], ["M9", 161.28, 26.28], ["M9", 166.68, 26.28],
+    ["M9", 204.48, 15.48], ["M9", 209.88, 15.48], ["M9", 215.28, 15.48], ["M9", 204.48, 20.88], ["M9", 209.88, 20.88], ["M9", 215.28, 20.88], ["M9", 204.48, 26.28], ["M9", 209.88, 26.28], ["M9", 215.28, 26.28],
+    ["M9", 253.08, 15.48], ["M9", 258.48, 15.48], ["M9", 263.88, 15.48], ["M9", 253.08, 20.88], ["M9", 258.48, 20.88], ["M9", 263.88, 20.88], ["M9", 253.08, 26.28], ["M9", 258.48, 26.28], ["M9", 263.88, 26.28],
+    ["M9", 301.68, 15.48], ["M9", 307.08, 15.48], ["M9", 312.48, 15.48], ["M9", 301.68, 20.88], ["M9", 307.08, 20.88], ["M9", 312.48, 20.88], ["M9", 301.68, 26.28], ["M9", 307.08, 26.28], ["M9", 312.48, 26.28],
+    ["M9", 10.08, 64.08], ["M9", 15.48, 64.08], ["M9", 20.88, 64.08], ["M9", 10.08, 69.48], ["M9", 15.48, 69.48], ["M9", 20.88, 69.48], ["M9", 10.08, 74.88], ["M9", 15.48, 74.88], ["M9", 20.88, 74.88],
+    ["M9", 58.68, 64.08], ["M9", 64.08, 64.08], ["M9", 69.48, 64.08], ["M9", 58.68, 69.48], ["M9", 64.08, 69.48], ["M9", 69.48, 69.48], ["M9", 58.68, 74.88], ["M9", 64.08, 74.88], ["M9", 69.48, 74.88],
+    ["M9", 107.28, 64.08], ["M9", 112.68, 64.08], ["M9", 118.08, 64.08], ["M9", 107.28, 69.48], ["M9", 112.68, 69.48], ["M9", 118.08, 69.48], ["M9", 107.28, 74.88], ["M9", 112.68, 74.88], ["M9", 118.08, 74.88],
+    ["M9", 155.88, 64.08], ["M9", 161.28, 64.08], ["M9", 166.68, 64.08], ["M9", 155.88, 69.48], ["M9", 161.28, 69.48], ["M9", 166.68, 69.48], ["M9", 155.88, 74.88], ["M9", 161.28, 74.88], ["M9", 166.68, 74.88],
+    ["M9", 204.48, 64.08], ["M9", 209.88, 64.08], ["M9", 215.28, 64.08], ["M9", 204.48, 69.48], ["M9", 209.88, 69.48], ["M9", 215.28, 69.48], ["M9", 204.48, 74.88], ["M9", 209.88, 74.88], ["M9", 215.28, 74.88],
+    ["M9", 253.08, 64.08], ["M9", 258.48, 64.08], ["M9", 263.88, 64.08], ["M9", 253.08, 69.48], ["M9", 258.48, 69.48], ["M9", 263.88, 69.48], ["M9", 253.08, 74.88], ["M9", 258.48, 74.88], ["M9", 263.88, 74.88],
+    ["M9", 301.68, 64.08], ["M9", 307.08, 64.08], ["M9", 312.48, 64.08], ["M9", 301.68, 69.48], ["M9", 307.08, 69.48], ["M9", 312.48, 69.48], ["M9", 301.68, 74.88], ["M9", 307.08, 74.88], ["M9", 312.48, 74.88],
+    ["M9", 10.08, 112.68], ["M9", 15.48, 112.68], ["M9", 20.88, 112.68], ["M9", 10.08, 118.08], ["M9", 15.48, 118.08], ["M9", 20.88, 118.08], ["M9", 10.08, 123.48], ["M9", 15.48, 123.48], ["M9", 20.88, 123.48],
+    ["M9", 58.68, 112.68], ["M9", 64.08, 112.68], ["M9", 69.48, 112.68], ["M9", 58.68, 118.08], ["M9", 64.08, 118.08], ["M9", 69.48, 118.08], ["M9", 58.68, 123.48], ["M9", 64.08, 123.48], ["M9", 69.48, 123.48],
+    ["M9", 107.28, 112.68], ["M9", 112.68, 112.68], ["M9", 118.08, 112.68], ["M9", 107.28, 118.08], ["M9", 112.68, 118.08], ["M9", 118.08, 118.08], ["M9", 107.28, 123.48], ["M9", 112.68, 123.48], ["M9", 118.08, 123.48],
+    ["M9", 155.88, 112.68], ["M9", 161.28, 112.68], ["M9", 166.68, 112.68], ["M9", 155.88, 118.08], ["M9", 161.28, 118.08], ["M9", 166.68, 118.08], ["M9", 155.88, 123.48], ["M9", 161.28, 123.48], ["M9", 166.68, 123.48],
+    ["M9", 204.48, 112.68], ["M9", 209.88, 112.68], ["M9", 215.28, 112.68], ["M9", 204.48, 118.08], ["M9", 209.88, 118.08], ["M9", 215.28, 118.08], ["M9", 204.48, 123.48], ["M9", 209.88, 123.48], ["M9", 215.28, 123.48],
+    ["M9", 253.08, 112.68], ["M9", 258.48, 112.68], ["M9", 263.88, 112.68], ["M9", 253.08, 118.08], ["M9", 258.48, 118.08], ["M9", 263.88, 118.08], ["M9", 253.08, 123.48], ["M9", 258.48, 123.48], ["M9", 263.88, 123.48],
+    ["M9", 301.68, 112.68], ["M9", 307.08, 112.68], ["M9", 312.48, 112.68], ["M9", 301.68, 118.08], ["M9", 307.08, 118.08], ["M9", 312.48, 118.08], ["M9", 301.68, 123.48], ["M9", 307.08, 123.48], ["M9", 312.48, 123.48],
+    ["M9", 10.08, 161.28], ["M9", 15.48, 161.28], ["M9", 20.88, 161.28], ["M9", 10.08, 166.68], ["M9", 15.48, 166.68], ["M9", 20.88, 166.68], ["M9", 10.08, 172.08], ["M9", 15.48, 172.08], ["M9", 20.88, 172.08],
+    ["M9", 58.68, 161.28], ["M9", 64.08, 161.28], ["M9", 69.48, 161.28], ["M9", 58.68, 166.68], ["M9", 64.08, 166.68], ["M9", 69.48, 166.68], ["M9", 58.68, 172.08], ["M9", 64.08, 172.08], ["M9", 69.48, 172.08],
+    ["M9", 107.28, 161.28], ["M9", 112.68, 161.28], ["M9", 118.08, 161.28], ["M9", 107.28, 166.68], ["M9", 112.68, 166.68], ["M9", 118.08, 166.68], ["M9", 107.28, 172.08], ["M9", 112.68, 172.08], ["M9", 118.08, 172.08],
+    ["M9", 155.88, 161.28], ["M9", 161.28, 161.28], ["M9", 166.68, 161.28], ["M9", 155.88, 166.68], ["M9", 161.28, 166.68], ["M9", 166.68, 166.68], ["M9", 155.88, 172.08], ["M9", 161.28, 172.08], ["M9", 166.68, 172.08],
+    ["M9", 204.48, 161.28], ["M9", 209.88, 161.28], ["M9", 215.28, 161.28], ["M9", 204.48, 166.68], ["M9", 209.88, 166.68], ["M9", 215.28, 166.68], ["M9", 204.48, 172.08], ["M9", 209.88, 172.08], ["M9", 215.28, 172.08],
+    ["M9", 253.08, 161.28], ["M9", 258.48, 161.28], ["M9", 263.88, 161.28], ["M9", 253.08, 166.68], ["M9", 258.48, 166.68], ["M9", 263.88, 166.68], ["M9", 253.08, 172.08], ["M9", 258.48, 172.08], ["M9", 263.88, 172.08],
+    ["M9", 301.68, 161.28], ["M9", 307.08, 161.28], ["M9", 312.48, 161.28], ["M9", 301.68, 166.68], ["M9", 307.08, 166.68], ["M9", 312.48, 166.68], ["M9", 301.68, 172.08], ["M9", 307.08, 172.08], ["M9", 312.48, 172.08],
 ]
 sources.VSS = [
-    ["M9", 7.08, 33.5], ["M9", 41.64, 33.5], ["M9", 76.20, 33.5], ["M9", 110.76, 33.5], ["M9", 145.32, 33.5],
-    ["M9", 179.88, 33.5], ["M9", 214.44, 33.5], ["M9", 249.00, 33.5], ["M9", 283.56, 33.5], ["M9", 318.12, 33.5],
-    ["M9", 7.08, 83.5], ["M9", 41.64, 83.5], ["M9", 76.20, 83.5], ["M9", 110.76, 83.5], ["M9", 145.32, 83.5],
-    ["M9", 179.88, 83.5], ["M9", 214.44, 83.5], ["M9", 249.00, 83.5], ["M9", 283.56, 83.5], ["M9", 318.12, 83.5],
-    ["M9", 7.08, 133.5], ["M9", 41.64, 133.5], ["M9", 76.20, 133.5], ["M9", 110.76, 133.5], ["M9", 145.32, 133.5],
-    ["M9", 179.88, 133.5], ["M9", 214.44, 133.5], ["M9", 249.00, 133.5], ["M9", 283.56, 133.5], ["M9", 318.12, 133.5],
-    ["M9", 7.08, 183.5], ["M9", 41.64, 183.5], ["M9", 76.20, 183.5], ["M9", 110.76, 183.5], ["M9", 145.32, 183.5],
-    ["M9", 179.88, 183.5], ["M9", 214.44, 183.5], ["M9", 249.00, 183.5], ["M9", 283.56, 183.5], ["M9", 318.12, 183.5],
+    ["M9", 34.48, 39.88], ["M9", 39.88, 39.88], ["M9", 45.28, 39.88], ["M9", 34.48, 45.28], ["M9", 39.88, 45.28], ["M9", 45.28, 45.28], ["M9", 34.48, 50.68], ["M9", 39.88, 50.68], ["M9", 45.28, 50.68],
+    ["M9", 83.08, 39.88], ["M9", 88.48, 39.88], ["M9", 93.88, 39.88], ["M9", 83.08, 45.28], ["M9", 88.48, 45.28], ["M9", 93.88, 45.28], ["M9", 83.08, 50.68], ["M9", 88.48, 50.68], ["M9", 93.88, 50.68],
+    ["M9", 131.68, 39.88], ["M9", 137.08, 39.88], ["M9", 142.48, 39.88], ["M9", 131.68, 45.28], ["M9", 137.08, 45.28], ["M9", 142.48, 45.28], ["M9", 131.68, 50.68], ["M9", 137.08, 50.68], ["M9", 142.48, 50.68],
+    ["M9", 180.28, 39.88], ["M9", 185.68, 39.88], ["M9", 191.08, 39.88], ["M9", 180.28, 45.28], ["M9", 185.68, 45.28], ["M9", 191.08, 45.28], ["M9", 180.28, 50.68], ["M9", 185.68, 50.68], ["M9", 191.08, 50.68],
+    ["M9", 228.88, 39.88], ["M9", 234.28, 39.88], ["M9", 239.68, 39.88], ["M9", 228.88, 45.28], ["M9", 234.28, 45.28], ["M9", 239.68, 45.28], ["M9", 228.88, 50.68], ["M9", 234.28, 50.68], ["M9", 239.68, 50.68],
+    ["M9", 277.48, 39.88], ["M9", 282.88, 39.88], ["M9", 288.28, 39.88], ["M9", 277.48, 45.28], ["M9", 282.88, 45.28], ["M9", 288.28, 45.28], ["M9", 277.48, 50.68], ["M9", 282.88, 50.68], ["M9", 288.28, 50.68],
+    ["M9", 34.48, 88.48], ["M9", 39.88, 88.48], ["M9", 45.28, 88.48], ["M9", 34.48, 93.88], ["M9", 39.88, 93.88], ["M9", 45.28, 93.88], ["M9", 34.48, 99.28], ["M9", 39.88, 99.28], ["M9", 45.28, 99.28],
+    ["M9", 83.08, 88.48], ["M9", 88.48, 88.48], ["M9", 93.88, 88.48], ["M9", 83.08, 93.88], ["M9", 88.48, 93.88], ["M9", 93.88, 93.88], ["M9", 83.08, 99.28], ["M9", 88.48, 99.28], ["M9", 93.88, 99.28],
+    ["M9", 131.68, 88.48], ["M9", 137.08, 88.48], ["M9", 142.48, 88.48], ["M9", 131.68, 93.88], ["M9", 137.08, 93.88], ["M9", 142.48, 93.88], ["M9", 131.68, 99.28], ["M9", 137.08, 99.28], ["M9", 142.48, 99.28],
+    ["M9", 180.28, 88.48], ["M9", 185.68, 88.48], ["M9", 191.08, 88.48], ["M9", 180.28, 93.88], ["M9", 185.68, 93.88], ["M9", 191.08, 93.88], ["M9", 180.28, 99.28], ["M9", 185.68, 99.28], ["M9", 191.08, 99.28],
+    ["M9", 228.88, 88.48], ["M9", 234.28, 88.48], ["M9", 239.68, 88.48], ["M9", 228.88, 93.88], ["M9", 234.28, 93.88], ["M9", 239.68, 93.88], ["M9", 228.88, 99.28], ["M9", 234.28, 99.28], ["M9", 239.68, 99.28],
+    ["M9", 277.48, 88.48], ["M9", 282.88, 88.48], ["M9", 288.28, 88.48], ["M9", 277.48, 93.88], ["M9", 282.88, 93.88], ["M9", 288.28, 93.88], ["M9", 277.48, 99.28], ["M9", 282.88, 99.28], ["M9", 288.28, 99.28],
+    ["M9", 34.48, 137.08], ["M9", 39.88, 137.08], ["M9", 45.28, 137.08], ["M9", 34.48, 142.48], ["M9", 39.88, 142.48], ["M9", 45.28, 142.48], ["M9", 34.48, 147.88], ["M9", 39.88, 147.88], ["M9", 45.28, 147.88],
+    ["M9", 83.08, 137.08], ["M9", 88.48, 137.08], ["M9", 93.88, 137.08], ["M9", 83.08, 142.48], ["M9", 88.48, 142.48], ["M9", 93.88, 142.48], ["M9", 83.08, 147.88], ["M9", 88.48, 147.88], ["M9", 93.88, 147.88],
+    ["M9", 131.68, 137.08], ["M9", 137.08, 137.08], ["M9", 142.48, 137.08], ["M9", 131.68, 142.48], ["M9", 137.08, 142.48], ["M9", 142.48, 142.48], ["M9", 131.68, 147.88], ["M9", 137.08, 147.88], ["M9", 142.48, 147.88],
+    ["M9", 180.28, 137.08], ["M9", 185.68, 137.08], ["M9", 191.08, 137.08], ["M9", 180.28, 142.48], ["M9", 185.68, 142.48], ["M9", 191.08, 142.48], ["M9", 180.28, 147.88], ["M9", 185.68, 147.88], ["M9", 191.08, 147.88],
+    ["M9", 228.88, 137.08], ["M9", 234.28, 137.08], ["M9", 239.68, 137.08], ["M9", 228.88, 142.48], ["M9", 234.28, 142.48], ["M9", 239.68, 142.48], ["M9", 228.88, 147.88], ["M9", 234.28, 147.88], ["M9", 239.68, 147.88],
+    ["M9", 277.48, 137.08], ["M9", 282.88, 137.08], ["M9", 288.28, 137.08], ["M9", 277.48, 142.48], ["M9", 282.88, 142.48], ["M9", 288.28, 142.48], ["M9", 277.48, 147.88], ["M9", 282.88, 147.88], ["M9", 288.28, 147.88],
+    ["M9", 34.48, 185.68], ["M9", 39.88, 185.68], ["M9", 45.28, 185.68], ["M9", 34.48, 191.08], ["M9", 39.88, 191.08], ["M9", 45.28, 191.08], ["M9", 34.48, 196.48], ["M9", 39.88, 196.48], ["M9", 45.28, 196.48],
+    ["M9", 83.08, 185.68], ["M9", 88.48, 185.68], ["M9", 93.88, 185.68], ["M9", 83.08, 191.08], ["M9", 88.48, 191.08], ["M9", 93.88, 191.08], ["M9", 83.08, 196.48], ["M9", 88.48, 196.48], ["M9", 93.88, 196.48],
+    ["M9", 131.68, 185.68], ["M9", 137.08, 185.68], ["M9", 142.48, 185.68], ["M9", 131.68, 191.08], ["M9", 137.08, 191.08], ["M9", 142.48, 191.08], ["M9", 131.68, 196.48], ["M9", 137.08, 196.48], ["M9", 142.48, 196.48],
+    ["M9", 180.28, 185.68], ["M9", 185.68, 185.68], ["M9", 191.08, 185.68], ["M9", 180.28, 191.08], ["M9", 185.68, 191.08], ["M9", 191.08, 191.08], ["M9", 180.28, 196.48], ["M9", 185.68, 196.48], ["M9", 191.08, 196.48],
+    ["M9", 228.88, 185.68], ["M9", 234.28, 185.68], ["M9", 239.68, 185.68], ["M9", 228.88, 191.08], ["M9", 234.28, 191.08], ["M9", 239.68, 191.08], ["M9", 228.88, 196.48], ["M9", 234.28, 196.48], ["M9", 239.68, 196.48],
+    ["M9", 277.48, 185.68], ["M9", 282.88, 185.68], ["M9", 288.28, 185.68], ["M9", 277.48, 191.08], ["M9", 282.88, 191.08], ["M9", 288.28, 191.08], ["M9", 277.48, 196.48], ["M9", 282.88, 196.48], ["M9", 288.28, 196.48],
 ]
 
 # AXI attributes fixed by the specification
@@ -79,12 +117,12 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers are word-aligned and protection is ignored, as the interface specification states"
 
-# Scan data in function mode
+# Scan data in function mode: the chip leaves them idle, a fifth of a core period each way
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
 
 # Asynchronous inputs
 [[crossing]]
