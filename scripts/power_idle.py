@@ -126,8 +126,14 @@ def netlist_pins(path):
         if not found or found.group(1) in ("wire", "input", "output", "inout", "assign"):
             continue
         instance = found.group(2).lstrip("\\")
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)", found.group(3)):
-            pins.setdefault(net.lstrip("\\"), []).append(f"{instance}/{pin}")
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^\s()]+)\s*\)", found.group(3)):
+            if nets.startswith("{"):
+                # A bus port takes a concatenation, most significant bit first.
+                bits = re.findall(r"\\\S+|[^\s,{}]+", nets)
+                for index, net in enumerate(bits):
+                    pins.setdefault(net.lstrip("\\"), []).append(f"{instance}/{pin}[{len(bits) - 1 - index}]")
+            else:
+                pins.setdefault(nets.lstrip("\\"), []).append(f"{instance}/{pin}")
     if not pins:
         raise Failure(f"{path}: no instances")
     # A port is a pin of the top too.
