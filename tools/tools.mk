@@ -44,8 +44,8 @@ RESET_X_SIM ?= poppy sim -f {files} --top {top}
 
 # Netlist of the last layout stage
 # The scan shift and the equivalence check read it. Taps and fill have no function and stay out.
-LAST_DB ?= $(PLACE_DB)
-LAST_DB_TARGET ?= $(PLACE_DEF)
+LAST_DB ?= $(FLOW_DIR)/final/fse_final.odb
+LAST_DB_TARGET ?= $(FINAL_DEF)
 SCAN_CHECK_DIR := build/scan-check
 LAYOUT_NETLIST := $(SCAN_CHECK_DIR)/fse_layout.v
 
