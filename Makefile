@@ -139,7 +139,16 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants reset-x flow early
+ci: model-test cases-check mutants reset-x flow early route eqcheck scan-shift
+
+# The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
+# Each part runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff signoff-run
+signoff:
+	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x eqcheck
+
+signoff-run: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Routed layout
 # route fails on every check of the routed database that signoff/pending does not list by its key.
