@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # Clock tree nets
 # Every net of the tree above the register leaves gets double spacing on M5 to M7.
 # The leaves stay on the signal layers, because 12,000 clock pins on M1 need the short way down.
-# Double width is left out: the router writes it as taper without the spacing (DRT-9973), since
-# the kit has no cut as wide as such a wire.
+# Double width is left out: the router wrote such wires as taper, without the rule's spacing
+# either (DRT-9973).
 set_routing_layers -signal $signal_layers -clock M5-M7
 create_ndr -name clock_double -spacing *2
 set tree_nets 0
