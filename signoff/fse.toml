@@ -49,60 +49,60 @@ to_ns = "active_end_ns"
 # ways (34.4 um to the nearest bump of the other rail). A bump lands on a crossing of its rail's M8 and
 # M9 straps and feeds the M9 straps under its pad at the nine crossings there, one line a bump.
 sources.VDD = [
-    ["M9", 10.08, 15.48], ["M9", 15.48, 15.48], ["M9", 20.88, 15.48], ["M9", 10.08, 20.88], ["M9", 15.48, 20.88], ["M9", 20.88, 20.88], ["M9", 10.08, 26.28], ["M9", 15.48, 26.28], ["M9", 20.88, 26.28],
-    ["M9", 58.68, 15.48], ["M9", 64.08, 15.48], ["M9", 69.48, 15.48], ["M9", 58.68, 20.88], ["M9", 64.08, 20.88], ["M9", 69.48, 20.88], ["M9", 58.68, 26.28], ["M9", 64.08, 26.28], ["M9", 69.48, 26.28],
-    ["M9", 107.28, 15.48], ["M9", 112.68, 15.48], ["M9", 118.08, 15.48], ["M9", 107.28, 20.88], ["M9", 112.68, 20.88], ["M9", 118.08, 20.88], ["M9", 107.28, 26.28], ["M9", 112.68, 26.28], ["M9", 118.08, 26.28],
-    ["M9", 155.88, 15.48], ["M9", 161.28, 15.48], ["M9", 166.68, 15.48], ["M9", 155.88, 20.88], ["M9", 161.28, 20.88], ["M9", 166.68, 20.88], ["M9", 155.88, 26.28], ["M9", 161.28, 26.28], ["M9", 166.68, 26.28],
-    ["M9", 204.48, 15.48], ["M9", 209.88, 15.48], ["M9", 215.28, 15.48], ["M9", 204.48, 20.88], ["M9", 209.88, 20.88], ["M9", 215.28, 20.88], ["M9", 204.48, 26.28], ["M9", 209.88, 26.28], ["M9", 215.28, 26.28],
-    ["M9", 253.08, 15.48], ["M9", 258.48, 15.48], ["M9", 263.88, 15.48], ["M9", 253.08, 20.88], ["M9", 258.48, 20.88], ["M9", 263.88, 20.88], ["M9", 253.08, 26.28], ["M9", 258.48, 26.28], ["M9", 263.88, 26.28],
-    ["M9", 301.68, 15.48], ["M9", 307.08, 15.48], ["M9", 312.48, 15.48], ["M9", 301.68, 20.88], ["M9", 307.08, 20.88], ["M9", 312.48, 20.88], ["M9", 301.68, 26.28], ["M9", 307.08, 26.28], ["M9", 312.48, 26.28],
-    ["M9", 10.08, 64.08], ["M9", 15.48, 64.08], ["M9", 20.88, 64.08], ["M9", 10.08, 69.48], ["M9", 15.48, 69.48], ["M9", 20.88, 69.48], ["M9", 10.08, 74.88], ["M9", 15.48, 74.88], ["M9", 20.88, 74.88],
-    ["M9", 58.68, 64.08], ["M9", 64.08, 64.08], ["M9", 69.48, 64.08], ["M9", 58.68, 69.48], ["M9", 64.08, 69.48], ["M9", 69.48, 69.48], ["M9", 58.68, 74.88], ["M9", 64.08, 74.88], ["M9", 69.48, 74.88],
-    ["M9", 107.28, 64.08], ["M9", 112.68, 64.08], ["M9", 118.08, 64.08], ["M9", 107.28, 69.48], ["M9", 112.68, 69.48], ["M9", 118.08, 69.48], ["M9", 107.28, 74.88], ["M9", 112.68, 74.88], ["M9", 118.08, 74.88],
-    ["M9", 155.88, 64.08], ["M9", 161.28, 64.08], ["M9", 166.68, 64.08], ["M9", 155.88, 69.48], ["M9", 161.28, 69.48], ["M9", 166.68, 69.48], ["M9", 155.88, 74.88], ["M9", 161.28, 74.88], ["M9", 166.68, 74.88],
-    ["M9", 204.48, 64.08], ["M9", 209.88, 64.08], ["M9", 215.28, 64.08], ["M9", 204.48, 69.48], ["M9", 209.88, 69.48], ["M9", 215.28, 69.48], ["M9", 204.48, 74.88], ["M9", 209.88, 74.88], ["M9", 215.28, 74.88],
-    ["M9", 253.08, 64.08], ["M9", 258.48, 64.08], ["M9", 263.88, 64.08], ["M9", 253.08, 69.48], ["M9", 258.48, 69.48], ["M9", 263.88, 69.48], ["M9", 253.08, 74.88], ["M9", 258.48, 74.88], ["M9", 263.88, 74.88],
-    ["M9", 301.68, 64.08], ["M9", 307.08, 64.08], ["M9", 312.48, 64.08], ["M9", 301.68, 69.48], ["M9", 307.08, 69.48], ["M9", 312.48, 69.48], ["M9", 301.68, 74.88], ["M9", 307.08, 74.88], ["M9", 312.48, 74.88],
-    ["M9", 10.08, 112.68], ["M9", 15.48, 112.68], ["M9", 20.88, 112.68], ["M9", 10.08, 118.08], ["M9", 15.48, 118.08], ["M9", 20.88, 118.08], ["M9", 10.08, 123.48], ["M9", 15.48, 123.48], ["M9", 20.88, 123.48],
-    ["M9", 58.68, 112.68], ["M9", 64.08, 112.68], ["M9", 69.48, 112.68], ["M9", 58.68, 118.08], ["M9", 64.08, 118.08], ["M9", 69.48, 118.08], ["M9", 58.68, 123.48], ["M9", 64.08, 123.48], ["M9", 69.48, 123.48],
-    ["M9", 107.28, 112.68], ["M9", 112.68, 112.68], ["M9", 118.08, 112.68], ["M9", 107.28, 118.08], ["M9", 112.68, 118.08], ["M9", 118.08, 118.08], ["M9", 107.28, 123.48], ["M9", 112.68, 123.48], ["M9", 118.08, 123.48],
-    ["M9", 155.88, 112.68], ["M9", 161.28, 112.68], ["M9", 166.68, 112.68], ["M9", 155.88, 118.08], ["M9", 161.28, 118.08], ["M9", 166.68, 118.08], ["M9", 155.88, 123.48], ["M9", 161.28, 123.48], ["M9", 166.68, 123.48],
-    ["M9", 204.48, 112.68], ["M9", 209.88, 112.68], ["M9", 215.28, 112.68], ["M9", 204.48, 118.08], ["M9", 209.88, 118.08], ["M9", 215.28, 118.08], ["M9", 204.48, 123.48], ["M9", 209.88, 123.48], ["M9", 215.28, 123.48],
-    ["M9", 253.08, 112.68], ["M9", 258.48, 112.68], ["M9", 263.88, 112.68], ["M9", 253.08, 118.08], ["M9", 258.48, 118.08], ["M9", 263.88, 118.08], ["M9", 253.08, 123.48], ["M9", 258.48, 123.48], ["M9", 263.88, 123.48],
-    ["M9", 301.68, 112.68], ["M9", 307.08, 112.68], ["M9", 312.48, 112.68], ["M9", 301.68, 118.08], ["M9", 307.08, 118.08], ["M9", 312.48, 118.08], ["M9", 301.68, 123.48], ["M9", 307.08, 123.48], ["M9", 312.48, 123.48],
-    ["M9", 10.08, 161.28], ["M9", 15.48, 161.28], ["M9", 20.88, 161.28], ["M9", 10.08, 166.68], ["M9", 15.48, 166.68], ["M9", 20.88, 166.68], ["M9", 10.08, 172.08], ["M9", 15.48, 172.08], ["M9", 20.88, 172.08],
-    ["M9", 58.68, 161.28], ["M9", 64.08, 161.28], ["M9", 69.48, 161.28], ["M9", 58.68, 166.68], ["M9", 64.08, 166.68], ["M9", 69.48, 166.68], ["M9", 58.68, 172.08], ["M9", 64.08, 172.08], ["M9", 69.48, 172.08],
-    ["M9", 107.28, 161.28], ["M9", 112.68, 161.28], ["M9", 118.08, 161.28], ["M9", 107.28, 166.68], ["M9", 112.68, 166.68], ["M9", 118.08, 166.68], ["M9", 107.28, 172.08], ["M9", 112.68, 172.08], ["M9", 118.08, 172.08],
-    ["M9", 155.88, 161.28], ["M9", 161.28, 161.28], ["M9", 166.68, 161.28], ["M9", 155.88, 166.68], ["M9", 161.28, 166.68], ["M9", 166.68, 166.68], ["M9", 155.88, 172.08], ["M9", 161.28, 172.08], ["M9", 166.68, 172.08],
-    ["M9", 204.48, 161.28], ["M9", 209.88, 161.28], ["M9", 215.28, 161.28], ["M9", 204.48, 166.68], ["M9", 209.88, 166.68], ["M9", 215.28, 166.68], ["M9", 204.48, 172.08], ["M9", 209.88, 172.08], ["M9", 215.28, 172.08],
-    ["M9", 253.08, 161.28], ["M9", 258.48, 161.28], ["M9", 263.88, 161.28], ["M9", 253.08, 166.68], ["M9", 258.48, 166.68], ["M9", 263.88, 166.68], ["M9", 253.08, 172.08], ["M9", 258.48, 172.08], ["M9", 263.88, 172.08],
-    ["M9", 301.68, 161.28], ["M9", 307.08, 161.28], ["M9", 312.48, 161.28], ["M9", 301.68, 166.68], ["M9", 307.08, 166.68], ["M9", 312.48, 166.68], ["M9", 301.68, 172.08], ["M9", 307.08, 172.08], ["M9", 312.48, 172.08],
+    ["M9", 10.08, 20.88], ["M9", 15.48, 20.88], ["M9", 20.88, 20.88], ["M9", 10.08, 26.28], ["M9", 15.48, 26.28], ["M9", 20.88, 26.28], ["M9", 10.08, 31.68], ["M9", 15.48, 31.68], ["M9", 20.88, 31.68],
+    ["M9", 58.68, 20.88], ["M9", 64.08, 20.88], ["M9", 69.48, 20.88], ["M9", 58.68, 26.28], ["M9", 64.08, 26.28], ["M9", 69.48, 26.28], ["M9", 58.68, 31.68], ["M9", 64.08, 31.68], ["M9", 69.48, 31.68],
+    ["M9", 107.28, 20.88], ["M9", 112.68, 20.88], ["M9", 118.08, 20.88], ["M9", 107.28, 26.28], ["M9", 112.68, 26.28], ["M9", 118.08, 26.28], ["M9", 107.28, 31.68], ["M9", 112.68, 31.68], ["M9", 118.08, 31.68],
+    ["M9", 155.88, 20.88], ["M9", 161.28, 20.88], ["M9", 166.68, 20.88], ["M9", 155.88, 26.28], ["M9", 161.28, 26.28], ["M9", 166.68, 26.28], ["M9", 155.88, 31.68], ["M9", 161.28, 31.68], ["M9", 166.68, 31.68],
+    ["M9", 204.48, 20.88], ["M9", 209.88, 20.88], ["M9", 215.28, 20.88], ["M9", 204.48, 26.28], ["M9", 209.88, 26.28], ["M9", 215.28, 26.28], ["M9", 204.48, 31.68], ["M9", 209.88, 31.68], ["M9", 215.28, 31.68],
+    ["M9", 253.08, 20.88], ["M9", 258.48, 20.88], ["M9", 263.88, 20.88], ["M9", 253.08, 26.28], ["M9", 258.48, 26.28], ["M9", 263.88, 26.28], ["M9", 253.08, 31.68], ["M9", 258.48, 31.68], ["M9", 263.88, 31.68],
+    ["M9", 301.68, 20.88], ["M9", 307.08, 20.88], ["M9", 312.48, 20.88], ["M9", 301.68, 26.28], ["M9", 307.08, 26.28], ["M9", 312.48, 26.28], ["M9", 301.68, 31.68], ["M9", 307.08, 31.68], ["M9", 312.48, 31.68],
+    ["M9", 10.08, 69.48], ["M9", 15.48, 69.48], ["M9", 20.88, 69.48], ["M9", 10.08, 74.88], ["M9", 15.48, 74.88], ["M9", 20.88, 74.88], ["M9", 10.08, 80.28], ["M9", 15.48, 80.28], ["M9", 20.88, 80.28],
+    ["M9", 58.68, 69.48], ["M9", 64.08, 69.48], ["M9", 69.48, 69.48], ["M9", 58.68, 74.88], ["M9", 64.08, 74.88], ["M9", 69.48, 74.88], ["M9", 58.68, 80.28], ["M9", 64.08, 80.28], ["M9", 69.48, 80.28],
+    ["M9", 107.28, 69.48], ["M9", 112.68, 69.48], ["M9", 118.08, 69.48], ["M9", 107.28, 74.88], ["M9", 112.68, 74.88], ["M9", 118.08, 74.88], ["M9", 107.28, 80.28], ["M9", 112.68, 80.28], ["M9", 118.08, 80.28],
+    ["M9", 155.88, 69.48], ["M9", 161.28, 69.48], ["M9", 166.68, 69.48], ["M9", 155.88, 74.88], ["M9", 161.28, 74.88], ["M9", 166.68, 74.88], ["M9", 155.88, 80.28], ["M9", 161.28, 80.28], ["M9", 166.68, 80.28],
+    ["M9", 204.48, 69.48], ["M9", 209.88, 69.48], ["M9", 215.28, 69.48], ["M9", 204.48, 74.88], ["M9", 209.88, 74.88], ["M9", 215.28, 74.88], ["M9", 204.48, 80.28], ["M9", 209.88, 80.28], ["M9", 215.28, 80.28],
+    ["M9", 253.08, 69.48], ["M9", 258.48, 69.48], ["M9", 263.88, 69.48], ["M9", 253.08, 74.88], ["M9", 258.48, 74.88], ["M9", 263.88, 74.88], ["M9", 253.08, 80.28], ["M9", 258.48, 80.28], ["M9", 263.88, 80.28],
+    ["M9", 301.68, 69.48], ["M9", 307.08, 69.48], ["M9", 312.48, 69.48], ["M9", 301.68, 74.88], ["M9", 307.08, 74.88], ["M9", 312.48, 74.88], ["M9", 301.68, 80.28], ["M9", 307.08, 80.28], ["M9", 312.48, 80.28],
+    ["M9", 10.08, 118.08], ["M9", 15.48, 118.08], ["M9", 20.88, 118.08], ["M9", 10.08, 123.48], ["M9", 15.48, 123.48], ["M9", 20.88, 123.48], ["M9", 10.08, 128.88], ["M9", 15.48, 128.88], ["M9", 20.88, 128.88],
+    ["M9", 58.68, 118.08], ["M9", 64.08, 118.08], ["M9", 69.48, 118.08], ["M9", 58.68, 123.48], ["M9", 64.08, 123.48], ["M9", 69.48, 123.48], ["M9", 58.68, 128.88], ["M9", 64.08, 128.88], ["M9", 69.48, 128.88],
+    ["M9", 107.28, 118.08], ["M9", 112.68, 118.08], ["M9", 118.08, 118.08], ["M9", 107.28, 123.48], ["M9", 112.68, 123.48], ["M9", 118.08, 123.48], ["M9", 107.28, 128.88], ["M9", 112.68, 128.88], ["M9", 118.08, 128.88],
+    ["M9", 155.88, 118.08], ["M9", 161.28, 118.08], ["M9", 166.68, 118.08], ["M9", 155.88, 123.48], ["M9", 161.28, 123.48], ["M9", 166.68, 123.48], ["M9", 155.88, 128.88], ["M9", 161.28, 128.88], ["M9", 166.68, 128.88],
+    ["M9", 204.48, 118.08], ["M9", 209.88, 118.08], ["M9", 215.28, 118.08], ["M9", 204.48, 123.48], ["M9", 209.88, 123.48], ["M9", 215.28, 123.48], ["M9", 204.48, 128.88], ["M9", 209.88, 128.88], ["M9", 215.28, 128.88],
+    ["M9", 253.08, 118.08], ["M9", 258.48, 118.08], ["M9", 263.88, 118.08], ["M9", 253.08, 123.48], ["M9", 258.48, 123.48], ["M9", 263.88, 123.48], ["M9", 253.08, 128.88], ["M9", 258.48, 128.88], ["M9", 263.88, 128.88],
+    ["M9", 301.68, 118.08], ["M9", 307.08, 118.08], ["M9", 312.48, 118.08], ["M9", 301.68, 123.48], ["M9", 307.08, 123.48], ["M9", 312.48, 123.48], ["M9", 301.68, 128.88], ["M9", 307.08, 128.88], ["M9", 312.48, 128.88],
+    ["M9", 10.08, 166.68], ["M9", 15.48, 166.68], ["M9", 20.88, 166.68], ["M9", 10.08, 172.08], ["M9", 15.48, 172.08], ["M9", 20.88, 172.08], ["M9", 10.08, 177.48], ["M9", 15.48, 177.48], ["M9", 20.88, 177.48],
+    ["M9", 58.68, 166.68], ["M9", 64.08, 166.68], ["M9", 69.48, 166.68], ["M9", 58.68, 172.08], ["M9", 64.08, 172.08], ["M9", 69.48, 172.08], ["M9", 58.68, 177.48], ["M9", 64.08, 177.48], ["M9", 69.48, 177.48],
+    ["M9", 107.28, 166.68], ["M9", 112.68, 166.68], ["M9", 118.08, 166.68], ["M9", 107.28, 172.08], ["M9", 112.68, 172.08], ["M9", 118.08, 172.08], ["M9", 107.28, 177.48], ["M9", 112.68, 177.48], ["M9", 118.08, 177.48],
+    ["M9", 155.88, 166.68], ["M9", 161.28, 166.68], ["M9", 166.68, 166.68], ["M9", 155.88, 172.08], ["M9", 161.28, 172.08], ["M9", 166.68, 172.08], ["M9", 155.88, 177.48], ["M9", 161.28, 177.48], ["M9", 166.68, 177.48],
+    ["M9", 204.48, 166.68], ["M9", 209.88, 166.68], ["M9", 215.28, 166.68], ["M9", 204.48, 172.08], ["M9", 209.88, 172.08], ["M9", 215.28, 172.08], ["M9", 204.48, 177.48], ["M9", 209.88, 177.48], ["M9", 215.28, 177.48],
+    ["M9", 253.08, 166.68], ["M9", 258.48, 166.68], ["M9", 263.88, 166.68], ["M9", 253.08, 172.08], ["M9", 258.48, 172.08], ["M9", 263.88, 172.08], ["M9", 253.08, 177.48], ["M9", 258.48, 177.48], ["M9", 263.88, 177.48],
+    ["M9", 301.68, 166.68], ["M9", 307.08, 166.68], ["M9", 312.48, 166.68], ["M9", 301.68, 172.08], ["M9", 307.08, 172.08], ["M9", 312.48, 172.08], ["M9", 301.68, 177.48], ["M9", 307.08, 177.48], ["M9", 312.48, 177.48],
 ]
 sources.VSS = [
-    ["M9", 34.48, 39.88], ["M9", 39.88, 39.88], ["M9", 45.28, 39.88], ["M9", 34.48, 45.28], ["M9", 39.88, 45.28], ["M9", 45.28, 45.28], ["M9", 34.48, 50.68], ["M9", 39.88, 50.68], ["M9", 45.28, 50.68],
-    ["M9", 83.08, 39.88], ["M9", 88.48, 39.88], ["M9", 93.88, 39.88], ["M9", 83.08, 45.28], ["M9", 88.48, 45.28], ["M9", 93.88, 45.28], ["M9", 83.08, 50.68], ["M9", 88.48, 50.68], ["M9", 93.88, 50.68],
-    ["M9", 131.68, 39.88], ["M9", 137.08, 39.88], ["M9", 142.48, 39.88], ["M9", 131.68, 45.28], ["M9", 137.08, 45.28], ["M9", 142.48, 45.28], ["M9", 131.68, 50.68], ["M9", 137.08, 50.68], ["M9", 142.48, 50.68],
-    ["M9", 180.28, 39.88], ["M9", 185.68, 39.88], ["M9", 191.08, 39.88], ["M9", 180.28, 45.28], ["M9", 185.68, 45.28], ["M9", 191.08, 45.28], ["M9", 180.28, 50.68], ["M9", 185.68, 50.68], ["M9", 191.08, 50.68],
-    ["M9", 228.88, 39.88], ["M9", 234.28, 39.88], ["M9", 239.68, 39.88], ["M9", 228.88, 45.28], ["M9", 234.28, 45.28], ["M9", 239.68, 45.28], ["M9", 228.88, 50.68], ["M9", 234.28, 50.68], ["M9", 239.68, 50.68],
-    ["M9", 277.48, 39.88], ["M9", 282.88, 39.88], ["M9", 288.28, 39.88], ["M9", 277.48, 45.28], ["M9", 282.88, 45.28], ["M9", 288.28, 45.28], ["M9", 277.48, 50.68], ["M9", 282.88, 50.68], ["M9", 288.28, 50.68],
-    ["M9", 34.48, 88.48], ["M9", 39.88, 88.48], ["M9", 45.28, 88.48], ["M9", 34.48, 93.88], ["M9", 39.88, 93.88], ["M9", 45.28, 93.88], ["M9", 34.48, 99.28], ["M9", 39.88, 99.28], ["M9", 45.28, 99.28],
-    ["M9", 83.08, 88.48], ["M9", 88.48, 88.48], ["M9", 93.88, 88.48], ["M9", 83.08, 93.88], ["M9", 88.48, 93.88], ["M9", 93.88, 93.88], ["M9", 83.08, 99.28], ["M9", 88.48, 99.28], ["M9", 93.88, 99.28],
-    ["M9", 131.68, 88.48], ["M9", 137.08, 88.48], ["M9", 142.48, 88.48], ["M9", 131.68, 93.88], ["M9", 137.08, 93.88], ["M9", 142.48, 93.88], ["M9", 131.68, 99.28], ["M9", 137.08, 99.28], ["M9", 142.48, 99.28],
-    ["M9", 180.28, 88.48], ["M9", 185.68, 88.48], ["M9", 191.08, 88.48], ["M9", 180.28, 93.88], ["M9", 185.68, 93.88], ["M9", 191.08, 93.88], ["M9", 180.28, 99.28], ["M9", 185.68, 99.28], ["M9", 191.08, 99.28],
-    ["M9", 228.88, 88.48], ["M9", 234.28, 88.48], ["M9", 239.68, 88.48], ["M9", 228.88, 93.88], ["M9", 234.28, 93.88], ["M9", 239.68, 93.88], ["M9", 228.88, 99.28], ["M9", 234.28, 99.28], ["M9", 239.68, 99.28],
-    ["M9", 277.48, 88.48], ["M9", 282.88, 88.48], ["M9", 288.28, 88.48], ["M9", 277.48, 93.88], ["M9", 282.88, 93.88], ["M9", 288.28, 93.88], ["M9", 277.48, 99.28], ["M9", 282.88, 99.28], ["M9", 288.28, 99.28],
-    ["M9", 34.48, 137.08], ["M9", 39.88, 137.08], ["M9", 45.28, 137.08], ["M9", 34.48, 142.48], ["M9", 39.88, 142.48], ["M9", 45.28, 142.48], ["M9", 34.48, 147.88], ["M9", 39.88, 147.88], ["M9", 45.28, 147.88],
-    ["M9", 83.08, 137.08], ["M9", 88.48, 137.08], ["M9", 93.88, 137.08], ["M9", 83.08, 142.48], ["M9", 88.48, 142.48], ["M9", 93.88, 142.48], ["M9", 83.08, 147.88], ["M9", 88.48, 147.88], ["M9", 93.88, 147.88],
-    ["M9", 131.68, 137.08], ["M9", 137.08, 137.08], ["M9", 142.48, 137.08], ["M9", 131.68, 142.48], ["M9", 137.08, 142.48], ["M9", 142.48, 142.48], ["M9", 131.68, 147.88], ["M9", 137.08, 147.88], ["M9", 142.48, 147.88],
-    ["M9", 180.28, 137.08], ["M9", 185.68, 137.08], ["M9", 191.08, 137.08], ["M9", 180.28, 142.48], ["M9", 185.68, 142.48], ["M9", 191.08, 142.48], ["M9", 180.28, 147.88], ["M9", 185.68, 147.88], ["M9", 191.08, 147.88],
-    ["M9", 228.88, 137.08], ["M9", 234.28, 137.08], ["M9", 239.68, 137.08], ["M9", 228.88, 142.48], ["M9", 234.28, 142.48], ["M9", 239.68, 142.48], ["M9", 228.88, 147.88], ["M9", 234.28, 147.88], ["M9", 239.68, 147.88],
-    ["M9", 277.48, 137.08], ["M9", 282.88, 137.08], ["M9", 288.28, 137.08], ["M9", 277.48, 142.48], ["M9", 282.88, 142.48], ["M9", 288.28, 142.48], ["M9", 277.48, 147.88], ["M9", 282.88, 147.88], ["M9", 288.28, 147.88],
-    ["M9", 34.48, 185.68], ["M9", 39.88, 185.68], ["M9", 45.28, 185.68], ["M9", 34.48, 191.08], ["M9", 39.88, 191.08], ["M9", 45.28, 191.08], ["M9", 34.48, 196.48], ["M9", 39.88, 196.48], ["M9", 45.28, 196.48],
-    ["M9", 83.08, 185.68], ["M9", 88.48, 185.68], ["M9", 93.88, 185.68], ["M9", 83.08, 191.08], ["M9", 88.48, 191.08], ["M9", 93.88, 191.08], ["M9", 83.08, 196.48], ["M9", 88.48, 196.48], ["M9", 93.88, 196.48],
-    ["M9", 131.68, 185.68], ["M9", 137.08, 185.68], ["M9", 142.48, 185.68], ["M9", 131.68, 191.08], ["M9", 137.08, 191.08], ["M9", 142.48, 191.08], ["M9", 131.68, 196.48], ["M9", 137.08, 196.48], ["M9", 142.48, 196.48],
-    ["M9", 180.28, 185.68], ["M9", 185.68, 185.68], ["M9", 191.08, 185.68], ["M9", 180.28, 191.08], ["M9", 185.68, 191.08], ["M9", 191.08, 191.08], ["M9", 180.28, 196.48], ["M9", 185.68, 196.48], ["M9", 191.08, 196.48],
-    ["M9", 228.88, 185.68], ["M9", 234.28, 185.68], ["M9", 239.68, 185.68], ["M9", 228.88, 191.08], ["M9", 234.28, 191.08], ["M9", 239.68, 191.08], ["M9", 228.88, 196.48], ["M9", 234.28, 196.48], ["M9", 239.68, 196.48],
-    ["M9", 277.48, 185.68], ["M9", 282.88, 185.68], ["M9", 288.28, 185.68], ["M9", 277.48, 191.08], ["M9", 282.88, 191.08], ["M9", 288.28, 191.08], ["M9", 277.48, 196.48], ["M9", 282.88, 196.48], ["M9", 288.28, 196.48],
+    ["M9", 34.48, 45.28], ["M9", 39.88, 45.28], ["M9", 45.28, 45.28], ["M9", 34.48, 50.68], ["M9", 39.88, 50.68], ["M9", 45.28, 50.68], ["M9", 34.48, 56.08], ["M9", 39.88, 56.08], ["M9", 45.28, 56.08],
+    ["M9", 83.08, 45.28], ["M9", 88.48, 45.28], ["M9", 93.88, 45.28], ["M9", 83.08, 50.68], ["M9", 88.48, 50.68], ["M9", 93.88, 50.68], ["M9", 83.08, 56.08], ["M9", 88.48, 56.08], ["M9", 93.88, 56.08],
+    ["M9", 131.68, 45.28], ["M9", 137.08, 45.28], ["M9", 142.48, 45.28], ["M9", 131.68, 50.68], ["M9", 137.08, 50.68], ["M9", 142.48, 50.68], ["M9", 131.68, 56.08], ["M9", 137.08, 56.08], ["M9", 142.48, 56.08],
+    ["M9", 180.28, 45.28], ["M9", 185.68, 45.28], ["M9", 191.08, 45.28], ["M9", 180.28, 50.68], ["M9", 185.68, 50.68], ["M9", 191.08, 50.68], ["M9", 180.28, 56.08], ["M9", 185.68, 56.08], ["M9", 191.08, 56.08],
+    ["M9", 228.88, 45.28], ["M9", 234.28, 45.28], ["M9", 239.68, 45.28], ["M9", 228.88, 50.68], ["M9", 234.28, 50.68], ["M9", 239.68, 50.68], ["M9", 228.88, 56.08], ["M9", 234.28, 56.08], ["M9", 239.68, 56.08],
+    ["M9", 277.48, 45.28], ["M9", 282.88, 45.28], ["M9", 288.28, 45.28], ["M9", 277.48, 50.68], ["M9", 282.88, 50.68], ["M9", 288.28, 50.68], ["M9", 277.48, 56.08], ["M9", 282.88, 56.08], ["M9", 288.28, 56.08],
+    ["M9", 34.48, 93.88], ["M9", 39.88, 93.88], ["M9", 45.28, 93.88], ["M9", 34.48, 99.28], ["M9", 39.88, 99.28], ["M9", 45.28, 99.28], ["M9", 34.48, 104.68], ["M9", 39.88, 104.68], ["M9", 45.28, 104.68],
+    ["M9", 83.08, 93.88], ["M9", 88.48, 93.88], ["M9", 93.88, 93.88], ["M9", 83.08, 99.28], ["M9", 88.48, 99.28], ["M9", 93.88, 99.28], ["M9", 83.08, 104.68], ["M9", 88.48, 104.68], ["M9", 93.88, 104.68],
+    ["M9", 131.68, 93.88], ["M9", 137.08, 93.88], ["M9", 142.48, 93.88], ["M9", 131.68, 99.28], ["M9", 137.08, 99.28], ["M9", 142.48, 99.28], ["M9", 131.68, 104.68], ["M9", 137.08, 104.68], ["M9", 142.48, 104.68],
+    ["M9", 180.28, 93.88], ["M9", 185.68, 93.88], ["M9", 191.08, 93.88], ["M9", 180.28, 99.28], ["M9", 185.68, 99.28], ["M9", 191.08, 99.28], ["M9", 180.28, 104.68], ["M9", 185.68, 104.68], ["M9", 191.08, 104.68],
+    ["M9", 228.88, 93.88], ["M9", 234.28, 93.88], ["M9", 239.68, 93.88], ["M9", 228.88, 99.28], ["M9", 234.28, 99.28], ["M9", 239.68, 99.28], ["M9", 228.88, 104.68], ["M9", 234.28, 104.68], ["M9", 239.68, 104.68],
+    ["M9", 277.48, 93.88], ["M9", 282.88, 93.88], ["M9", 288.28, 93.88], ["M9", 277.48, 99.28], ["M9", 282.88, 99.28], ["M9", 288.28, 99.28], ["M9", 277.48, 104.68], ["M9", 282.88, 104.68], ["M9", 288.28, 104.68],
+    ["M9", 34.48, 142.48], ["M9", 39.88, 142.48], ["M9", 45.28, 142.48], ["M9", 34.48, 147.88], ["M9", 39.88, 147.88], ["M9", 45.28, 147.88], ["M9", 34.48, 153.28], ["M9", 39.88, 153.28], ["M9", 45.28, 153.28],
+    ["M9", 83.08, 142.48], ["M9", 88.48, 142.48], ["M9", 93.88, 142.48], ["M9", 83.08, 147.88], ["M9", 88.48, 147.88], ["M9", 93.88, 147.88], ["M9", 83.08, 153.28], ["M9", 88.48, 153.28], ["M9", 93.88, 153.28],
+    ["M9", 131.68, 142.48], ["M9", 137.08, 142.48], ["M9", 142.48, 142.48], ["M9", 131.68, 147.88], ["M9", 137.08, 147.88], ["M9", 142.48, 147.88], ["M9", 131.68, 153.28], ["M9", 137.08, 153.28], ["M9", 142.48, 153.28],
+    ["M9", 180.28, 142.48], ["M9", 185.68, 142.48], ["M9", 191.08, 142.48], ["M9", 180.28, 147.88], ["M9", 185.68, 147.88], ["M9", 191.08, 147.88], ["M9", 180.28, 153.28], ["M9", 185.68, 153.28], ["M9", 191.08, 153.28],
+    ["M9", 228.88, 142.48], ["M9", 234.28, 142.48], ["M9", 239.68, 142.48], ["M9", 228.88, 147.88], ["M9", 234.28, 147.88], ["M9", 239.68, 147.88], ["M9", 228.88, 153.28], ["M9", 234.28, 153.28], ["M9", 239.68, 153.28],
+    ["M9", 277.48, 142.48], ["M9", 282.88, 142.48], ["M9", 288.28, 142.48], ["M9", 277.48, 147.88], ["M9", 282.88, 147.88], ["M9", 288.28, 147.88], ["M9", 277.48, 153.28], ["M9", 282.88, 153.28], ["M9", 288.28, 153.28],
+    ["M9", 34.48, 191.08], ["M9", 39.88, 191.08], ["M9", 45.28, 191.08], ["M9", 34.48, 196.48], ["M9", 39.88, 196.48], ["M9", 45.28, 196.48], ["M9", 34.48, 201.88], ["M9", 39.88, 201.88], ["M9", 45.28, 201.88],
+    ["M9", 83.08, 191.08], ["M9", 88.48, 191.08], ["M9", 93.88, 191.08], ["M9", 83.08, 196.48], ["M9", 88.48, 196.48], ["M9", 93.88, 196.48], ["M9", 83.08, 201.88], ["M9", 88.48, 201.88], ["M9", 93.88, 201.88],
+    ["M9", 131.68, 191.08], ["M9", 137.08, 191.08], ["M9", 142.48, 191.08], ["M9", 131.68, 196.48], ["M9", 137.08, 196.48], ["M9", 142.48, 196.48], ["M9", 131.68, 201.88], ["M9", 137.08, 201.88], ["M9", 142.48, 201.88],
+    ["M9", 180.28, 191.08], ["M9", 185.68, 191.08], ["M9", 191.08, 191.08], ["M9", 180.28, 196.48], ["M9", 185.68, 196.48], ["M9", 191.08, 196.48], ["M9", 180.28, 201.88], ["M9", 185.68, 201.88], ["M9", 191.08, 201.88],
+    ["M9", 228.88, 191.08], ["M9", 234.28, 191.08], ["M9", 239.68, 191.08], ["M9", 228.88, 196.48], ["M9", 234.28, 196.48], ["M9", 239.68, 196.48], ["M9", 228.88, 201.88], ["M9", 234.28, 201.88], ["M9", 239.68, 201.88],
+    ["M9", 277.48, 191.08], ["M9", 282.88, 191.08], ["M9", 288.28, 191.08], ["M9", 277.48, 196.48], ["M9", 282.88, 196.48], ["M9", 288.28, 196.48], ["M9", 277.48, 201.88], ["M9", 282.88, 201.88], ["M9", 288.28, 201.88],
 ]
 
 # AXI attributes fixed by the specification
