@@ -1,0 +1,20 @@
+name,figure,value
+fse,bench_active_end_ns,15844
+fse,bench_active_start_ns,4952
+fse,bench_blank_end_ns,20844
+fse,bench_blank_start_ns,16845
+fse,bench_pixels_per_kcycle,1000
+fse,bench_underflow_count,0
+fse,cell_area_um2,14382.9
+fse,core_area_um2,69867.2
+fse,die_area_um2,71037.7
+fse,excepted_endpoints,4154
+fse,exceptions,11
+fse,hold_slack_ns,0.007849
+fse,max_delays_ns,0.74
+fse,period_ns,0.74074
+fse,power_mw,194.775
+fse,setup_slack_ns,0.063787
+fse,synth_cells,67909
+fse,timed_endpoints,90495
+fse,wire_length_um,1.05595e+06
