@@ -51,3 +51,25 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - n/a
      - 42,255 cells
      - placement_first.rst
+   * - first whole sign-off
+     - 1c23d75
+     - GDS
+     - 67,888
+     - -57.1
+     - -272 (13 ends)
+     - -24.5 (shift FF)
+     - 0
+     - 0
+     - 14,419 cells
+     - signoff_first.rst
+   * - first passing sign-off
+     - 07bb89f
+     - GDS
+     - 67,909
+     - +63.8
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 14,383 cells
+     - signoff_pass.rst
