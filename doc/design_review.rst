@@ -43,7 +43,7 @@ The architecture plan was reviewed twice before design work, by readers who had 
      - Sign-off modes hold ``scan_mode`` and ``scan_en``, so the flow never repairs scan hop hold.
      - The flow times with its own SDC in which both are free.
      - shift-mode hold at FF after the clock tree
-     - open: shift hold at FF was -24 ps at the configuration crossing in the first whole sign-off
+     - passed: shift-mode hold at FF +7.8 ps after the tree and ECO, sign-off at commit 07bb89f (runs: signoff_pass)
    * - R6
      - medium
      - A commit in blanking is synchronized on a stopped clock and missed by the next frame.
@@ -67,7 +67,7 @@ The architecture plan was reviewed twice before design work, by readers who had 
      - Separate root trees leave 330 ps unshared on each side of a crossing, on 2,500 fill-bus endpoints.
      - Root gates at the die centre behind a shared trunk, each crossing captured once.
      - first clock tree: insertion, skew and hold on the crossings at SS and FF
-     - open: sign-off's clock check passed (latency 324 ps, skew 52 ps), crossing skew and hold at FF not yet all met
+     - open: insertion and domain skew pass and hold on the crossings passes at SS and FF (commit 07bb89f), but launch-to-capture skew on the crossings is 107.6 ps at SS against 60 (runs: signoff_pass)
    * - C1
      - high
      - The core edge that ``div_sync`` marks was undefined, so the divided clocks could run one cycle late with a clean SDC.
