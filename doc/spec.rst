@@ -23,7 +23,7 @@ Parameters
 =================  =======================================  =========
 name               meaning                                  value
 =================  =======================================  =========
-``NUM_LANES``      filter lanes, the only sizing parameter  4 (2..4)
+``NUM_LANES``      filter lanes, the only sizing parameter  2 (2..4)
 run length         pixels handed to one lane in a row        16
 fill window W      scheduling decisions a stream may wait    4
 write threshold    margin below which fill writes go first   2 output rows
