@@ -92,3 +92,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+# outline at 62% utilization and 1.5:1, three lanes: about 345.5 x 230.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 80000
