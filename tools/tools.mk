@@ -11,13 +11,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
 
-# Cell counts at four lanes, in a folder of their own
-synth-lanes4:
+# Cell counts at another lane count, in a folder of their own (make synth-lanes-2, synth-lanes-4)
+synth-lanes-%:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
-	@mkdir -p $(FLOW_DIR)/synth_lanes4
-	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_DIR)/synth_lanes4 4 $(THREADS) constraints/fse_func.sdc $(RTL_FILES) \
-	    > $(FLOW_DIR)/synth_lanes4/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth_lanes4/synth.log; exit 1; }
-	python3 scripts/cell_counts.py $(FLOW_DIR)/synth_lanes4/fse_synth.v $(FLOW_DIR)/synth_lanes4/cells_by_unit.txt
+	@mkdir -p $(FLOW_DIR)/synth_lanes$*
+	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_DIR)/synth_lanes$* $* $(THREADS) constraints/fse_func.sdc $(RTL_FILES) \
+	    > $(FLOW_DIR)/synth_lanes$*/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth_lanes$*/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $(FLOW_DIR)/synth_lanes$*/fse_synth.v $(FLOW_DIR)/synth_lanes$*/cells_by_unit.txt
 
 # Layout stages
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
