@@ -13,18 +13,18 @@ bumps:
 bumps-check:
 	$(POWER_BUMPS) --def $(BUMPS_DEF) --check
 
-# The check must fail on a missing DEF and on a die moved 10.8 um east under the same grid.
-# The DEF itself must pass first, so that the second failure comes from the move alone.
+# The check must fail on a missing DEF and on a die narrowed by one bump line (24.3 um) over the same grid.
+# The DEF itself must pass first, so that the second failure comes from the narrower die alone.
 bumps-check-selftest: bumps-check
 	@rm -rf $(BUMPS_DIR)/selftest && mkdir -p $(BUMPS_DIR)/selftest
 	@if $(POWER_BUMPS) --def $(BUMPS_DIR)/selftest/absent.def --check > $(BUMPS_DIR)/selftest/missing.txt 2>&1; then \
 	    echo "bumps_missing: passed a bad input"; exit 1; fi
 	@grep -q "missing input" $(BUMPS_DIR)/selftest/missing.txt || { cat $(BUMPS_DIR)/selftest/missing.txt; exit 1; }
 	@echo "bumps_missing: failed as it must"
-	@awk '/^DIEAREA/ && !moved { $$3 += 10800; $$7 += 10800; moved = 1 } { print }' $(BUMPS_DEF) \
-	    > $(BUMPS_DIR)/selftest/moved.def
-	@if $(POWER_BUMPS) --def $(BUMPS_DIR)/selftest/moved.def --check > $(BUMPS_DIR)/selftest/moved.txt 2>&1; then \
-	    echo "bumps_moved: passed a bad input"; exit 1; fi
-	@grep -q "are stale for" $(BUMPS_DIR)/selftest/moved.txt || { cat $(BUMPS_DIR)/selftest/moved.txt; exit 1; }
-	@echo "bumps_moved: failed as it must"
-	@head -2 $(BUMPS_DIR)/selftest/moved.txt
+	@awk '/^DIEAREA/ && !narrowed { $$7 -= 24300; narrowed = 1 } { print }' $(BUMPS_DEF) \
+	    > $(BUMPS_DIR)/selftest/narrow.def
+	@if $(POWER_BUMPS) --def $(BUMPS_DIR)/selftest/narrow.def --check > $(BUMPS_DIR)/selftest/narrow.txt 2>&1; then \
+	    echo "bumps_narrow: passed a bad input"; exit 1; fi
+	@grep -q "are stale for" $(BUMPS_DIR)/selftest/narrow.txt || { cat $(BUMPS_DIR)/selftest/narrow.txt; exit 1; }
+	@echo "bumps_narrow: failed as it must"
+	@grep -E "^(VDD|VSS):" $(BUMPS_DIR)/selftest/narrow.txt
