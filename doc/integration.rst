@@ -2,36 +2,146 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``fse`` next to the fabric and the display compressor. The port list and register map are in the interface specification (doc/interface.rst), and the clocking and start latency are derived in the block specification (doc/spec.rst).
+Starthroat-FSE (``fse``, top module ``fse_top``) is a hard block that sits between the fabric and the display compressor of one eye. It takes one clock from the chip PLL and divides it on the block into the half-rate clock of its AXI4 read port and the quarter-rate clock of its pixel stream. In vertical blanking it stops all three of its trees itself. The chip supplies the clocks, a divider phase, two resets, a frame sync, one supply and the scan controls. These notes give what the chip must provide and what it may assume. Ports and registers are specified in the interface specification (doc/interface.rst), and the function, clocking and start latency in the block specification (doc/spec.rst).
 
 Clocks and divider phase
 ========================
 
-``clk_core`` comes from the chip PLL at 1.35 GHz and is the only functional clock root of the block. The block makes its own half-rate and quarter-rate clocks from it, so the fabric's AXI port and the display compressor must divide the same PLL output in the same phase. The chip clock controller drives ``div_sync`` high for one core cycle in four, sampled high at the core edge where the neighbours' half and quarter clocks rise, and gives the same pulse to the neighbours' dividers. A pulse in the wrong phase sets ``PHASE_MISMATCH`` and the block follows the new phase. ``clk_apb`` (100 MHz) is asynchronous to all of these.
+``clk_core`` (1.35 GHz from the chip PLL) is the only functional clock root. Three root clock gates near the die centre pass every core edge, every second and every fourth, so ``clk_half`` (675 MHz) and ``clk_quarter`` (337.5 MHz) are core edges delayed by the same gate cell. The fabric's AXI port and the display compressor divide the same PLL output with their own dividers, and the chip clock controller keeps every divider in one phase with ``div_sync``.
 
-The AXI port is timed on ``clk_half`` with 590 ps on each side, and the pixel stream on ``clk_quarter`` with 1,330 ps. Both budgets count from the mean clock arrival at the block's port registers, because the neighbours' divided clocks land with ours. The block's insertion delay targets are 380 ps for core and 450 ps for the divided clocks, and the neighbours should balance their trees to the same arrival.
+``div_sync`` is high for one core cycle in every four. It is launched on ``clk_core`` and sampled by the block on the rising edge. The edge that samples it high is quarter phase 0, at which the neighbours' half and quarter clocks rise, so ``clk_half`` rises at phases 0 and 2 and ``clk_quarter`` at phase 0 (block specification, Divider phase). The pulse must reach the pin at most 300 ps after the core edge at the block's registers (their mean arrival), and not before that edge. The controller gives the same pulse to the neighbours' dividers.
+
+The block's phase counter loads from ``div_sync``, is never reset, and locks at the first pulse. A pulse in another phase, or a missing pulse, sets ``PHASE_MISMATCH`` and the block follows the new phase. The chip may move the phase only while ``rst_core_n`` is low or in vertical blanking (``STATUS.FRAME_BUSY`` = 0). A move inside a frame would shorten a half or quarter cycle under running transfers.
+
+``clk_core`` and ``div_sync`` run without a break. The block stops its own trees in blanking, and because the phase counter keeps counting, the first divided edge after a restart is in the same phase as before the stop. ``clk_apb`` (100 MHz) is asynchronous to all of these.
+
+The port budgets below count from the mean arrival of the port's clock at the block's registers, because the neighbours' divided clocks land with ours. The chip must therefore bring the neighbours' clocks to that same arrival. The block's own insertion limits are 380 ps for the core tree and 450 ps for the divided trees (specification figures), and the timing views give the arrival of the final layout.
 
 Resets
 ======
 
-Connect the fabric's ARESETn for this port to ``rst_core_n`` and the APB bridge's PRESETn to ``rst_apb_n``. Each reset must be held low for at least 80 ns with ``clk_core``, ``clk_apb`` and ``div_sync`` running. The core domain leaves reset only after the phase counter has locked to ``div_sync``, so ``div_sync`` must run before ``rst_core_n`` is released. After a core reset the active configuration is cleared and software must commit a configuration before frames run again.
+Both resets are active low and asynchronous at the pin. The fabric's ARESETn for this port must be ``rst_core_n`` and the APB bridge's PRESETn must be ``rst_apb_n``, so that neither side of a port is ever in reset alone. Each reset must be held low for at least 80 ns (block specification, Resets) with ``clk_core``, ``clk_apb`` and ``div_sync`` running. The synchronous resets and the handshakes between the two clock domains clear only on clock edges, which is why the clocks must run.
 
-Frame timing
+A power-up goes as follows:
+
+#. Both resets are low from power-up. The asserted ``rst_core_n`` forces ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` low before any clock runs.
+#. ``clk_core``, ``clk_apb`` and the ``div_sync`` pulses start, and both resets stay low for at least 80 ns after that.
+#. The resets are released in either order. The core, half and quarter domains leave reset together on a quarter-phase-0 edge, within 8 core cycles of ``rst_core_n`` rising once the phase counter is locked. Without ``div_sync`` pulses they stay in reset. APB accesses complete from the third ``clk_apb`` edge after ``rst_apb_n`` rises, with wait states before it.
+#. Software reads ``STATUS`` until ``PHASE_LOCKED`` is 1 and ``CORE_RESET`` is 0, writes the configuration and commits it. The next rising edge of ``disp_vsync`` starts the first frame.
+
+After a core reset the active configuration is cleared, and frames run again only once a commit has been taken. What each reset does alone, and what happens to transfers in flight, is in the interface specification. The bench's ``reset_core``, ``resets`` and ``phase`` runs apply each reset at its 80 ns minimum, alone, together and in mid-traffic, release the core in each of the four phases of ``div_sync``, and stop into blanking and restart. In every run the bench checks that the AXI and pixel ports change only at the edges of a model of the neighbours' dividers.
+
+Port budgets
 ============
 
-A frame starts on the rising edge of ``disp_vsync``. The first quad follows within 3.6 us plus twice the DRAM read latency, and the display's vertical back porch must cover that time. At one pixel per core cycle the 3680 x 3680 frame then takes 10.03 ms, so at 90 Hz about 1 ms of every frame period is left for blanking, in which the block stops its clocks. The display compressor must accept a quad on most quarter-clock edges during the frame, since the block's output buffer absorbs only 64 quads of backpressure before the engine stalls.
+Each port is timed against the clock that its neighbour uses at the boundary. The budget is the part of the period that the outside takes, counted from the mean arrival of that clock at the block's registers. Every minimum delay is 0 ps, so the block holds its outputs until that arrival and an input may change from that arrival on. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF, in both modes.
 
-DRAM images
-===========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 18 16 12 8 6
 
-Each ring's base and coarse images start on a 4 KB boundary, and their row pitches are whole 4 KB pages, so that no burst crosses a page. The block issues at most six read bursts at a time, one per ``arid`` (0 to 5), and the fabric may interleave their data. ``axi_rready`` is high whenever the block is out of reset.
+   * - group
+     - ports
+     - clock at the boundary
+     - func, in / out
+     - shift, in / out
+     - edge
+     - layer
+   * - clocks
+     - ``clk_core``, ``clk_apb``
+     - roots, 1.35 GHz and 100 MHz
+     - none
+     - both carry ``clk_scan``
+     - west
+     - M4
+   * - resets
+     - ``rst_core_n``, ``rst_apb_n``
+     - asynchronous
+     - at most 740 ps to the first register, no hold
+     - held at 1
+     - west
+     - M4
+   * - divider phase
+     - ``div_sync``
+     - ``clk_core``
+     - 300 ps / none
+     - 3.0 ns / none
+     - west
+     - M4
+   * - test control
+     - ``scan_mode``, ``scan_en``
+     - static
+     - held at 0
+     - held at 1
+     - west
+     - M4
+   * - scan data
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``, idle in func
+     - 150 ps / 150 ps
+     - 3.0 ns / 3.0 ns
+     - east
+     - M4
+   * - APB4
+     - ``apb_*``, ``irq``
+     - ``clk_apb``
+     - 5.0 ns / 5.0 ns
+     - 3.0 ns / 3.0 ns
+     - west
+     - M4
+   * - AXI4 read
+     - ``axi_ar*``, ``axi_r*``
+     - ``clk_half``, rising at quarter phases 0 and 2
+     - 590 ps / 590 ps
+     - 3.0 ns / 3.0 ns
+     - north
+     - M5
+   * - pixel stream
+     - ``pix_*``
+     - ``clk_quarter``, rising at quarter phase 0
+     - 1,330 ps / 1,330 ps
+     - 3.0 ns / 3.0 ns
+     - south
+     - M5
+   * - frame sync
+     - ``disp_vsync``
+     - asynchronous
+     - at most 740 ps to the first register, no hold
+     - 3.0 ns / none
+     - south
+     - M5
 
-Test
-====
+The budgets are those of the constraints (constraints/fse_func.sdc and constraints/fse_shift.sdc) and of the specification's limits. In shift every timed port takes 3.0 ns against ``clk_scan``. Pins on the west and east edges are on M4 and pins on the north and south edges on M5. The west and east groups stand at the height of the centre band, the AXI pins above the fill unit, and the pixel stream and frame sync below the output macros. The LEF gives their exact positions.
 
-In scan, the chip's clock controller drives ``clk_scan`` (100 MHz) into both ``clk_core`` and ``clk_apb``, with ``scan_mode`` = 1 and ``scan_en`` = 1 for shift. The block has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. ``scan_mode`` forces every clock gate open and bypasses the reset synchronizers.
+Frames and DRAM images
+======================
+
+A frame starts on a rising edge of ``disp_vsync``, whose pulse widths the interface specification gives. The first quad follows within 3.6 us plus twice the DRAM read latency (block specification, Start latency), and the display's vertical back porch must cover that time. At one pixel per core cycle a 3680 x 3680 frame takes 10.03 ms of the 11.11 ms period at 90 Hz. A display that accepts quads more slowly makes the frame longer, and a ``disp_vsync`` that arrives before the frame has ended is ignored and sets ``FRAME_OVERRUN``.
+
+The fabric must take up to six read bursts at a time, one for each ``arid`` from 0 to 5, and may interleave their data. ``axi_rready`` is high whenever the block is out of reset, blanking included. Each ring's base and coarse images must start on a 4 KB boundary with row pitches in whole 4 KB pages, so that no burst crosses a page.
 
 Power
 =====
 
-The block runs on one supply. The power grid uses M8 and M9 above the macros, and signal routing stays on M1 to M7. The static IR drop budget of the block is 2% of the supply per rail, assuming 4.0 mW for each ring bank and 3.0 mW for each output macro. In a hierarchy the chip's own drop adds to the block's.
+The block has one supply, ``VDD`` and ``VSS``, and takes it on M9. The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to straps on M8 and M9 at a 5.4 um pitch, and M8 and M9 carry no signals. Straps on M5 cross the macros' M4 supply stripes.
+
+The supply bumps follow one rule for each rail. A bump has a 16 um pad and stands on a crossing of its own rail's M8 and M9 straps, on a square array of 48.6 um (nine strap pitches). The ``VSS`` array is offset from the ``VDD`` array by half a pitch in both directions, so the nearest bump of the other rail is 34.4 um away. Each bump feeds the M9 straps under its pad at the nine crossings there.
+
+Static IR drop inside the block is limited to 2% of the supply on each rail, from the bumps to every cell and macro pin. The analysis takes 4.0 mW for each 256 x 128 ring bank and 3.0 mW for each 64 x 256 output macro (specification figures). The chip's own drop up to the bumps adds to the block's, so the chip must fit its share into what its total allowance leaves after these 2%.
+
+Scan
+====
+
+In shift the chip's test controller drives ``clk_scan`` (100 MHz) into both ``clk_core`` and ``clk_apb`` from one source, with matched arrival at the two pins, because the shift constraints define one clock on both. It holds ``scan_mode``, ``scan_en`` and both resets at 1. ``scan_mode`` forces the three root gates open and bypasses the reset synchronizers, so every tree carries ``clk_scan`` and the reset pins act directly. Only shift is timed. No capture mode is constrained, and in function mode ``scan_mode`` and ``scan_en`` are held at 0.
+
+There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift on ``clk_scan``. Every flop except the asynchronous stages of the reset synchronizers is on a chain. The flops are ordered by clock tree (gated core, always-on core, half, quarter, and last APB, which comes from the ``clk_apb`` pin), in a serpentine by location within each tree. This sequence is cut into 16 chains whose lengths differ by at most one flop. Wherever a chain passes from one tree to the next it goes through a lockup latch (``DLLx1_ASAP7_75t_L``, open while the launching clock is low), so there are at most four latches in all. A synchronizer's second stage always follows its first, and no chain ends on a first stage. ``scan_en`` has its own buffer tree.
+
+Constraints and views
+=====================
+
+The block is timed with one SDC a mode, ``func`` and ``shift``. Both define ``clk_half`` and ``clk_quarter`` as clocks generated on the root gates' outputs (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``clk_core``), hold the test controls by case analysis and set the budgets above. The standalone SDCs are the same constraints with every value written out, so a chip timer reads them without the project's scripts. In flat chip timing they give the clocks inside the block.
+
+The views are meant to be used as follows. The LEF serves chip floorplanning and routing with its outline, pins, supply pins and obstructions. The Liberty views time the block as an abstract, with setup at SS and hold at FF, in each mode. The netlist with its SPEF serves flat chip timing, gate-level simulation and chip LVS, and the GDS is merged into the chip's layout. The DEF carries the placement and the power grid for chip-level power and IR analysis, and the database is kept so that the block's layout can be reopened for an ECO. The SRAM macros have typical-only Liberty, so their paths carry a 10% derate and figures that rest on them are estimates.
+
+Hand-off views
+==============
