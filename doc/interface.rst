@@ -68,7 +68,7 @@ The engine issues one burst per source row and keeps at most one burst outstandi
 APB
 ---
 
-Transfers follow APB4 with no wait states once the APB reset has been synchronized. ``apb_pready`` is low while ``rst_apb_n`` is low and for the two ``clk_apb`` rising edges after it rises, which the reset synchronizer takes, and high from the third edge on. An access started in the first cycle after the reset is therefore held with wait states and then completes. For example, a setup phase that starts right after ``rst_apb_n`` rises enters its access phase at the first edge, waits at the second and completes at the third. An address outside the map below gives ``apb_pslverr`` = 1; the write is ignored and the read returns 0. Writes honour ``apb_pstrb``. Reserved bits read 0. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+Transfers follow APB4 with no wait states once the APB reset has been synchronized. ``apb_pready`` is low while ``rst_apb_n`` is low and for the two ``clk_apb`` rising edges after it rises, which the reset synchronizer takes, and high from the third edge on. An access started in the first cycle after the reset is therefore held with wait states and then completes. For example, a setup phase that starts right after ``rst_apb_n`` rises enters its access phase at the first edge, waits at the second and completes at the third. An address outside the map below gives ``apb_pslverr`` = 1. The write is then ignored and a read returns 0. A write to an RO register is ignored and completes without an error. Writes honour ``apb_pstrb``, so a write to ``COMMIT`` commits only when ``apb_pstrb[0]`` and bit 0 of the data are both 1. Reserved bits read 0. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 
 Registers
 =========
@@ -129,27 +129,59 @@ Each reset must be low for at least 80 ns with ``clk_core``, ``clk_apb`` and ``d
 =================== ==============================================================================================
 reset               what it does alone
 =================== ==============================================================================================
-``rst_core_n``      Stops the frame at once. ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` go low asynchronously and stay low until the reset ends. The active configuration is cleared, so ``ENABLE`` is 0 and no frame runs until a commit is taken. ``FRAME_COUNT`` and the core's status are cleared. The APB registers, the shadow and held sets and a pending commit are kept, and the commit is taken at the first frame start after the reset. APB accesses work throughout, with ``STATUS.CORE_RESET`` = 1. The fabric's ``ARESETn`` is ``rst_core_n`` too, so no read data is outstanding after it. The phase counter is not reset.
-``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS``. ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless the frame start that takes it comes first (within two core cycles of the assertion either outcome can occur). Frames keep running with the active set.
+``rst_core_n``      Stops the frame at once. ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` go low asynchronously and stay low until the reset ends. The active configuration is cleared, so ``ENABLE`` is 0 and no frame runs until a commit is taken. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 from a few ``clk_apb`` cycles after the core leaves reset. ``IRQ_STATUS`` keeps its bits, but an event that the core raised and had not yet passed to APB when the reset began may be lost. The APB registers, the shadow and held sets and a pending commit are kept, and the commit is taken at the first frame start after the reset. A commit that a frame start took within one ``clk_apb`` cycle before the assertion either stays pending and is taken again after the reset, or counts as taken and is lost with the active set (the order is free). APB accesses work throughout, with ``STATUS.CORE_RESET`` = 1. The fabric's ``ARESETn`` is ``rst_core_n`` too, so no read data is outstanding after it. The phase counter is not reset.
+``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS``. ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless a frame start takes it before the core sees the request fall, which is up to one ``clk_apb`` cycle plus two core cycles after the assertion. In that window either outcome can occur. Core events raised while the reset is low, or still on their way to APB when it falls, are set in ``IRQ_STATUS`` after the release. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 until the core next reports its status (at the next frame end, or earlier if a report was on its way). Frames keep running with the active set.
 both                As ``rst_core_n`` and ``rst_apb_n`` together. After release the engine is idle with ``ENABLE`` = 0.
 =================== ==============================================================================================
 
-The core domain leaves reset within 8 core cycles of ``rst_core_n`` rising if the phase is locked. A ``disp_vsync`` rising edge after that starts a frame.
+The core domain leaves reset within 8 core cycles of ``rst_core_n`` rising if the phase is locked. A ``disp_vsync`` rising edge after that starts a frame. A rising edge that comes while ``rst_core_n`` is low, or before the core has left reset, may or may not start a frame (the order is free), and it never sets ``FRAME_OVERRUN``.
 
 Contention and ordering
 =======================
 
-========================================================== ==============================================================================================
-case                                                       outcome
-========================================================== ==============================================================================================
-Two lanes request one bank in one cycle                    Both are served, oldest queue head first, lower lane number on a tie. The order affects timing only, never pixel values.
-Fill write and read on one bank                            The write waits one cycle for a read unless its stream's margin is below 2 output rows. A read never sees a row before its last write (a row is valid only after it).
-Refill of a slot that still has queued reads               Cannot happen: a slot is refilled only after the selector has left its row and its queued reads are served.
-Two banks return to one lane in one cycle                  Both words are kept (they land on different return ports).
-APB write to a shadow register while a commit is pending   Allowed. The held set is unchanged, so the pending commit uses the values that were committed.
-Commit while a commit is pending                           Queued. The second copies the shadow set into the held set after the first is acknowledged, and takes effect one frame later.
-Commit during a frame start load                           The commit is taken at this frame start if its request reached the core before the load, else at the next one. The order is free.
-Commit during vertical blanking                            Taken at the next frame start.
-APB access during ``rst_core_n``                           Served normally. Committed values wait for the frame start after the reset.
-``disp_vsync`` during a running frame                      Ignored, ``FRAME_OVERRUN`` is set.
-========================================================== ==============================================================================================
+Wherever two requests can meet on one resource, the outcome is as below, or the order is free where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - Two lanes request one bank in one cycle
+     - Both are served, oldest queue head first, lower lane number on a tie. The order affects timing only, never pixel values.
+   * - Fill write and read on one bank
+     - The write takes the bank in its first cycle when its stream's margin is below 2 output rows or no read is queued, and otherwise exactly one cycle later, ahead of any read. A read never sees a row before its last write (a row is valid only after it).
+   * - Refill of a slot that still has queued reads
+     - Cannot happen. A slot is refilled only after the selector has left its row and its queued reads are served.
+   * - Two banks return to one lane in one cycle
+     - Both words are kept, since they land on different return ports.
+   * - Bursts of two IDs return interleaved on R
+     - Each beat is written to the row of its own ID, in the order in which that ID's beats arrive. The order between IDs is free and does not change the pixels.
+   * - Commit while a frame runs
+     - The running frame keeps its active set. The commit stays ``PENDING`` and is taken at the next frame start, and a ``disp_vsync`` during the frame does not take it.
+   * - Commit during a frame start load
+     - The commit is taken at this frame start if its request reached the core before the load, else at the next one. The order is free.
+   * - Commit during vertical blanking
+     - Taken at the next frame start.
+   * - Commit while a commit is pending
+     - Queued. The second commit copies the shadow set into the held set when the first is acknowledged, and takes effect one frame later. A further commit while ``QUEUED`` is 1 merges into the queued one.
+   * - ``COMMIT`` written in the ``clk_apb`` cycle in which the acknowledge of a pending commit returns
+     - The new commit is kept. It becomes the pending commit, with its own copy of the shadow set.
+   * - APB write to a shadow register while a commit is pending
+     - Allowed. The held set of the pending commit is unchanged. While ``QUEUED`` is 1, though, the queued commit copies the shadow set only when the first is acknowledged, so a shadow write made then may or may not be in it (the order is free). Software that needs the values of its own ``COMMIT`` write waits for ``QUEUED`` = 0 before writing the next set.
+   * - Write of 1 to an ``IRQ_STATUS`` bit in the ``clk_apb`` cycle in which the same event arrives
+     - The event wins and the bit stays set, so no event is lost.
+   * - Read of ``FRAME_COUNT`` or ``UNDERFLOW_COUNT`` while a frame end is being reported
+     - The read returns the old or the new value. Both registers change in the same ``clk_apb`` cycle, but two separate reads may fall on either side of it.
+   * - APB access during ``rst_core_n``
+     - Served normally. Committed values wait for the frame start after the reset.
+   * - ``disp_vsync`` during a running frame
+     - Ignored, and ``FRAME_OVERRUN`` is set.
+   * - ``div_sync`` changes phase while ``rst_core_n`` is low
+     - The counter follows the new phase without setting ``PHASE_MISMATCH``, and the core leaves reset in the new phase.
+   * - ``rst_core_n`` during a quad transfer
+     - ``pix_valid`` falls at once and the frame is abandoned. A quad at the ``clk_quarter`` edge at which ``rst_core_n`` falls may or may not be taken by the display (the order is free). The display must drop the rest of the frame, and the next frame starts with ``pix_sof``.
+   * - ``rst_core_n`` during an AR handshake or a read burst
+     - ``axi_arvalid`` and ``axi_rready`` fall at once, even before ``axi_arready``. The fabric's port is in reset too, so the burst is dropped on both sides and none is outstanding after the reset.
+   * - ``rst_apb_n`` during an APB access
+     - ``apb_pready`` falls at once, so the access does not complete while the reset is low. The bridge is in reset too and abandons it.
