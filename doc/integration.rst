@@ -134,12 +134,12 @@ Scan
 
 In shift the chip's test controller drives ``clk_scan`` (100 MHz) into both ``clk_core`` and ``clk_apb`` from one source, with matched arrival at the two pins, because the shift constraints define one clock on both. It holds ``scan_mode``, ``scan_en`` and both resets at 1. ``scan_mode`` forces the three root gates open and bypasses the reset synchronizers, so every tree carries ``clk_scan`` and the reset pins act directly. Only shift is timed. No capture mode is constrained, and in function mode ``scan_mode`` and ``scan_en`` are held at 0.
 
-There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift on ``clk_scan``. Every flop except the asynchronous stages of the reset synchronizers is on a chain. The flops are ordered by clock tree (gated core, always-on core, half, quarter, and last APB, which comes from the ``clk_apb`` pin), in a serpentine by location within each tree. This sequence is cut into 16 chains whose lengths differ by at most one flop. Wherever a chain passes from one tree to the next it goes through a lockup latch (``DLLx1_ASAP7_75t_L``, open while the launching clock is low), so there are at most four latches in all. A synchronizer's second stage always follows its first, and no chain ends on a first stage. ``scan_en`` has its own buffer tree.
+There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift on ``clk_scan``. Every flop except the asynchronous stages of the reset synchronizers is on a chain. The flops are ordered by clock tree (gated core, always-on core, half, quarter, and last APB, which comes from the ``clk_apb`` pin), in a serpentine by location within each tree. This sequence is cut into 16 chains whose lengths differ by at most one flop. Wherever a chain passes from one tree to the next it goes through a lockup latch (``DLLx1_ASAP7_75t_L``, open while the launching clock is low), so only the chains that hold a change of tree have one. A synchronizer's second stage always follows its first, and no chain ends on a first stage. ``scan_en`` has its own buffer tree.
 
 Constraints and views
 =====================
 
-The block is timed with one SDC a mode, ``func`` and ``shift``. Both define ``clk_half`` and ``clk_quarter`` as clocks generated on the root gates' outputs (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``clk_core``), hold the test controls by case analysis and set the budgets above. The standalone SDCs are the same constraints with every value written out, so a chip timer reads them without the project's scripts. In flat chip timing they give the clocks inside the block.
+The block is timed with one SDC a mode, ``func`` and ``shift``. The func SDC defines ``clk_half`` and ``clk_quarter`` as clocks generated on the root gates' outputs (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``clk_core``), and the shift SDC defines only ``clk_scan`` on both clock pins. Both hold the test controls by case analysis and set the budgets above. The standalone SDCs are the same constraints with every value written out, so a chip timer reads them without the project's scripts. In flat chip timing they give the clocks inside the block.
 
 The views are meant to be used as follows. The LEF serves chip floorplanning and routing with its outline, pins, supply pins and obstructions. The Liberty views time the block as an abstract, with setup at SS and hold at FF, in each mode. The netlist with its SPEF serves flat chip timing, gate-level simulation and chip LVS, and the GDS is merged into the chip's layout. The DEF carries the placement and the power grid for chip-level power and IR analysis, and the database is kept so that the block's layout can be reopened for an ECO. The SRAM macros have typical-only Liberty, so their paths carry a 10% derate and figures that rest on them are estimates.
 
