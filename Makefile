@@ -8,7 +8,7 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------------------
 
 THREADS ?= 8
-NUM_LANES ?= 2
+NUM_LANES ?= 3
 FLOW_DIR := build/flow
 STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -44,7 +44,7 @@ FINAL_INPUTS := $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py flow/final_pic
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)
 
-.PHONY: flow synth synth-lanes4 floorplan pdn scan place picture check-floorplan early cts route final layout FORCE
+.PHONY: flow synth floorplan pdn scan place picture check-floorplan early cts route final layout FORCE
 
 flow: place picture check-floorplan
 

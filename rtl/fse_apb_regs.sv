@@ -217,7 +217,9 @@ module fse_apb_regs
 
   // Commit, interrupt and status
   // An event arriving in the cycle of a clearing write wins, so no interrupt is lost.
-  assign commit = write && !ring_hit && (word == ADDR_COMMIT) && write_value[0];
+  // COMMIT reads back PENDING in bit 0, so the merged write value would commit again on a
+  // write that leaves byte 0 unstrobed. Only a strobed 1 commits.
+  assign commit = write && !ring_hit && (word == ADDR_COMMIT) && pstrb[0] && pwdata[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

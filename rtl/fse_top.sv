@@ -2,7 +2,7 @@
 module fse_top
   import fse_pkg::*;
 #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 3
 ) (
   input  logic                 clk_core,
   input  logic                 clk_apb,

@@ -786,6 +786,9 @@ module fse_tb;
     program_group(0);
     commit();
     expect_bits(REG_COMMIT, 32'h3, 32'h1, "PENDING");
+    // A write that leaves byte 0 unstrobed is no commit, although PENDING reads back as 1
+    u_apb.write(REG_COMMIT, 32'h0, 4'hE);
+    expect_bits(REG_COMMIT, 32'h3, 32'h1, "PENDING without QUEUED after an unstrobed COMMIT write");
     start_frame();
     wait_bits(REG_STATUS, 32'hF, 32'hE, 10, "STATUS in a frame");
     vsync_pulse();
