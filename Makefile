@@ -90,6 +90,8 @@ $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 
 include tools/tools.mk
 include mk/signoff_own.mk
+include mk/power_bumps.mk
+include mk/handoff.mk
 
 $(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
@@ -139,16 +141,22 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants reset-x flow early route eqcheck scan-shift
+ci: model-test cases-check mutants reset-x flow bumps-check early route eqcheck scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff signoff-run
 signoff:
-	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x eqcheck
+	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x eqcheck bumps-check handoff-all
 
 signoff-run: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Views for chip integration, each read back by the tool that consumes it
+.PHONY: handoff-all
+handoff-all: layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check
 
 # Routed layout
 # route fails on every check of the routed database that signoff/pending does not list by its key.

@@ -64,26 +64,45 @@ foreach domain {half core quarter} {
     set x [expr {$x + $gate_width}]
 }
 
-# Shared trunk from the west port to the root gates
-# Two buffers at even steps along the port's row band; the last one stands next to the gates.
+# Always-on registers
+# They sit at the west end next to the clock port. A root buffer of their own beside the port
+# leaves the port's net with two loads, so no tree stage stands ahead of the trunk. Their tree
+# is delayed to the gated trees once it is built.
 set port [$block findBTerm clk_core]
 set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
 set trunk_loads {}
 foreach domain {half core quarter} {
     lappend trunk_loads [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == CLK"]
 }
-set trunk_stages 2
+set root_clocks [lmap pin $trunk_loads { get_full_name $pin }]
+set always_on_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {[get_full_name $pin] ni $root_clocks} { lappend always_on_loads $pin }
+}
+set edge_um [expr {double($port_x) / $dbu + 4.0}]
+set always_on_root [insert_buffer -buffer_cell $clock_buffer -load_pins $always_on_loads \
+    -location [list $edge_um [expr {double($port_y) / $dbu - 2.0}]] -buffer_name clk_always_on -net_name clk_always_on]
+puts "CTS always-on root drives [llength $always_on_loads] clock pins"
+
+# Shared trunk from the west port to the root gates
+# Three BUFx24 at even steps, the first beside the port and the last beside the gates.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_stages 3
 set trunk {}
+set trunk_end_um [expr {(double($centre_x) - 0.08 * ($centre_x - $port_x)) / $dbu}]
 for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
-    set x_um [expr {double($centre_x) / $dbu * $stage / ($trunk_stages + 0.2)}]
-    set y_um [expr {(double($port_y) + ($centre_y - $port_y) * $stage / $trunk_stages) / $dbu}]
-    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $trunk_loads \
+    set share [expr {double($stage - 1) / ($trunk_stages - 1)}]
+    set x_um [expr {$edge_um + ($trunk_end_um - $edge_um) * $share}]
+    set y_um [expr {(double($port_y) + ($centre_y - $port_y) * $share) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $trunk_loads \
         -location [list $x_um $y_um] -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
     set trunk [linsert $trunk 0 $buffer]
     set trunk_loads [get_pins -of_objects $buffer -filter "direction == input"]
 }
 detailed_placement
 dict for {domain inst} $roots { $inst setDoNotTouch 1 }
+[[$block findBTerm clk_core] getNet] setDoNotTouch 1
 foreach buffer $trunk {
     set inst [$block findInst [get_full_name $buffer]]
     $inst setPlacementStatus LOCKED
@@ -93,10 +112,55 @@ foreach buffer $trunk {
     puts [format "CTS trunk %s at %.2f %.2f drives %s" [$inst getName] \
         [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$net getName]]
 }
+set always_on_inst [$block findInst [get_full_name $always_on_root]]
+$always_on_inst setPlacementStatus LOCKED
 
 # Trees
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 40 \
-    -apply_ndr none -no_gate_clones -no_inverters
+# Wider buffers are allowed on the upper levels, where a BUFx12 drove long wires at 45 ps a stage.
+# The extraction rules make the estimates foretell the routed wires.
+set_extraction_rules_file $platform/rcx_patterns.rules
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf $clock_buffer -max_skew 40 -apply_ndr none -no_gate_clones -no_inverters
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
+    expr {$total / [llength $pins]}
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Always-on root delay
+# A chain between the port and the always-on root brings the mean arrival of the always-on
+# registers up to that of the gated core registers, so the core domain is one tree in effect.
+set gated_clocks [get_pins -of_objects [get_cells {g_lane* u_level_sel.* g_bank*} -filter "ref_name !~ ICG*"] -filter "name == CLK"]
+set always_on_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.active*} -filter "ref_name !~ ICG*"] -filter "name == CLK"]
+if {![llength $gated_clocks] || ![llength $always_on_clocks]} { error "no gated or always-on core registers" }
+set gap [expr {[mean_arrival $gated_clocks] - [mean_arrival $always_on_clocks]}]
+puts [format "CTS always-on tree %.1f ps ahead of the gated core trees" $gap]
+set always_on_input [get_pins -of_objects [get_cells [get_full_name $always_on_root]] -filter "direction == input"]
+set stage_delay 0.0
+set stage 0
+set always_on_delays {}
+while {$gap > $stage_delay / 2} {
+    incr stage
+    if {$stage > 20} { error [format "always-on root delay still %.1f ps short after 20 stages" $gap] }
+    [[$block findBTerm clk_core] getNet] setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $always_on_input \
+        -location [list $edge_um [expr {double($port_y) / $dbu - 2.0 - $stage}]] \
+        -buffer_name clk_always_on_delay_$stage -net_name clk_always_on_delay_$stage]
+    [[$block findBTerm clk_core] getNet] setDoNotTouch 1
+    lappend always_on_delays [$block findInst [get_full_name $buffer]]
+    set always_on_input [get_pins -of_objects $buffer -filter "direction == input"]
+    estimate_parasitics -placement
+    set last_gap $gap
+    set gap [expr {[mean_arrival $gated_clocks] - [mean_arrival $always_on_clocks]}]
+    set stage_delay [expr {$last_gap - $gap}]
+}
+puts [format "CTS always-on root delay of %d stages, %.1f ps left to the gated core trees" $stage $gap]
+foreach inst [concat $always_on_inst $always_on_delays] { $inst setDoNotTouch 1 }
+detailed_placement
 
 # APB root delay
 # In shift mode clk_scan drives both ports, and the APB registers feed core registers through
@@ -104,14 +168,6 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 4
 # clock of the active set, which sits behind a clock gate of the core tree, so those paths need no
 # hold buffers. The chain grows a stage at a time until the mean early arrivals meet. In
 # functional mode the crossing is asynchronous.
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-estimate_parasitics -placement
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
-    expr {$total / [llength $pins]}
-}
 set held_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.held*}] -filter "name == CLK"]
 set active_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.active*}] -filter "name == CLK"]
 if {![llength $held_clocks] || ![llength $active_clocks]} { error "no registers of the configuration crossing" }
