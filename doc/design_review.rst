@@ -61,7 +61,7 @@ The architecture plan was reviewed twice before design work, by readers who had 
      - Unit cell counts did not match 82k and 52k, and a one-stage lerp misses the cycle.
      - 22k fixed plus 15k a lane, two-stage lerps.
      - first synthesis at two and four lanes
-     - passed: counted at two and four lanes (runs: synthesis_lanes); a lane costs about 26k cells, so NUM_LANES is 2
+     - passed: counted at two, three and four lanes (runs: synthesis_lanes); a lane costs about 26k cells and the fixed part about 16k, so NUM_LANES is 3, nearest 82k
    * - R9
      - medium
      - Separate root trees leave 330 ps unshared on each side of a crossing, on 2,500 fill-bus endpoints.

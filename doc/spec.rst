@@ -23,13 +23,25 @@ Parameters
 =================  =======================================  =========
 name               meaning                                  value
 =================  =======================================  =========
-``NUM_LANES``      filter lanes, the only sizing parameter  2 (2..4)
+``NUM_LANES``      filter lanes, the only sizing parameter  3 (2..4)
 run length         pixels handed to one lane in a row        16
 fill window W      scheduling decisions a stream may wait    4
 write threshold    margin below which fill writes go first   2 output rows
 write wait         core cycles a fill write may wait         1
 output buffer      quads per output macro (ping and pong)    64
 =================  =======================================  =========
+
+The lane count sets the size. Synthesis at SS with LVT and SLVT cells gives these cell counts (runs: synthesis_lanes):
+
+===========  ==========  ==============================
+lanes        cells       against the planned 82,000
+===========  ==========  ==============================
+2            67,875      14,125 under
+3            93,785      11,785 over
+4            120,146     beyond what sign-off fits here
+===========  ==========  ==============================
+
+A lane with its issue stage and bank queues costs about 26,100 cells, and the fixed part about 15,600. Three lanes come nearest the plan.
 
 Images and data formats
 =======================
