@@ -139,9 +139,61 @@ There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all
 Constraints and views
 =====================
 
-The block is timed with one SDC a mode, ``func`` and ``shift``. The func SDC defines ``clk_half`` and ``clk_quarter`` as clocks generated on the root gates' outputs (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``clk_core``), and the shift SDC defines only ``clk_scan`` on both clock pins. Both hold the test controls by case analysis and set the budgets above. The standalone SDCs are the same constraints with every value written out, so a chip timer reads them without the project's scripts. In flat chip timing they give the clocks inside the block.
+The block is timed with one SDC a mode, ``func`` and ``shift``. The func SDC defines ``clk_half`` and ``clk_quarter`` as clocks generated on the root gates' outputs (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``clk_core``), and the shift SDC defines only ``clk_scan`` on both clock pins. Both hold the test controls by case analysis and set the budgets above. The standalone SDCs are the same constraints written out by the timer, so a chip timer reads them without the project's scripts (see Hand-off views for the port delays). In flat chip timing they give the clocks inside the block.
 
-The views are meant to be used as follows. The LEF serves chip floorplanning and routing with its outline, pins, supply pins and obstructions. The Liberty views time the block as an abstract, with setup at SS and hold at FF, in each mode. The netlist with its SPEF serves flat chip timing, gate-level simulation and chip LVS, and the GDS is merged into the chip's layout. The DEF carries the placement and the power grid for chip-level power and IR analysis, and the database is kept so that the block's layout can be reopened for an ECO. The SRAM macros have typical-only Liberty, so their paths carry a 10% derate and figures that rest on them are estimates.
+The views are meant to be used as follows. The LEF serves chip floorplanning and routing with its outline, pins, supply pins and obstructions. The Liberty views time the functional mode of the block as an abstract, with setup at SS and hold at FF. Shift is timed on the netlist. The netlist with its SPEF serves flat chip timing, gate-level simulation and chip LVS, and the GDS is merged into the chip's layout. The DEF carries the placement and the power grid for chip-level power and IR analysis, and the database is kept so that the block's layout can be reopened for an ECO. The SRAM macros have typical-only Liberty, so their paths carry a 10% derate and figures that rest on them are estimates.
 
 Hand-off views
 ==============
+
+``make handoff`` writes the views of the block into build/handoff/ from the final routed database, and ``make handoff-check`` reads each of them back with the tool that would consume it. Every view is written from one copy of the database (``fse.odb``), so all of them describe the same layout.
+
+======================== ==================================================================== ==============================================================
+file                     contains                                                             leaves out
+======================== ==================================================================== ==============================================================
+``fse.odb``              the final routed database                                            nothing
+``fse.def``              the same layout as DEF                                               nothing
+``fse.gds``              the merged layout of the flow                                        the SRAM layouts, since the kit's SRAM macros are empty cells
+``fse.lef``              outline (345.49 x 230.31 um), 456 signal pins, VDD and VSS on M9     routing detail, because M1 to M9 are blocked over the whole outline
+``fse.v``                the routed netlist with every logic cell, clock gate and macro       taps, fill and decap cells, and supply connections
+``fse.spef``             the extracted wires of the routed layout                             nothing
+``fse_func_ss.lib``      timing model of the functional mode at SS (0.63 V, 100 C)            a model of scan shift
+``fse_func_ff.lib``      timing model of the functional mode at FF                            a model of scan shift
+``fse_MODE_CORNER.sdc``  constraints of ``func`` and ``shift`` at ``ss`` and ``ff``           nothing that sign-off reads
+======================== ==================================================================== ==============================================================
+
+Signal pins sit on M4 at the west and east edges and on M5 at the north and south edges. The SPEF comes from the platform's extraction rules, which hold a single process corner, so the one file serves both SS and FF.
+
+Timing models
+-------------
+
+The models are written by the timer one corner a session, because with two corners loaded the fast model took the slow corner's clock latency. They are also written from the constraints without ``set_driving_cell``, since the timer would otherwise count the port driver's delay into every arc. The models carry no clock uncertainty, so the top applies its own.
+
+Note that the models' delay arcs are nominal, while their setup and hold arcs already include the block's 5% on-chip variation. The top must therefore derate the block's delay arcs as it derates any cell, and must not derate its setup and hold arcs again. The AXI and pixel ports are related to ``clk_core`` because the divided clocks are made inside the block. Their arcs count from the divided clock's own edge, so the top must time these ports with the edges of ``clk_half`` and ``clk_quarter`` (for example by multicycle paths of 2 and 4 core cycles). We have not yet tried this at a top.
+
+The SRAM macros have only typical Liberty views. Their delays enter the SS and FF models as typical values with a derate of 10% (early 0.90, late 1.10), so every arc that passes through a ring bank or an output macro is an estimate.
+
+There is no model of scan shift. ``clk_scan`` enters at both ``clk_core`` and ``clk_apb``, and the timer's shift model relates every arc to ``clk_apb``. On the earlier two-lane layout its hold and clock-to-output arcs of the core-domain ports came out 30 ps (SS) and 16 ps (FF) above the flat timing, which is outside the tolerance below. The shift model is kept in build/handoff/work/ for reference only, and shift should be timed at the top on the netlist, the SPEF and the shift SDC.
+
+Constraints
+-----------
+
+The SDC files are written by the timer after the mode's own constraints are read with the clock tree built. They need nothing from our build tree. Every clock, uncertainty, derate, load, driving cell, case value and exception is given in plain SDC. The port budgets of the block count from the mean clock arrival at the port registers, so each input and output delay keeps a ``-reference_pin`` on the clock pin of one register in ``fse.v``. The timer takes that pin's arrival from the netlist and the SPEF and gives the reconvergence credit that sign-off gives. On the earlier two-lane layout we tried resolving these delays to plain numbers, and the functional hold slack fell to -79.3 ps at SS and -55.7 ps at FF, against +20.7 and +7.9 ps with the reference pins. The pin nearest the mean arrival differs between corners, so there is one file for each mode and corner.
+
+Read-back
+---------
+
+``make handoff-check`` reads the LEF into the router in a fresh session and compares its outline, pins and pin layers with the DEF. It reads each model into the timer and checks that every pin and arc of the file is there. The netlist, the SPEF and each SDC are then timed at each mode and corner, and no endpoint may be unconstrained. Every SDC must hold only SDC commands, with no Tcl variable, expression or path of our machine. The check fails on a missing view, a failed session, a warning that it does not expect, or a report line that it cannot parse.
+
+The run on the final layout (commit 2f052e7, ``make handoff handoff-check``) gave these worst slacks, the same as the flow's own timing of that layout at each mode and corner:
+
+====== ====== ============ ============ ===============
+mode   corner setup (ps)   hold (ps)    unconstrained
+====== ====== ============ ============ ===============
+func   SS     52.4         21.7         0
+func   FF     221.7        8.3          0
+shift  SS     4446.5       21.4         0
+shift  FF     4539.6       8.3          0
+====== ====== ============ ============ ===============
+
+Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. On the final layout the largest difference was 2.8 ps, on the earliest clock-to-output of the AXI outputs at SS, over 862 port arcs at each corner, and the input arcs agreed within 0.2 ps. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
