@@ -2,7 +2,10 @@
 """Standard-cell power in vertical blanking against full load, from the workload run on the layout's netlist."""
 
 import argparse
+import dataclasses
+import gzip
 import json
+import math
 import os
 import re
 import shlex
@@ -16,6 +19,11 @@ UNANNOTATED_LIMIT = 0.01
 WORKLOAD = "+test=workload"
 CORE_PERIOD_NS = 0.74074
 WINDOWS = {"full": ("active_start_ns", "active_end_ns"), "idle": ("blank_start_ns", "blank_end_ns")}
+WINDOW_NAMES = {"active_start_ns": "active frame, from the first to the last accepted quad",
+                "blank_start_ns": "vertical blanking with the root gates closed"}
+RING_NAMES = ["fovea", "middle", "periphery"]
+# Specification's power budget per macro (mW), not measured here
+MACRO_BUDGET_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 3.0}
 KIT_GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 KIT_FLAVOURS = ["LVT", "SLVT", "RVT"]
 POWER_GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
@@ -73,6 +81,115 @@ def kit_libraries():
                 raise Failure(f"no TT Liberty for {group} {flavour} in {lib_dir}")
             found.append(os.path.join(lib_dir, names[0]))
     return found
+
+
+def liberty_conditions(path):
+    """Nominal voltage and temperature of a Liberty file."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        head = handle.read(20000)
+    voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", head)
+    temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+)", head)
+    if not voltage or not temperature:
+        raise Failure(f"{path}: no nominal voltage or temperature")
+    return float(voltage.group(1)), float(temperature.group(1))
+
+
+def case_programs(path):
+    """Register programs and frames of a bench case file, decoded as the engine reads its active set."""
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import fse_model
+    import make_cases
+    programs = {}
+    frames = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            word = int(line, 16)
+            kind = word >> 60
+            group = (word >> 56) & 0xF
+            if kind == make_cases.CFG_WRITE:
+                programs.setdefault(group, {})[(word >> 32) & 0xFFF] = word & 0xFFFFFFFF
+            elif kind == make_cases.CFG_FRAME:
+                frames.append((group, word & 0xFFFFFFFF))
+            elif kind == make_cases.CFG_END:
+                break
+            else:
+                raise Failure(f"{path}: unread word {line}")
+    if not frames or any(group not in programs for group, _ in frames):
+        raise Failure(f"{path}: no frame, or a frame without its program")
+    return {group: fse_model.config_from_registers(regs) for group, regs in programs.items()}, frames
+
+
+def bench_settings(path, test):
+    """Testbench variables that the test sets, directly or through a task that does nothing else."""
+    with open(path) as handle:
+        text = handle.read()
+    tasks = dict(re.findall(r"^\s*task automatic (\w+)\(.*?\);(.*?)^\s*endtask", text, re.M | re.S))
+    body = tasks.get(f"test_{test}")
+    if body is None:
+        raise Failure(f"{path}: no task test_{test}")
+    assignment = r"^\s*(u_\w+\.\w+\s*=\s*[^;]+);"
+    settings = []
+    for called, direct in re.findall(rf"^\s*(\w+)\(.*?\);|{assignment}", body, re.M):
+        if direct:
+            settings.append(direct)
+        elif called in tasks:
+            statements = [line for line in tasks[called].splitlines() if line.strip()]
+            found = re.findall(assignment, tasks[called], re.M)
+            if found and len(found) == len(statements):
+                settings += found
+    return [re.sub(r"\s+", " ", setting) for setting in settings]
+
+
+def describe_workload(log, bench, plusargs, sim_binary):
+    """Lines that state the run behind every figure: bench, case, settings and what the run did."""
+    test = WORKLOAD.split("=", 1)[1]
+    header = re.search(r"^test (\w+), seed (\d+), core period ([0-9.]+) ns", log, re.M)
+    summary = re.search(rf"^{test}: (\d+) frames, (\d+) quads, (\d+) bursts, (\d+) beats, (\d+) errors", log, re.M)
+    if not header or not summary or header.group(1) != test:
+        raise Failure(f"the {test} run prints no test line or summary")
+    case = os.path.join("tests", "cases", f"{test}.cfg")
+    programs, frames = case_programs(case)
+    lines = [f"power workload: {bench['top']} run {' '.join(plusargs)} (bench seed {header.group(2)}, core period "
+             f"{header.group(3)} ns), on the layout's netlist ({sim_binary})"]
+    for frame, (group, seed) in enumerate(frames):
+        cfg = programs[group]
+        lines.append(f"power workload frame {frame} from {case}: program {group}, DRAM seed 0x{seed:08x}, "
+                     f"frame region {cfg.frame_width} x {cfg.frame_height} pixels, "
+                     f"gaze ({cfg.gaze_x}, {cfg.gaze_y}), fovea radius {math.sqrt(cfg.fovea_radius_sq):.1f} "
+                     f"(squared {cfg.fovea_radius_sq}), middle radius {math.sqrt(cfg.middle_radius_sq):.1f} "
+                     f"(squared {cfg.middle_radius_sq})")
+        for k, ring in enumerate(cfg.rings):
+            if ring.band_scale:
+                band = (f"blend band from radius {math.sqrt(ring.band_start):.1f} "
+                        f"(start {ring.band_start}, scale {ring.band_scale})")
+            else:
+                band = "no blend band"
+            lines.append(f"power workload frame {frame} ring {k} ({RING_NAMES[k]}): origin ({ring.origin_x}, "
+                         f"{ring.origin_y}) pixels, {ring.width} x {ring.height} texels, "
+                         f"{1 << k} pixel{'s' if k else ''} a texel, "
+                         f"base 0x{ring.base_addr:x} pitch {ring.base_pitch} pages, coarse 0x{ring.coarse_addr:x} "
+                         f"pitch {ring.coarse_pitch} pages, {band}")
+    settings = bench_settings(bench["files"][-1], test)
+    lines.append(f"power workload bench settings: {', '.join(settings) if settings else 'none'}")
+    frames_run, quads, bursts, beats, errors = summary.groups()
+    rate = re.search(r"^FIGURE pixels_per_kcycle (\d+)", log, re.M)
+    lines.append(f"power workload run: {frames_run} frames, {quads} quads, {bursts} bursts, {beats} beats, "
+                 f"{errors} errors, {rate.group(1) if rate else 'no'} pixels per 1000 core cycles")
+    workload = {"plusargs": plusargs, "seed": int(header.group(2)), "case": case, "settings": settings,
+                "frames": [{"program": group, "seed": seed, "config": dataclasses.asdict(programs[group])}
+                           for group, seed in frames]}
+    return lines, workload
+
+
+def macro_counts(netlist):
+    """Instances of each budgeted macro in the netlist."""
+    with open(netlist) as handle:
+        text = handle.read()
+    return {macro: len(re.findall(rf"^\s*{macro}\s", text, re.M)) for macro in MACRO_BUDGET_MW}
 
 
 def is_routed(def_path):
@@ -194,7 +311,9 @@ def measure(args):
         design = json.load(handle)
     bench = design["bench"]
     models = sorted(os.path.join("sim/models", name) for name in os.listdir("sim/models") if name.endswith(".v"))
-    inputs = [args.def_path, "scripts/power_idle.tcl", "constraints/fse_func.sdc"] + bench["files"] + models
+    case = os.path.join("tests", "cases", WORKLOAD.split("=", 1)[1] + ".cfg")
+    inputs = [args.def_path, "scripts/power_idle.tcl", "constraints/fse_func.sdc", case, "model/fse_model.py",
+              "model/make_cases.py"] + bench["files"] + models
     if args.parasitics.endswith(".spef"):
         inputs.append(args.parasitics)
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -260,8 +379,11 @@ def measure(args):
         if start not in figures or end not in figures:
             raise Failure(f"the workload run prints no {start} or {end}")
         windows[window] = (figures[start], figures[end])
+    names = {window: WINDOW_NAMES[start] for window, (start, _) in WINDOWS.items()}
     if args.swap_windows:
         windows = {"full": windows["idle"], "idle": windows["full"]}
+        names = {"full": names["idle"], "idle": names["full"]}
+    workload_lines, workload = describe_workload(log, bench, plusargs, sim_binary)
 
     # Activity of each window
     pins_of = netlist_pins(os.path.join(sim_dir, "fse_netlist.v"))
@@ -295,25 +417,47 @@ def measure(args):
             raise Failure(f"{figures['unannotated_pins']} pins have no simulated activity in the {window} window")
 
     cell_mw = {}
-    print(f"power workload {WORKLOAD} on {args.def_path} (copied to {layout}), TT, parasitics {parasitics}")
+    macro_mw = {}
+    lib = kit_libraries()[0]
+    voltage, temperature = liberty_conditions(lib)
+    for line in workload_lines:
+        print(line)
+    print(f"power corner TT ({voltage} V, {temperature:.0f} C) from the kit's TT Liberty, SRAMs by their typical "
+          f"views, parasitics {parasitics}, on {args.def_path} (copied to {layout})")
+    print("power activity: SAIF of the netlist simulation over each window, set on every instance pin and port")
     for window, (start, end) in windows.items():
         rows = measured[window]["rows"]
         cell_mw[window] = 1e3 * sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock"))
-        print(f"power {window} window {start:.0f} to {end:.0f} ns ({(end - start) / CORE_PERIOD_NS:.0f} core cycles), "
-              f"{measured[window]['annotated_pins']} pins annotated, {measured[window]['unannotated_pins']} not, "
-              f"{measured[window]['unknown_nets']} simulated pins and nets not in the layout")
+        macro_mw[window] = 1e3 * rows["Macro"][3]
+        print(f"power {window} window: {names[window]}, {start:.0f} to {end:.0f} ns "
+              f"({(end - start) / CORE_PERIOD_NS:.0f} core cycles), {measured[window]['annotated_pins']} pins "
+              f"annotated, {measured[window]['unannotated_pins']} not, {measured[window]['unknown_nets']} simulated "
+              f"pins and nets not in the layout")
         print(f"figure {window}_cell_mw {cell_mw[window]:.4f} (sequential {1e3 * rows['Sequential'][3]:.4f}, "
               f"combinational {1e3 * rows['Combinational'][3]:.4f}, clock {1e3 * rows['Clock'][3]:.4f}, "
-              f"leakage {1e3 * sum(rows[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.4f}; "
-              f"macros {1e3 * rows['Macro'][3]:.4f} left out)")
+              f"leakage {1e3 * sum(rows[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.4f})")
+
+    # Macros by budget
+    counts = macro_counts(os.path.join(sim_dir, "fse_netlist.v"))
+    budget_mw = {macro: count * MACRO_BUDGET_MW[macro] for macro, count in counts.items()}
+    for macro, count in counts.items():
+        print(f"power macro budget {macro}: {count} at {MACRO_BUDGET_MW[macro]:.1f} mW, {budget_mw[macro]:.1f} mW, "
+              "for information, not measured")
+    print(f"power macro budget in all {sum(budget_mw.values()):.1f} mW, for information; the macros' typical "
+          f"Liberty gives {macro_mw['full']:.4f} mW in the full window and {macro_mw['idle']:.4f} mW idle, and "
+          "neither is in the figures above")
+
     if cell_mw["full"] <= 0:
         raise Failure("full-load power is not positive")
     ratio = 100.0 * cell_mw["idle"] / cell_mw["full"]
     over = ratio > IDLE_LIMIT_PCT
-    print(f"figure idle_pct {ratio:.2f} limit {IDLE_LIMIT_PCT:.0f} {'FAIL' if over else 'pass'}")
+    print(f"figure idle_pct {ratio:.2f} limit {IDLE_LIMIT_PCT:.0f} {'FAIL' if over else 'pass'} "
+          f"(idle over full-load standard-cell power, {cell_mw['idle']:.4f} / {cell_mw['full']:.4f} mW)")
     with open(os.path.join(out, "power.json"), "w") as handle:
-        json.dump({"def": args.def_path, "workload": WORKLOAD, "windows_ns": windows, "parasitics": parasitics,
-                   "cell_mw": cell_mw, "idle_pct": ratio, "limit_pct": IDLE_LIMIT_PCT}, handle, indent=1)
+        json.dump({"def": args.def_path, "workload": workload, "windows_ns": windows, "window_names": names,
+                   "corner": {"liberty": "TT", "voltage": voltage, "temperature": temperature},
+                   "parasitics": parasitics, "cell_mw": cell_mw, "macro_liberty_mw": macro_mw,
+                   "macro_budget_mw": budget_mw, "idle_pct": ratio, "limit_pct": IDLE_LIMIT_PCT}, handle, indent=1)
     print("POWER FAIL: idle power over the limit" if over else "POWER PASS")
     return 1 if over else 0
 
