@@ -1,7 +1,7 @@
 # Targets that sign-off does not measure: clocks by domain and crossing, idle power and Vt mix
 
 OWN_DEF ?= build/flow/final/fse_final.def
-OWN_DIR := build/own
+OWN_DIR ?= build/own
 OWN_THREADS ?= 4
 # Sessions of the clock report that run side by side, each with OWN_THREADS / OWN_JOBS threads
 OWN_JOBS ?= 2
@@ -39,6 +39,10 @@ own-check-selftest:
 	@test -f $(OWN_DIR)/clocks/ss_func.txt || { echo "run make own-clocks first"; exit 1; }
 	@grep -v '^crossing \|^\[crossings\]' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_crossings,"no \[crossings\] section")
+	@grep -v '^gate \|^\[gates\]' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_gates,"no \[gates\] section")
+	@grep -v '^root \|^trunk \|^root_delay \|^levels \|^cells \|^\[tree\]' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_tree,"no \[tree\] section")
 	@sed 's/^\(domain core_gated .*insertion_max_ps\) [0-9.]*/\1 999.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_over,"insertion_max core_gated")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")

@@ -20,7 +20,13 @@ SKEW_LIMIT = 60.0
 CROSSING_LIMIT = 60.0
 DOMAINS = list(INSERTION_LIMIT)
 CROSSINGS = [("clk_core", "clk_half"), ("clk_half", "clk_core"), ("clk_core", "clk_quarter"), ("clk_quarter", "clk_core")]
-SECTIONS = ["[insertion]", "[crossings]", "[slew]", "[end]"]
+SECTIONS = ["[insertion]", "[tree]", "[crossings]", "[gates]", "[slew]", "[end]"]
+ROOTS = ["core", "half", "quarter"]
+
+# Crossings reported for information, between trees rather than clocks
+APB_CROSSINGS = [("apb", "core"), ("core", "apb")]
+TREE_CROSSINGS = [("core", "half"), ("half", "core"), ("core", "quarter"), ("quarter", "core")]
+INFO_CROSSINGS = {"func": APB_CROSSINGS, "shift": TREE_CROSSINGS + APB_CROSSINGS}
 
 
 def is_routed(def_path):
@@ -70,7 +76,9 @@ def parse_report(path):
     for section in SECTIONS:
         if section not in lines:
             raise ValueError(f"no {section} section")
-    figures = {"domains": {}, "crossings": {}, "slew": None, "session": lines[0] if lines else ""}
+    figures = {"domains": {}, "crossings": {}, "slew": None, "session": lines[0] if lines else "",
+               "tree": {"roots": {}, "trunk": [], "root_delay": {}, "levels": {}, "cells": {}}, "gates": {}}
+    tree = figures["tree"]
     for line in lines:
         words = line.split()
         if not words or line.startswith("[") or words[0] == "session":
@@ -83,6 +91,26 @@ def parse_report(path):
         elif words[0] == "domain":
             fields = dict(zip(words[2::2], words[3::2]))
             figures["domains"][words[1]] = fields
+        elif words[0] == "root":
+            if words[2] == "absent":
+                raise ValueError(f"no {words[1]} root clock gate in the tree")
+            tree["roots"][words[1]] = dict(zip(words[4::2], words[5::2]), instance=words[2], cell=words[3])
+        elif words[0] == "trunk_split":
+            tree.setdefault("trunk_split", {})[words[1]] = words[2].split(",")
+        elif words[0] == "trunk":
+            tree["trunk"].append(dict(zip(words[4::2], words[5::2]), instance=words[2], cell=words[3]))
+        elif words[0] == "root_delay":
+            tree["root_delay"].setdefault(words[1], []).append(
+                dict(zip(words[5::2], words[6::2]), instance=words[3], cell=words[4]))
+        elif words[0] == "levels":
+            tree["levels"][words[1]] = {key: int(value) for key, value in zip(words[2::2], words[3::2])}
+        elif words[0] == "cells":
+            tree["cells"].setdefault(words[1], {})[words[2]] = int(words[3])
+        elif words[0] == "gate":
+            fields = dict(zip(words[3::2], words[4::2]))
+            if "none" in (fields.get("setup_slack_ps", "none"), fields.get("hold_slack_ps", "none")):
+                raise ValueError(f"no enable timing at the {words[1]} root gate")
+            figures["gates"][words[1]] = dict(fields, pin=words[2])
         elif words[0] == "crossing":
             if words[3] == "absent":
                 figures["crossings"][(words[1], words[2])] = None
@@ -94,6 +122,19 @@ def parse_report(path):
             figures["slew"] = dict(zip(words[1::2], words[2::2]))
         else:
             raise ValueError(f"unread line: {line}")
+    missing = [f"{root} root gate" for root in ROOTS if root not in tree["roots"]]
+    missing += [f"levels of {domain}" for domain in DOMAINS if domain not in tree["levels"]]
+    if not tree["trunk"]:
+        missing.append("trunk")
+    mode = re.search(r" mode (\S+)", figures["session"])
+    mode = mode.group(1) if mode else None
+    if mode == "func":
+        missing += [f"{root} gate enable" for root in ROOTS if root not in figures["gates"]]
+    for launch, capture in INFO_CROSSINGS.get(mode, []):
+        if (launch, capture) not in figures["crossings"]:
+            missing.append(f"crossing {launch}->{capture}")
+    if missing:
+        raise ValueError("no figures for " + ", ".join(missing))
     missing = [domain for domain in DOMAINS if domain not in figures["domains"]]
     if missing:
         raise ValueError("no figures for " + ", ".join(missing))
@@ -103,8 +144,8 @@ def parse_report(path):
 def judge(corner, mode, figures, verdicts, lines):
     def line(name, value, limit, note=""):
         over = limit is not None and value > limit
-        limit_text = f"limit {limit:.0f}" if limit is not None else "no limit"
-        lines.append(f"clock {corner} {mode} {name} {value:.1f} ps {limit_text} {'FAIL' if over else 'pass'}{note}")
+        verdict = f"limit {limit:.0f} {'FAIL' if over else 'pass'}" if limit is not None else "for information"
+        lines.append(f"clock {corner} {mode} {name} {value:.1f} ps {verdict}{note}")
         if over:
             verdicts.append(f"{corner} {mode} {name}")
 
@@ -114,8 +155,11 @@ def judge(corner, mode, figures, verdicts, lines):
             lines.append(f"clock {corner} {mode} {domain}: no sinks")
             verdicts.append(f"{corner} {mode} {domain} has no sinks")
             continue
+        levels = figures["tree"]["levels"][domain]
         line(f"insertion_max {domain}", float(fields["insertion_max_ps"]), INSERTION_LIMIT[domain],
-             f" (min {float(fields['insertion_min_ps']):.1f}, {fields['sinks']} sinks, latest {fields['latest']})")
+             f" (min {float(fields['insertion_min_ps']):.1f}, mean {float(fields['insertion_mean_ps']):.1f},"
+             f" {fields['sinks']} sinks, {levels['root_min']} to {levels['root_max']} levels below its root,"
+             f" latest {fields['latest']})")
         line(f"skew {domain}", float(fields["skew_ps"]), SKEW_LIMIT)
     for launch, capture in CROSSINGS:
         sides = figures["crossings"].get((launch, capture))
@@ -136,6 +180,23 @@ def judge(corner, mode, figures, verdicts, lines):
                 continue
             line(f"crossing_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), CROSSING_LIMIT,
                  f" ({fields['paths']} paths, {fields.get('port_paths', '0')} port paths left out, worst {fields['path']})")
+    for launch, capture in INFO_CROSSINGS.get(mode, []):
+        sides = figures["crossings"][(launch, capture)]
+        for side, check in (("max", "setup"), ("min", "hold")):
+            fields = sides.get(side)
+            if fields is None or int(fields["paths"]) == 0:
+                verdicts.append(f"{corner} {mode} crossing {launch}->{capture} {check} has no paths")
+                continue
+            source = "clock pin arrivals" if fields["source"] == "pins" else "path reports"
+            line(f"crossing_skew {launch}->{capture} {check}", float(fields["worst_skew_ps"]), None,
+                 f" (capture less launch, between trees, {fields['paths']} paths, from {source},"
+                 f" worst {fields['path']})")
+    for root in ROOTS if mode == "func" else []:
+        gate = figures["gates"][root]
+        arrival = figures["tree"]["roots"][root]["clock_arrival_ps"]
+        lines.append(f"clock {corner} {mode} gate_enable {root} setup slack {float(gate['setup_slack_ps']):.1f} ps,"
+                     f" hold slack {float(gate['hold_slack_ps']):.1f} ps, for information, judged by sign-off"
+                     f" (clock at the gate {arrival} ps, enable from {gate['setup_start']})")
     slew = figures["slew"]
     if slew is None:
         verdicts.append(f"{corner} {mode} slew missing")
@@ -144,6 +205,32 @@ def judge(corner, mode, figures, verdicts, lines):
                      " no clock-path max transition in the SDC")
     else:
         line("clock_pin_slew", float(slew["worst_ps"]), float(slew["limit_ps"]), f" ({slew['over']} pins over)")
+
+
+def describe_tree(tree, lines):
+    """The clock tree as built: root gates, trunk, root delays, levels and cells."""
+    for root in ROOTS:
+        gate = tree["roots"][root]
+        lines.append(f"tree root gate {root}: {gate['instance']} {gate['cell']} at ({gate['x_um']}, {gate['y_um']}) um,"
+                     f" {gate['trunk_cells']} trunk cells above it")
+    for stage, cell in enumerate(tree["trunk"], 1):
+        lines.append(f"tree trunk {stage}: {cell['instance']} {cell['cell']} at ({cell['x_um']}, {cell['y_um']}) um")
+    for root, path in tree.get("trunk_split", {}).items():
+        lines.append(f"tree trunk of the {root} gate differs: {' '.join(path)}")
+    for domain, chain in tree["root_delay"].items():
+        for stage, cell in enumerate(chain, 1):
+            lines.append(f"tree root delay {domain} {stage}: {cell['instance']} {cell['cell']}"
+                         f" at ({cell['x_um']}, {cell['y_um']}) um")
+    for domain in DOMAINS:
+        levels = tree["levels"][domain]
+        below_gate = ""
+        if domain in ("core_gated", "half", "quarter"):
+            below_gate = f"{levels['root_min']} to {levels['root_max']} below the root gate, "
+        lines.append(f"tree levels {domain}: {below_gate}{levels['port_min']} to {levels['port_max']} from the port")
+    for group in ["trunk", "root_gates"] + DOMAINS:
+        cells = tree["cells"].get(group, {})
+        counts = ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items()))
+        lines.append(f"tree cells {group}: {sum(cells.values())} ({counts})")
 
 
 def main():
@@ -191,6 +278,8 @@ def main():
                 failures.append(f"{corner} {mode} session ended with {code} (log {stem}.log)")
 
     results = {}
+    tree_lines = []
+    first_tree = None
     for corner, mode in sessions:
         path = os.path.join(args.out, f"{corner}_{mode}.txt")
         try:
@@ -202,11 +291,21 @@ def main():
         judge(corner, mode, figures, failures, lines)
         if "clocks ideal" in figures["session"]:
             failures.append(f"{corner} {mode} clocks are ideal")
+        # The structure is the same in every session; only the arrivals at the gates move.
+        structure = json.dumps({key: value for key, value in figures["tree"].items() if key != "roots"}, sort_keys=True)
+        structure += json.dumps({root: {key: value for key, value in gate.items() if key != "clock_arrival_ps"}
+                                 for root, gate in figures["tree"]["roots"].items()}, sort_keys=True)
+        if first_tree is None or structure != first_tree:
+            tree_lines.append(f"tree from the {corner} {mode} session"
+                              + (", which differs from the first" if first_tree else ""))
+            describe_tree(figures["tree"], tree_lines)
+            first_tree = first_tree or structure
         results[f"{corner}_{mode}"] = {
             "session": figures["session"], "domains": figures["domains"], "slew": figures["slew"],
+            "tree": figures["tree"], "gates": figures["gates"],
             "crossings": {f"{launch}->{capture}": sides for (launch, capture), sides in figures["crossings"].items()}}
 
-    for line in lines:
+    for line in tree_lines + lines:
         print(line)
     with open(os.path.join(args.out, "clocks.json"), "w") as handle:
         json.dump({"results": results, "failures": failures}, handle, indent=1)

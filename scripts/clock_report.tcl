@@ -70,37 +70,52 @@ foreach pin [all_registers -clock_pins] {
 
 # Walk each tree from its port
 # The domain changes at a root gate: clk_core splits into the always-on part and the gated datapath.
+# Levels count the cells between a sink and its domain's root, which is the root gate's output for
+# the gated domains and the port for the always-on core and APB.
 set domain_of {}
 set tree_pins {}
+set tree_cells {}
+set levels_of {}
+set root_gates {}
+set clock_pin_of {}
 set other_loads 0
-proc walk {nets domain} {
+proc walk {nets domain from_port from_root path} {
     upvar #0 domain_of domain_of tree_pins tree_pins sinks sinks other_loads other_loads
+    upvar #0 tree_cells tree_cells levels_of levels_of root_gates root_gates clock_pin_of clock_pin_of
     if {![llength $nets]} return
     foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
         set name [get_full_name $load]
         if {[dict exists $tree_pins $name]} continue
         dict set tree_pins $name $load
+        dict set clock_pin_of [get_full_name [$load instance]] $load
         if {[dict exists $sinks $name]} {
             dict set domain_of $name $domain
+            dict set levels_of $name [list $from_port $from_root]
             continue
         }
         set inst [$load instance]
+        set inst_name [get_full_name $inst]
         set next $domain
-        if {[regexp {u_gate_(core|half|quarter).u_icg$} [get_full_name $inst] -> root]} {
+        set next_root [expr {$from_root + 1}]
+        if {[regexp {u_gate_(core|half|quarter).u_icg$} $inst_name -> root]} {
             set next [dict get {core core_gated half half quarter quarter} $root]
+            set next_root 0
+            dict set root_gates $root [list $inst $path]
         }
         set passed 0
         foreach out [get_pins -of_objects $inst -filter "direction == output"] {
             if {![sta::is_clock $out]} continue
             set passed 1
             dict set tree_pins [get_full_name $out] $out
-            walk [get_nets -quiet -of_objects $out] $next
+            dict set tree_cells $inst_name [list $domain [[$inst liberty_cell] name]]
+            walk [get_nets -quiet -of_objects $out] $next [expr {$from_port + 1}] $next_root \
+                [concat $path [list $inst_name]]
         }
         if {!$passed} { incr other_loads }
     }
 }
-walk [get_nets clk_core] core_always_on
-walk [get_nets clk_apb] apb
+walk [get_nets clk_core] core_always_on 0 0 {}
+walk [get_nets clk_apb] apb 0 0 {}
 
 # Insertion delay and skew by domain
 # Insertion is the late arrival of the rising clock at each sink, from the clock port.
@@ -108,14 +123,17 @@ walk [get_nets clk_apb] apb
 puts $report "\[insertion\]"
 set unreached [expr {[dict size $sinks] - [dict size $domain_of]}]
 puts $report "sinks [dict size $sinks] reached [dict size $domain_of] unreached $unreached other_loads $other_loads"
+set cells_of {}
 foreach domain {core_always_on core_gated half quarter apb} {
     set count 0
+    set total 0.0
     set latest -1e30
     set earliest 1e30
     set earliest_early 1e30
     foreach {name domain_name} $domain_of {
         if {$domain_name ne $domain} continue
-        set vertex [lindex [[dict get $tree_pins $name] vertices] 0]
+        set pin [dict get $tree_pins $name]
+        set vertex [lindex [$pin vertices] 0]
         set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
         set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
         if {$late eq "NULL" || $early eq "NULL"} {
@@ -124,7 +142,9 @@ foreach domain {core_always_on core_gated half quarter apb} {
         }
         set late [expr {[$late arrival] * 1e12}]
         set early [expr {[$early arrival] * 1e12}]
+        dict lappend cells_of $domain [$pin instance]
         incr count
+        set total [expr {$total + $late}]
         if {$late > $latest} { set latest $late; set latest_pin $name }
         if {$late < $earliest} { set earliest $late; set earliest_pin $name }
         if {$early < $earliest_early} { set earliest_early $early }
@@ -133,8 +153,86 @@ foreach domain {core_always_on core_gated half quarter apb} {
         puts $report "domain $domain sinks 0"
         continue
     }
-    puts $report [format "domain %s sinks %d insertion_max_ps %.1f insertion_min_ps %.1f early_min_ps %.1f skew_ps %.1f latest %s earliest %s" \
-        $domain $count $latest $earliest $earliest_early [expr {$latest - $earliest}] $latest_pin $earliest_pin]
+    puts $report [format "domain %s sinks %d insertion_max_ps %.1f insertion_min_ps %.1f insertion_mean_ps %.1f %s" \
+        $domain $count $latest $earliest [expr {$total / $count}] \
+        [format "early_min_ps %.1f skew_ps %.1f latest %s earliest %s" \
+            $earliest_early [expr {$latest - $earliest}] $latest_pin $earliest_pin]]
+}
+
+# Tree structure
+# Root gates with the shared trunk above them, root delays, levels and cells of each domain.
+puts $report "\[tree\]"
+proc location {inst_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { return "x_um none y_um none" }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    format "x_um %.3f y_um %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+set trunk_cells {}
+foreach root {core half quarter} {
+    if {![dict exists $root_gates $root]} {
+        puts $report "root $root absent"
+        continue
+    }
+    lassign [dict get $root_gates $root] inst path
+    set name [get_full_name $inst]
+    set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+    set path_end [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+    set arrival none
+    if {$path_end ne "NULL"} { set arrival [format %.1f [expr {[$path_end arrival] * 1e12}]] }
+    puts $report "root $root $name [[$inst liberty_cell] name] [location $name] clock_arrival_ps $arrival trunk_cells [llength $path]"
+    if {$root eq "core"} { set trunk_cells $path }
+    if {$path ne $trunk_cells} { puts $report "trunk_split $root [join $path ,]" }
+}
+set stage 0
+foreach name $trunk_cells {
+    incr stage
+    puts $report "trunk $stage $name [lindex [dict get $tree_cells $name] 1] [location $name]"
+}
+# Root delays are the unbranched chains from a port, other than the trunk.
+foreach {port domain} {clk_core core_always_on clk_apb apb} {
+    foreach load [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
+        set stage 0
+        while {1} {
+            set name [get_full_name [$load instance]]
+            if {$name in $trunk_cells || ![dict exists $tree_cells $name]} break
+            incr stage
+            puts $report "root_delay $domain $stage $name [lindex [dict get $tree_cells $name] 1] [location $name]"
+            set out [get_pins -of_objects [$load instance] -filter "direction == output"]
+            set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"]
+            if {[llength $loads] != 1} break
+            set load [lindex $loads 0]
+        }
+    }
+}
+foreach domain {core_always_on core_gated half quarter apb} {
+    set from_port {}
+    set from_root {}
+    foreach {name levels} $levels_of {
+        if {[dict get $domain_of $name] ne $domain} continue
+        lappend from_port [lindex $levels 0]
+        lappend from_root [lindex $levels 1]
+    }
+    if {![llength $from_port]} continue
+    set from_port [lsort -integer $from_port]
+    set from_root [lsort -integer $from_root]
+    puts $report "levels $domain root_min [lindex $from_root 0] root_max [lindex $from_root end] port_min [lindex $from_port 0] port_max [lindex $from_port end]"
+}
+set counts {}
+foreach {name cell} $tree_cells {
+    lassign $cell domain master
+    if {$name in $trunk_cells} {
+        set group trunk
+    } elseif {[regexp {u_gate_(core|half|quarter).u_icg$} $name]} {
+        set group root_gates
+    } else {
+        set group $domain
+    }
+    dict incr counts "$group $master"
+}
+foreach key [lsort [dict keys $counts]] {
+    puts $report "cells $key [dict get $counts $key]"
 }
 
 # Crossings between core and the divided clocks
@@ -178,6 +276,123 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
         }
         puts $report [format "crossing %s %s %s paths %d port_paths %d worst_skew_ps %.1f path %s" \
             $launch $capture $side $paths $port_paths $worst $worst_path]
+    }
+}
+
+# APB crossings, and in shift the crossings between trees
+# These are for information. A bound set with -ignore_clock_latency prints no clock arrivals and
+# hold is false there, so such a crossing takes both views from the arrivals at its clock pins. It
+# needs no reconvergence credit, because the APB tree shares no cell with the core trees.
+proc pin_arrivals {inst_name edge edge_ps} {
+    upvar #0 clock_pin_of clock_pin_of
+    if {![dict exists $clock_pin_of $inst_name]} { return {} }
+    set vertex [lindex [[dict get $clock_pin_of $inst_name] vertices] 0]
+    set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+    if {$late eq "NULL" || $early eq "NULL"} { return {} }
+    list [expr {[$late arrival] * 1e12 - $edge_ps}] [expr {[$early arrival] * 1e12 - $edge_ps}]
+}
+
+proc info_crossing {launch capture from to source} {
+    upvar #0 report report
+    set views [expr {$source eq "pins" ? {max} : {max min}}]
+    foreach view $views {
+        with_output_to_variable text($view) [list report_checks -from $from -to $to \
+            -path_delay $view -group_path_count 1000000 -endpoint_path_count 2 -format full -digits 3]
+    }
+    foreach side {max min} {
+        set paths 0
+        set port_paths 0
+        set worst 0.0
+        set worst_path none
+        set text_side [expr {$source eq "pins" ? "max" : $side}]
+        foreach block [lrange [split [string map [list "Startpoint:" \x01] $text($text_side)] \x01] 1 end] {
+            regexp {^\s*(\S+)} $block -> start
+            regexp {Endpoint:\s*(\S+)} $block -> end
+            if {[regexp {\((input|output) port } $block]} {
+                incr port_paths
+                continue
+            }
+            if {$source eq "pins"} {
+                # The path opens at the launch clock pin. A lockup latch launches on the falling edge,
+                # whose arrival counts from the middle of the period, so that offset is taken off.
+                set launch_edge rise
+                set edge_ps 0.0
+                if {[regexp {\n\s*-?[0-9.]+\s+-?[0-9.]+\s+([\^v])\s} $block -> marker] && $marker eq "v"} {
+                    if {![regexp {clocked by ([^\s)]+)} $block -> launch_clock]} {
+                        puts $report "unparsed $launch $capture $side $start $end"
+                        continue
+                    }
+                    set launch_edge fall
+                    set edge_ps [expr {[lindex [[get_clocks $launch_clock] waveform] 1] * 1e12}]
+                }
+                set launch_arrivals [pin_arrivals $start $launch_edge $edge_ps]
+                set capture_arrivals [pin_arrivals $end rise 0.0]
+                if {[llength $launch_arrivals] != 2 || [llength $capture_arrivals] != 2} {
+                    puts $report "unparsed $launch $capture $side $start $end"
+                    continue
+                }
+                # Setup view: early capture less late launch. Hold view: late capture less early launch.
+                if {$side eq "max"} {
+                    set skew [expr {[lindex $capture_arrivals 1] - [lindex $launch_arrivals 0]}]
+                } else {
+                    set skew [expr {[lindex $capture_arrivals 0] - [lindex $launch_arrivals 1]}]
+                }
+            } else {
+                set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
+                if {[llength $delays] != 4} {
+                    puts $report "unparsed $launch $capture $side $start $end"
+                    continue
+                }
+                set pessimism 0.0
+                regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
+                set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
+            }
+            incr paths
+            if {abs($skew) > abs($worst) || $worst_path eq "none"} {
+                set worst $skew
+                set worst_path "$start $end"
+            }
+        }
+        puts $report [format "crossing %s %s %s paths %d port_paths %d source %s worst_skew_ps %.1f path %s" \
+            $launch $capture $side $paths $port_paths $source $worst $worst_path]
+    }
+}
+
+if {$mode eq "func"} {
+    set core_clocks [get_clocks {clk_core clk_half clk_quarter}]
+    info_crossing apb core [get_clocks clk_apb] $core_clocks pins
+    info_crossing core apb $core_clocks [get_clocks clk_apb] pins
+} else {
+    # One clock drives every tree in shift, so each crossing is taken between the trees' sinks.
+    set core_cells [concat [dict get $cells_of core_always_on] [dict get $cells_of core_gated]]
+    set all_core [concat $core_cells [dict get $cells_of half] [dict get $cells_of quarter]]
+    info_crossing core half $core_cells [dict get $cells_of half] report
+    info_crossing half core [dict get $cells_of half] $core_cells report
+    info_crossing core quarter $core_cells [dict get $cells_of quarter] report
+    info_crossing quarter core [dict get $cells_of quarter] $core_cells report
+    info_crossing apb core [dict get $cells_of apb] $all_core report
+    info_crossing core apb $all_core [dict get $cells_of apb] report
+}
+
+# Enable timing of the root gates
+# Setup and hold of each gate's enable against its clock, in functional mode only.
+puts $report "\[gates\]"
+if {$mode eq "func"} {
+    foreach root {core half quarter} {
+        if {![dict exists $root_gates $root]} continue
+        set inst [lindex [dict get $root_gates $root] 0]
+        set enable [get_pins -of_objects $inst -filter "name == ENA"]
+        set line "gate $root [get_full_name $enable]"
+        foreach side {max min} check {setup hold} {
+            with_output_to_variable text [list report_checks -to $enable -path_delay $side -format full -digits 3]
+            set slack none
+            set start none
+            regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)} $text -> slack
+            regexp {Startpoint:\s*(\S+)} $text -> start
+            append line " ${check}_slack_ps $slack ${check}_start $start"
+        }
+        puts $report $line
     }
 }
 
