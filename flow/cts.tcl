@@ -64,10 +64,9 @@ foreach domain {half core quarter} {
     set x [expr {$x + $gate_width}]
 }
 
-# Always-on registers
-# They sit at the west end next to the clock port. A root buffer of their own beside the port
-# leaves the port's net with two loads, so no tree stage stands ahead of the trunk. Their tree
-# is delayed to the gated trees once it is built.
+# Always-on root beside the gates
+# The always-on registers get a root buffer of their own next to the three gates, so all four
+# trees share the trunk from the port and its delay earns common-path credit on every crossing.
 set port [$block findBTerm clk_core]
 set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
 set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
@@ -80,13 +79,16 @@ set always_on_loads {}
 foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
     if {[get_full_name $pin] ni $root_clocks} { lappend always_on_loads $pin }
 }
-set edge_um [expr {double($port_x) / $dbu + 4.0}]
+set gates_x_um [expr {double([lindex [[dict get $roots half] getLocation] 0]) / $dbu}]
+set gates_y_um [expr {double([lindex [[dict get $roots half] getLocation] 1]) / $dbu}]
 set always_on_root [insert_buffer -buffer_cell $clock_buffer -load_pins $always_on_loads \
-    -location [list $edge_um [expr {double($port_y) / $dbu - 2.0}]] -buffer_name clk_always_on -net_name clk_always_on]
+    -location [list [expr {$gates_x_um - 2.0}] $gates_y_um] -buffer_name clk_always_on -net_name clk_always_on]
+lappend trunk_loads [get_pins -of_objects $always_on_root -filter "direction == input"]
 puts "CTS always-on root drives [llength $always_on_loads] clock pins"
 
 # Shared trunk from the west port to the root gates
 # Three BUFx24 at even steps, the first beside the port and the last beside the gates.
+set edge_um [expr {double($port_x) / $dbu + 4.0}]
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_stages 3
 set trunk {}
@@ -127,39 +129,72 @@ proc mean_arrival {pins} {
     foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
     expr {$total / [llength $pins]}
 }
+# Register and macro clock pins below a tree net, through buffers and clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            if {[string match ICG* $master] && [get_name $pin] ne "CLK"} continue
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend sinks {*}[tree_sinks [get_nets -of_objects $out]]
+            }
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# Always-on root delay
-# A chain between the port and the always-on root brings the mean arrival of the always-on
-# registers up to that of the gated core registers, so the core domain is one tree in effect.
-set gated_clocks [get_pins -of_objects [get_cells {g_lane* u_level_sel.* g_bank*} -filter "ref_name !~ ICG*"] -filter "name == CLK"]
-set always_on_clocks [get_pins -of_objects [get_cells {u_cfg_cdc.active*} -filter "ref_name !~ ICG*"] -filter "name == CLK"]
-if {![llength $gated_clocks] || ![llength $always_on_clocks]} { error "no gated or always-on core registers" }
-set gap [expr {[mean_arrival $gated_clocks] - [mean_arrival $always_on_clocks]}]
-puts [format "CTS always-on tree %.1f ps ahead of the gated core trees" $gap]
-set always_on_input [get_pins -of_objects [get_cells [get_full_name $always_on_root]] -filter "direction == input"]
-set stage_delay 0.0
-set stage 0
-set always_on_delays {}
-while {$gap > $stage_delay / 2} {
-    incr stage
-    if {$stage > 20} { error [format "always-on root delay still %.1f ps short after 20 stages" $gap] }
-    [[$block findBTerm clk_core] getNet] setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $always_on_input \
-        -location [list $edge_um [expr {double($port_y) / $dbu - 2.0 - $stage}]] \
-        -buffer_name clk_always_on_delay_$stage -net_name clk_always_on_delay_$stage]
-    [[$block findBTerm clk_core] getNet] setDoNotTouch 1
-    lappend always_on_delays [$block findInst [get_full_name $buffer]]
-    set always_on_input [get_pins -of_objects $buffer -filter "direction == input"]
-    estimate_parasitics -placement
-    set last_gap $gap
-    set gap [expr {[mean_arrival $gated_clocks] - [mean_arrival $always_on_clocks]}]
-    set stage_delay [expr {$last_gap - $gap}]
+# Root delays
+# The four trees are brought to the mean arrival of the gated core tree, the largest, by a chain of
+# small buffers right behind the shorter roots. Launch and capture clocks of a crossing then differ
+# only by the spread within each tree and the derate on the unshared part.
+set root_nets [dict create always_on [get_nets -of_objects [get_pins -of_objects $always_on_root -filter "direction == output"]]]
+foreach domain {half core quarter} {
+    dict set root_nets $domain [get_nets -of_objects [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == GCLK"]]
 }
-puts [format "CTS always-on root delay of %d stages, %.1f ps left to the gated core trees" $stage $gap]
-foreach inst [concat $always_on_inst $always_on_delays] { $inst setDoNotTouch 1 }
+set sinks [dict create]
+dict for {domain net} $root_nets {
+    dict set sinks $domain [tree_sinks $net]
+    if {![llength [dict get $sinks $domain]]} { error "no sinks found below the $domain root" }
+    puts [format "CTS %s tree: %d sinks, mean early arrival %.1f ps" $domain [llength [dict get $sinks $domain]] [mean_arrival [dict get $sinks $domain]]]
+}
+set target [mean_arrival [dict get $sinks core]]
+set delays {}
+foreach domain {always_on half quarter} {
+    if {$domain eq "always_on"} {
+        set root_input [get_pins -of_objects $always_on_root -filter "direction == input"]
+    } else {
+        set root_input [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == GCLK"]] -filter "direction == input"]
+    }
+    set gap [expr {$target - [mean_arrival [dict get $sinks $domain]]}]
+    set stage_delay 0.0
+    set stage 0
+    while {$gap > $stage_delay / 2} {
+        incr stage
+        if {$stage > 12} { error [format "%s root delay still %.1f ps short after 12 stages" $domain $gap] }
+        # The trunk's last net is kept from the tree builder, so it is opened for the insertion alone.
+        set trunk_net [[[$block findInst [get_full_name [lindex $trunk end]]] findITerm Y] getNet]
+        $trunk_net setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_input \
+            -location [list $gates_x_um [expr {$gates_y_um + 1.0 + $stage}]] \
+            -buffer_name clk_${domain}_delay_$stage -net_name clk_${domain}_delay_$stage]
+        $trunk_net setDoNotTouch 1
+        lappend delays [$block findInst [get_full_name $buffer]]
+        set root_input [get_pins -of_objects $buffer -filter "direction == input"]
+        estimate_parasitics -placement
+        set last_gap $gap
+        set gap [expr {$target - [mean_arrival [dict get $sinks $domain]]}]
+        set stage_delay [expr {$last_gap - $gap}]
+    }
+    puts [format "CTS %s root delay of %d stages, %.1f ps left to the gated core tree" $domain $stage $gap]
+}
+foreach inst [concat $always_on_inst $delays] { $inst setDoNotTouch 1 }
 detailed_placement
 
 # APB root delay
