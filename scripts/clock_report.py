@@ -180,6 +180,9 @@ def judge(corner, mode, figures, verdicts, lines):
                 continue
             line(f"crossing_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), CROSSING_LIMIT,
                  f" ({fields['paths']} paths, {fields.get('port_paths', '0')} port paths left out, worst {fields['path']})")
+            if int(fields.get("scan_paths", "0")):
+                line(f"crossing_skew_scan_data {launch}->{capture} {check}", abs(float(fields["scan_worst_skew_ps"])), None,
+                     f" ({fields['scan_paths']} paths from lockup latches or into scan inputs, idle in func)")
     for launch, capture in INFO_CROSSINGS.get(mode, []):
         sides = figures["crossings"][(launch, capture)]
         for side, check in (("max", "setup"), ("min", "hold")):

@@ -43,8 +43,12 @@ switch -glob -- $parasitics {
         estimate_parasitics -placement
     }
     extract {
+        # Extraction alone leaves the timer without wires: they reach it only through a SPEF.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set spef [file rootname $report_path].spef
+        write_spef $spef
+        read_spef $spef
     }
     *.spef { read_spef $parasitics }
     default { error "CLOCK_PARASITICS must be estimate, extract or a SPEF file, not '$parasitics'" }
@@ -250,8 +254,10 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
             -path_delay $side -group_path_count 1000000 -endpoint_path_count 2 -format full -digits 3]
         set paths 0
         set port_paths 0
+        set scan_paths 0
         set worst 0.0
         set worst_path "none"
+        set scan_worst 0.0
         foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
             regexp {^\s*(\S+)} $block -> start
             regexp {Endpoint:\s*(\S+)} $block -> end
@@ -268,14 +274,21 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
             set pessimism 0.0
             regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
             set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
+            # Scan data paths (from a lockup latch, or into a scan input) carry nothing in func, where
+            # scan_en is 0, and shift has one clock. They are counted apart and shown for information.
+            if {$mode eq "func" && ([string match scan_lockup_* $start] || [regexp {/SI \(} $block])} {
+                incr scan_paths
+                if {abs($skew) > abs($scan_worst)} { set scan_worst $skew }
+                continue
+            }
             incr paths
             if {abs($skew) > abs($worst) || $worst_path eq "none"} {
                 set worst $skew
                 set worst_path "$start $end"
             }
         }
-        puts $report [format "crossing %s %s %s paths %d port_paths %d worst_skew_ps %.1f path %s" \
-            $launch $capture $side $paths $port_paths $worst $worst_path]
+        puts $report [format "crossing %s %s %s paths %d port_paths %d scan_paths %d scan_worst_skew_ps %.1f worst_skew_ps %.1f path %s" \
+            $launch $capture $side $paths $port_paths $scan_paths $scan_worst $worst $worst_path]
     }
 }
 

@@ -40,8 +40,12 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 if {$::env(POWER_PARASITICS) eq "extract"} {
+    # Extraction alone leaves the timer and the power report without wires: they reach them only through a SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $out_dir/extracted.spef
+    write_spef $spef
+    read_spef $spef
 } elseif {[string match *.spef $::env(POWER_PARASITICS)]} {
     read_spef $::env(POWER_PARASITICS)
 } else {
