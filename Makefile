@@ -44,7 +44,7 @@ FINAL_INPUTS := $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py flow/final_pic
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)
 
-.PHONY: flow synth floorplan pdn scan place picture check-floorplan early cts route final layout FORCE
+.PHONY: flow synth floorplan pdn scan place picture units check-floorplan early cts route final layout FORCE
 
 flow: place picture check-floorplan
 
@@ -95,6 +95,11 @@ include mk/handoff.mk
 
 $(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+
+# Units in their own colours, as in runs/fse_units.png
+units: $(PLACE_DEF)
+	python3 scripts/unit_map.py $(PLACE_DEF) --png $(FLOW_DIR)/place/fse_units.png \
+	    --report $(FLOW_DIR)/place/units.txt --scale 3
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl \

@@ -67,7 +67,7 @@ The architecture plan was reviewed twice before design work, by readers who had 
      - Separate root trees leave 330 ps unshared on each side of a crossing, on 2,500 fill-bus endpoints.
      - Root gates at the die centre behind a shared trunk, each crossing captured once.
      - first clock tree: insertion, skew and hold on the crossings at SS and FF
-     - open: insertion and domain skew pass and hold on the crossings passes at SS and FF (commit 07bb89f), but launch-to-capture skew on the crossings is 107.6 ps at SS against 60 (runs: signoff_pass)
+     - passed: insertion, domain skew and launch-to-capture skew on every crossing within limits at SS and FF, worst crossing 50.8 ps (runs: clock_trees). The 107.6 ps first reported was timed without wires (finding P2).
    * - C1
      - high
      - The core edge that ``div_sync`` marks was undefined, so the divided clocks could run one cycle late with a clean SDC.
@@ -104,3 +104,50 @@ The architecture plan was reviewed twice before design work, by readers who had 
      - Commit copies the shadow set into a held set. The shadow stays writable, and a second commit is queued behind the first.
      - ``commit`` bench run (queued commit)
      - passed: ``commit`` run
+
+Review of the first full pass
+=============================
+
+The first routed layout (two lanes, commit 07bb89f) was reviewed against the requirements and the plan, and one more fault was found while the interface specification was checked against the RTL. Each finding has its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 24 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - medium
+     - The lane count was chosen from two and four lanes only. Three lanes (93,785 cells) come nearer the planned 82,000 than two (67,875).
+     - ``NUM_LANES`` is 3 in the RTL, the Makefile and the documents. This is a change after RTL freeze, and its reason is this finding.
+     - synthesis at two, three and four lanes, bench at three lanes
+     - passed (runs: synthesis_lanes)
+   * - P2
+     - medium
+     - The project's clock report gave 107.6 ps of launch-to-capture skew from core to half at SS, against 60 ps.
+     - The clock report and the power script read no wires: extraction alone does not reach the timer, so each now reads its extraction back as SPEF. With wires the two-lane layout met 60 ps (55.5 ps worst). At three lanes the always-on tree joins the shared trunk at a root buffer beside the gates, and root delays bring each tree to the gated core tree's mean arrival.
+     - clock report at SS and FF in both modes on the final layout
+     - passed: worst crossing 50.8 ps at SS and 32.4 ps at FF, insertion 345.9 ps (runs: clock_trees)
+   * - P3
+     - low
+     - The supply feed points of the IR-drop analysis were about 500 hand-typed coordinates for one outline.
+     - scripts/power_bumps.py derives them from the placed grid (``make bumps``), and CI fails on a list that does not match the outline (``make bumps-check``).
+     - ``bumps-check`` in CI, and its self-test on a narrowed die
+     - passed
+   * - P4
+     - medium
+     - The floorplan and grid had to follow the new outline.
+     - The scripts derive outline, channels, pin regions, taps, straps, bumps and the root-gate position from the netlist. The placement record shows where the lanes and their return ports sit.
+     - placement at three lanes: density, global-route overflow, unit picture
+     - passed: densest window 58.8%, overflow 0 (runs: placement_three_lanes)
+   * - P5
+     - medium
+     - A write to ``COMMIT`` with ``apb_pstrb[0]`` low while a commit was pending committed again, because unstrobed bytes were merged from the read value, whose bit 0 is ``PENDING``.
+     - Only a strobed 1 in bit 0 commits. This is the second change after RTL freeze, and its reason is this finding.
+     - ``registers`` bench run: it fails on the earlier RTL and passes now
+     - passed
+
