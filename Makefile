@@ -154,8 +154,10 @@ ci: model-test cases-check mutants reset-x flow bumps-check early route eqcheck 
 signoff:
 	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x eqcheck bumps-check handoff-all
 
+# SIGNOFF_ARGS takes --release for a release, or --record to write runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-run: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Views for chip integration, each read back by the tool that consumes it
 .PHONY: handoff-all

@@ -125,7 +125,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, and takes it on M9. The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to straps on M8 and M9 at a 5.4 um pitch, and M8 and M9 carry no signals. Straps on M5 cross the macros' M4 supply stripes.
 
-The supply bumps follow one rule for each rail. A bump has a 16 um pad and stands on a crossing of its own rail's M8 and M9 straps, on a square array of 48.6 um (nine strap pitches). The ``VSS`` array is offset from the ``VDD`` array by half a pitch in both directions, so the nearest bump of the other rail is 34.4 um away. Each bump feeds the M9 straps under its pad at the nine crossings there.
+The supply bumps follow one rule for each rail. A bump has a 16 um pad and stands on a crossing of its own rail's M8 and M9 straps, on a square array of 48.6 um (nine strap pitches). The ``VSS`` array is offset from the ``VDD`` array by half a pitch in both directions, so the nearest bump of the other rail is 34.4 um away. Each bump feeds the M9 straps under its pad at the nine crossings there. The lines of bumps are centred on the die, which at 345.49 x 230.31 um holds 7 x 5 ``VDD`` and 7 x 4 ``VSS`` bumps, the first ``VDD`` bump at (15.48, 15.48) um. scripts/power_bumps.py writes them from the placed grid into the sign-off configuration (``make bumps``), and CI fails when that list no longer matches the outline.
 
 Static IR drop inside the block is limited to 2% of the supply on each rail, from the bumps to every cell and macro pin. The analysis takes 4.0 mW for each 256 x 128 ring bank and 3.0 mW for each 64 x 256 output macro (specification figures). The chip's own drop up to the bumps adds to the block's, so the chip must fit its share into what its total allowance leaves after these 2%.
 
@@ -134,7 +134,7 @@ Scan
 
 In shift the chip's test controller drives ``clk_scan`` (100 MHz) into both ``clk_core`` and ``clk_apb`` from one source, with matched arrival at the two pins, because the shift constraints define one clock on both. It holds ``scan_mode``, ``scan_en`` and both resets at 1. ``scan_mode`` forces the three root gates open and bypasses the reset synchronizers, so every tree carries ``clk_scan`` and the reset pins act directly. Only shift is timed. No capture mode is constrained, and in function mode ``scan_mode`` and ``scan_en`` are held at 0.
 
-There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift on ``clk_scan``. Every flop except the asynchronous stages of the reset synchronizers is on a chain. The flops are ordered by clock tree (gated core, always-on core, half, quarter, and last APB, which comes from the ``clk_apb`` pin), in a serpentine by location within each tree. This sequence is cut into 16 chains whose lengths differ by at most one flop. Wherever a chain passes from one tree to the next it goes through a lockup latch (``DLLx1_ASAP7_75t_L``, open while the launching clock is low), so only the chains that hold a change of tree have one. A synchronizer's second stage always follows its first, and no chain ends on a first stage. ``scan_en`` has its own buffer tree.
+There are 16 chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift on ``clk_scan``. Every flop except the asynchronous stages of the reset synchronizers is on a chain. The flops are ordered by clock tree (gated core, always-on core, half, quarter, and last APB, which comes from the ``clk_apb`` pin), in a serpentine by location within each tree. This sequence is cut into 16 chains whose lengths differ by at most one flop. On the final layout the chains hold 1,733 or 1,734 flops each, 27,735 in all, and two of them hold two lockup latches each. Wherever a chain passes from one tree to the next it goes through a lockup latch (``DLLx1_ASAP7_75t_L``, open while the launching clock is low), so only the chains that hold a change of tree have one. A synchronizer's second stage always follows its first, and no chain ends on a first stage. ``scan_en`` has its own buffer tree.
 
 Constraints and views
 =====================
