@@ -182,5 +182,9 @@ $(FINAL_GDS): $(FINAL_DEF)
 	    -rd cells="$(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)" \
 	    -rd empty='fakeram.*' > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
 
+# The README's picture of the final layout, reduced to 900 pixels and 256 colours
+readme-picture: $(FINAL_PICTURE)
+	convert $(FINAL_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
+
 $(FINAL_PICTURE): $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1

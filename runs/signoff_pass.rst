@@ -23,3 +23,5 @@ clock latency, skew at port registers   324 ps, 52 ps    346 ps, 52 ps
 ======================================= ================ ================
 
 The project's own checks on the same layout: SLVT is 5.04% of the cells (``make own-vt``), and standard-cell power in blanking is 1.17 mW against 42.03 mW at full load, 2.79% (``make own-power``, TT, the workload run's active and blanking windows). The clock report (``make own-clocks``) passes insertion and skew within each domain at SS and FF in both modes (core 254 ps always-on and 229 ps gated, half 182 ps, quarter 182 ps, apb 334 ps at SS, worst domain skew 29 ps), and fails skew on the crossings at SS: 107.6 ps from always-on core registers to clk_half, 83.5 ps from clk_half to the core, 76.1 ps from core to clk_quarter and 88.1 ps back, against 60 ps. At FF every crossing is within 60 ps. The divided trees are 47 to 72 ps shorter than the core trees, so the fix is a delay at the half and quarter roots up to the core insertion, followed by the usual hold repair. That miss is listed in signoff/pending.
+
+Later finding: the clock report and the power script of this run timed the layout without wires, because an extraction in OpenROAD reaches the timer only through a SPEF (runs: clock_trees). With the wires read back, the clock report passes on this layout: the worst crossing is 55.5 ps (core to quarter, SS) and the core insertion 348.7 ps. The power figures above were not measured again with wires.
