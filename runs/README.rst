@@ -73,3 +73,48 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 14,383 cells
      - signoff_pass.rst
+   * - synthesis at two, three and four lanes
+     - bc476e1
+     - synthesis
+     - 67,875 / 93,785 / 120,146
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synthesis_lanes.rst
+   * - first placement, three lanes
+     - bc476e1
+     - placement
+     - 93,785
+     - +32.4
+     - 0
+     - +16.5 (ideal clocks)
+     - 0.099 (placer)
+     - n/a
+     - 78,331 core
+     - placement_three_lanes.rst
+   * - first clock tree at three lanes, whole sign-off
+     - 2f052e7
+     - GDS
+     - 93,765
+     - +59.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 19,358 cells
+     - clock_trees.rst
+   * - second clock tree, recorded sign-off
+     - e8d100d
+     - GDS
+     - 93,765
+     - +52.2
+     - 0
+     - +7.6 (shift SS)
+     - 0
+     - 0
+     - 19,225 cells
+     - signoff_three_lanes.rst
+

@@ -1,0 +1,42 @@
+===================================
+Sign-off at three lanes
+===================================
+
+The three-lane layout went through two whole sign-off runs. The first (layout of commit 2f052e7, ``signoff run signoff/fse.toml -j 6``) passed every check but ``record``, whose figures still came from the two-lane layout: cells, areas, wire length and power had grown with the third lane. The project's clock report then failed four crossings, which the second clock tree fixed (runs: clock_trees). The layout of commit e8d100d was run with ``--record`` (``signoff run signoff/fse.toml -j 6 --record``) and gave SIGNOFF PASS, 28 checks passed and the rest not applicable. The same layout came out identical, to the byte of its DEF, from a clean checkout built with ``make layout``.
+
+======================================= ================== ==================
+figure                                  two lanes, 07bb89f three lanes, e8d100d
+======================================= ================== ==================
+synthesized cells (sign-off's count)    67,909             93,765
+die, um2                                71,038             79,570
+cell area after layout, um2             14,383             19,225
+setup slack, worst mode and corner      +63.8 ps           +52.2 ps (func SS)
+hold slack, worst mode and corner       +7.8 ps            +7.6 ps (shift SS)
+IR drop, VDD and VSS                    1.28%, 1.42%       1.50%, 1.38%
+router violations, DRC                  0, 0               0, 0
+wire length                             1.056 m            1.366 m
+power in the workload window, TT        194.8 mW           205.7 mW
+coverage, lines and branches            99.5%, 98.7%       99.5%, 98.9%
+mutants caught, all and control         26/30, 19/20       26/30, 19/20
+======================================= ================== ==================
+
+A few lines of the report::
+
+    PASS  slack        39 of 39 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD 1.4951 % (at most 2), 10.5 mV at clkbuf_leaf_254__06176_ (301.374, 172.53)
+          drop/VSS 1.3827 % (at most 2), 9.68 mV at clkbuf_leaf_254__06176_ (301.374, 172.8)
+    PASS  clocks       19 of 19 items passed
+          port_skew/func/SS/clk_core 0.015231 ns (at most 0.037037)
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS fse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst IR drop sits at a leaf clock buffer in the north-east of the die. The DRC deck ran on 168 of the die's 840 windows, drawn by sign-off, and 192,963 markers in 16 rules that stock blocks break too were not judged.
+
+The project's own checks on the same layout all pass: ``make own-vt`` gives 3.05% SLVT cells, ``make own-power`` 1.35 mW idle against 57.33 mW at full load (2.36%, limit 15%), and ``make own-clocks`` the trees and crossings of runs/clock_trees. The idle and full-load figures are the first taken with the wires of the layout, so they are not comparable with the 2.79% of the two-lane record.
+
+Open after this run:
+
+- Mutants: 4 of 30 survive in the full set and 1 of 20 among control mutants. Survivor 6 is new at three lanes. It holds ``unreferenced`` high in lane 0's issue stage after a reference is added, so a slot that a waiting pixel still needs may take a new word. It can only show when lane 0 is held by the display with a pixel waiting on one word while a later pixel needs another word of the same parity, which no bench run reaches in lane 0 at three lanes. A bench run for it is not written yet. Survivors 9, 18, 19 and the control survivor 104 survived the two-lane run as well, and have no better test yet either.
+- The checks' figures rest on typical-only SRAM views wherever a path or a power figure touches a macro, so those figures are estimates.
