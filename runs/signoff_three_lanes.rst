@@ -38,5 +38,5 @@ The project's own checks on the same layout all pass: ``make own-vt`` gives 3.05
 
 Open after this run:
 
-- Mutants: 4 of 30 survive in the full set and 1 of 20 among control mutants. Survivor 6 is new at three lanes. It holds ``unreferenced`` high in lane 0's issue stage after a reference is added, so a slot that a waiting pixel still needs may take a new word. It can only show when lane 0 is held by the display with a pixel waiting on one word while a later pixel needs another word of the same parity, which no bench run reaches in lane 0 at three lanes. A bench run for it is not written yet. Survivors 9, 18, 19 and the control survivor 104 survived the two-lane run as well, and have no better test yet either.
+- Mutants: 4 of 30 survive in the full set and 1 of 20 among control mutants. Survivor 6 is new at three lanes. It holds ``unreferenced`` high in lane 0's issue stage after a reference is added, so a slot that a waiting pixel still needs may take a new word. The selector issues a pixel only when the lane has room for it at its output, so a referenced slot is normally released within the 4-cycle return. The mutant can only show when a pixel of lane 0 still waits for a word, held by bank contention or a fill write, at the moment a later pixel of lane 0 needs another word of the same parity, and no bench run reaches that in lane 0 at three lanes. The RTL assertion that a requested slot has no references would catch it, but the mutants run on a netlist without assertions. A bench run for it is not written yet. Survivors 9, 18, 19 and the control survivor 104 survived the two-lane run as well, and have no better test yet either.
 - The checks' figures rest on typical-only SRAM views wherever a path or a power figure touches a macro, so those figures are estimates.
