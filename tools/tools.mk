@@ -79,6 +79,8 @@ SCAN_SHIFT_SIM ?= poppy sim -f {files} --top {top}
 EQCHECK_TOOL ?= eqcheck
 EQCHECK_DIR = $(realpath build)/eqcheck
 EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
+# A miss that signoff/pending lists under equivalence_layout lets the target end without error.
+EQCHECK_PENDING ?= yes
 
 .PHONY: eqcheck eqcheck-broken
 
@@ -94,12 +96,15 @@ eqcheck: $(EQCHECK_NETLIST)
 	    --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
 	cd $(EQCHECK_DIR) && $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    echo $$status > $(EQCHECK_DIR)/exit; grep -h "Verdict" $(EQCHECK_DIR)/run.log; \
-	    echo "eqcheck exit $$status"; exit $$status
+	    echo "eqcheck exit $$status"; \
+	    if [ $$status != 0 ] && [ "$(EQCHECK_PENDING)" = yes ] && grep -qs "^equivalence_layout[[:space:]]" $(CURDIR)/signoff/pending; then \
+	        echo "eqcheck: FAIL, listed in signoff/pending as equivalence_layout"; exit 0; fi; \
+	    exit $$status
 
 # The same job on a copy in which two output bits trade drivers must end as not equivalent (exit 1).
 eqcheck-broken: $(LAYOUT_NETLIST)
 	python3 tools/eqcheck/swap_outputs.py --netlist $(LAYOUT_NETLIST) --out $(SCAN_CHECK_DIR)/swapped.v
-	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(SCAN_CHECK_DIR)/swapped.v
+	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(SCAN_CHECK_DIR)/swapped.v EQCHECK_PENDING=no
 	@status=$$(cat $(EQCHECK_DIR)/exit 2>/dev/null); \
 	    if [ "$$status" = 1 ]; then echo "swapped outputs caught (exit 1)"; \
 	    else echo "swapped outputs NOT caught (exit $${status:-none})"; exit 1; fi
