@@ -117,4 +117,15 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,225 cells
      - signoff_three_lanes.rst
+   * - release 1.0, make signoff from a clean checkout
+     - b7bc6a7
+     - GDS and views
+     - 93,765
+     - +52.2
+     - 0
+     - +7.6 (shift SS)
+     - 0
+     - 0
+     - 19,225 cells
+     - signoff_three_lanes.rst
 

@@ -40,3 +40,24 @@ Open after this run:
 
 - Mutants: 4 of 30 survive in the full set and 1 of 20 among control mutants. Survivor 6 is new at three lanes. It holds ``unreferenced`` high in lane 0's issue stage after a reference is added, so a slot that a waiting pixel still needs may take a new word. The selector issues a pixel only when the lane has room for it at its output, so a referenced slot is normally released within the 4-cycle return. The mutant can only show when a pixel of lane 0 still waits for a word, held by bank contention or a fill write, at the moment a later pixel of lane 0 needs another word of the same parity, and no bench run reaches that in lane 0 at three lanes. The RTL assertion that a requested slot has no references would catch it, but the mutants run on a netlist without assertions. A bench run for it is not written yet. Survivors 9, 18, 19 and the control survivor 104 survived the two-lane run as well, and have no better test yet either.
 - The checks' figures rest on typical-only SRAM views wherever a path or a power figure touches a macro, so those figures are estimates.
+
+Release run
+===========
+
+Release 1.0 is commit b7bc6a7. On a clean checkout of its parent 6548d1e, with build/ empty, ``make layout THREADS=8`` rebuilt the layout, and its final DEF equals that of e8d100d byte for byte. The checkout then moved to b7bc6a7, which adds only the recorded figures, the README picture, a note in an older record and a Makefile target outside the stages, so ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6`` found every stage up to date and ran sign-off under the release bars and every project check:
+
+===================================== ==============================================================
+step                                  result
+===================================== ==============================================================
+``signoff run ... --release``         SIGNOFF PASS, 28 passed, ``record`` 21 of 21 figures as recorded
+own-vt                                3.05% SLVT, pass
+own-clocks                            pass, worst crossing 50.8 ps at SS, core insertion 345.9 ps
+own-power                             2.36% (1.3533 / 57.3347 mW), pass
+scan-shift                            16 chains of 1,733 or 1,734 flops, 3,476 cycles, pass
+reset-x                               pass
+eqcheck                               **INCONCLUSIVE (exit 2)**, no relation found for the registers
+bumps-check                           pass, VDD 35 and VSS 28 bumps
+handoff, handoff-check                pass, models within 6.7 ps of flat timing
+===================================== ==============================================================
+
+``make signoff`` therefore ended with an error, on the equivalence check alone. The miss was then listed in signoff/pending (``equivalence_layout``), where ``make ci`` and ``make signoff`` report it and go on, so the design is not signed off. The landing check (``.ci/run``) on a clean clone of commit 136e4e7, with an empty HOME, passed in 32 minutes 40 seconds while the release run shared the machine, of which the equivalence job took about 11.
