@@ -37,7 +37,7 @@ PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing
 ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
 CTS_INPUTS := $(ROUTED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(ROUTED_COMMON) flow/route.tcl
-ECO_INPUTS := $(ROUTED_COMMON) flow/eco.tcl flow/route_checks.tcl flow/corner_timing.tcl \
+ECO_INPUTS := $(ROUTED_COMMON) flow/eco.tcl flow/route_checks.tcl flow/corner_timing.tcl flow/corner_libs.tcl \
     constraints/fse_func.sdc constraints/fse_shift.sdc
 FINAL_INPUTS := $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py flow/final_picture.tcl
 
