@@ -12,15 +12,7 @@ file mkdir $work
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
-set process [dict get {ss SS ff FF} $corner]
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-    foreach vt {LVT SLVT} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
-    }
-}
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*]
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+source flow/corner_libs.tcl
 read_db $::env(FSE_HANDOFF_DB)
 read_spef $out/fse.spef
 set ::clock_tree_built 1

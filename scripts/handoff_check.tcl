@@ -45,15 +45,7 @@ if {$step eq "flat"} {
     set mode $::env(FSE_MODE)
     set corner $::env(FSE_CORNER)
     set variant $::env(FSE_CHECK_VARIANT)
-    set process [dict get {ss SS ff FF} $corner]
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        foreach vt {LVT SLVT} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
-        }
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*]
-    read_liberty $lib_dir/fakeram_256x128.lib
-    read_liberty $lib_dir/fakeram7_64x256.lib
+    source flow/corner_libs.tcl
     read_verilog $views/fse.v
     link_design fse_top
     read_spef $views/fse.spef
