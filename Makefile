@@ -149,10 +149,11 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 ci: model-test cases-check mutants reset-x flow bumps-check early route eqcheck scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
-# Each part runs even when one before it fails, and the target fails if any did.
+# Each part runs even when one before it fails, and the target fails if any did. Equivalence with
+# the RTL is one of the command's checks; the proof of the layout netlist runs in ci.
 .PHONY: signoff signoff-run
 signoff:
-	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x eqcheck bumps-check handoff-all
+	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x bumps-check handoff-all
 
 # SIGNOFF_ARGS takes --release for a release, or --record to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
