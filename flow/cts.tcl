@@ -129,6 +129,23 @@ proc mean_arrival {pins} {
     foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
     expr {$total / [llength $pins]}
 }
+# Middle of the earliest and latest arrival
+proc middle_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_min_rise }]]
+    expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}
+}
+# A root delay stage taken out again: its loads go back to its input net.
+proc remove_stage {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
 # Register and macro clock pins below a tree net, through buffers and clock gates
 proc tree_sinks {net} {
     set sinks {}
@@ -151,9 +168,11 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # Root delays
-# The four trees are brought to the mean arrival of the gated core tree, the largest, by a chain of
-# small buffers right behind the shorter roots. Launch and capture clocks of a crossing then differ
-# only by the spread within each tree and the derate on the unshared part.
+# The always-on, half and quarter trees are brought to the gated core tree, the largest, by a chain
+# of small buffers right behind their roots. The worst launch-to-capture skew between two trees is
+# set by their earliest and latest sinks, so the middles of the arrival ranges are matched, not the
+# means. A stage stays only when it brings the middles closer, so the chain ends within half a
+# stage of the target.
 set root_nets [dict create always_on [get_nets -of_objects [get_pins -of_objects $always_on_root -filter "direction == output"]]]
 foreach domain {half core quarter} {
     dict set root_nets $domain [get_nets -of_objects [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == GCLK"]]
@@ -162,9 +181,13 @@ set sinks [dict create]
 dict for {domain net} $root_nets {
     dict set sinks $domain [tree_sinks $net]
     if {![llength [dict get $sinks $domain]]} { error "no sinks found below the $domain root" }
-    puts [format "CTS %s tree: %d sinks, mean early arrival %.1f ps" $domain [llength [dict get $sinks $domain]] [mean_arrival [dict get $sinks $domain]]]
+    puts [format "CTS %s tree: %d sinks, early arrival mean %.1f ps, middle %.1f ps" $domain [llength [dict get $sinks $domain]] \
+        [mean_arrival [dict get $sinks $domain]] [middle_arrival [dict get $sinks $domain]]]
 }
-set target [mean_arrival [dict get $sinks core]]
+set target [middle_arrival [dict get $sinks core]]
+# After routing, the always-on tree arrived 12 ps (FF) to 14 ps (SS) later against the gated tree
+# than this estimate showed, so its target is set earlier by 10 ps.
+set routed_offset {always_on 10.0 half 0.0 quarter 0.0}
 set delays {}
 foreach domain {always_on half quarter} {
     if {$domain eq "always_on"} {
@@ -172,10 +195,10 @@ foreach domain {always_on half quarter} {
     } else {
         set root_input [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells [[dict get $roots $domain] getName]] -filter "name == GCLK"]] -filter "direction == input"]
     }
-    set gap [expr {$target - [mean_arrival [dict get $sinks $domain]]}]
-    set stage_delay 0.0
+    set domain_target [expr {$target - [dict get $routed_offset $domain]}]
+    set gap [expr {$domain_target - [middle_arrival [dict get $sinks $domain]]}]
     set stage 0
-    while {$gap > $stage_delay / 2} {
+    while {$gap > 0} {
         incr stage
         if {$stage > 12} { error [format "%s root delay still %.1f ps short after 12 stages" $domain $gap] }
         # The trunk's last net is kept from the tree builder, so it is opened for the insertion alone.
@@ -184,15 +207,23 @@ foreach domain {always_on half quarter} {
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_input \
             -location [list $gates_x_um [expr {$gates_y_um + 1.0 + $stage}]] \
             -buffer_name clk_${domain}_delay_$stage -net_name clk_${domain}_delay_$stage]
-        $trunk_net setDoNotTouch 1
-        lappend delays [$block findInst [get_full_name $buffer]]
-        set root_input [get_pins -of_objects $buffer -filter "direction == input"]
+        set buffer_inst [$block findInst [get_full_name $buffer]]
         estimate_parasitics -placement
-        set last_gap $gap
-        set gap [expr {$target - [mean_arrival [dict get $sinks $domain]]}]
-        set stage_delay [expr {$last_gap - $gap}]
+        set new_gap [expr {$domain_target - [middle_arrival [dict get $sinks $domain]]}]
+        if {abs($new_gap) >= abs($gap)} {
+            puts [format "CTS %s root delay stage %d taken out: %.1f ps off with it, %.1f ps without" $domain $stage $new_gap $gap]
+            remove_stage $buffer_inst
+            $trunk_net setDoNotTouch 1
+            estimate_parasitics -placement
+            incr stage -1
+            break
+        }
+        $trunk_net setDoNotTouch 1
+        lappend delays $buffer_inst
+        set root_input [get_pins -of_objects $buffer -filter "direction == input"]
+        set gap $new_gap
     }
-    puts [format "CTS %s root delay of %d stages, %.1f ps left to the gated core tree" $domain $stage $gap]
+    puts [format "CTS %s root delay of %d stages, middle %.1f ps from its target" $domain $stage $gap]
 }
 foreach inst [concat $always_on_inst $delays] { $inst setDoNotTouch 1 }
 detailed_placement

@@ -45,5 +45,9 @@ own-check-selftest:
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_tree,"no \[tree\] section")
 	@sed 's/^\(domain core_gated .*insertion_max_ps\) [0-9.]*/\1 999.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_over,"insertion_max core_gated")
+	@grep -v '^crossing core_gated core_always_on ' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_no_core_paths,"core paths core_gated->core_always_on")
+	@sed 's/^\(crossing core_always_on core_gated max .*worst_skew_ps\) [-0-9.]*/\1 -75.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
+	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_core_path_over,"path_skew core_always_on->core_gated setup")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_POWER_RUN) --swap-windows --threads $(OWN_THREADS),power_swapped,"idle power over the limit")

@@ -19,6 +19,9 @@ INSERTION_LIMIT = {"core_always_on": 380.0, "core_gated": 380.0, "half": 450.0, 
 SKEW_LIMIT = 60.0
 CROSSING_LIMIT = 60.0
 DOMAINS = list(INSERTION_LIMIT)
+# The core domain taken whole, over both parts of its tree, and the paths between the parts
+WHOLE_CORE = "core"
+CORE_PART_CROSSINGS = [("core_always_on", "core_gated"), ("core_gated", "core_always_on")]
 CROSSINGS = [("clk_core", "clk_half"), ("clk_half", "clk_core"), ("clk_core", "clk_quarter"), ("clk_quarter", "clk_core")]
 SECTIONS = ["[insertion]", "[tree]", "[crossings]", "[gates]", "[slew]", "[end]"]
 ROOTS = ["core", "half", "quarter"]
@@ -135,7 +138,10 @@ def parse_report(path):
             missing.append(f"crossing {launch}->{capture}")
     if missing:
         raise ValueError("no figures for " + ", ".join(missing))
-    missing = [domain for domain in DOMAINS if domain not in figures["domains"]]
+    for launch, capture in CORE_PART_CROSSINGS:
+        if (launch, capture) not in figures["crossings"]:
+            missing.append(f"core paths {launch}->{capture}")
+    missing = [domain for domain in DOMAINS + [WHOLE_CORE] if domain not in figures["domains"]]
     if missing:
         raise ValueError("no figures for " + ", ".join(missing))
     return figures
@@ -161,6 +167,22 @@ def judge(corner, mode, figures, verdicts, lines):
              f" {fields['sinks']} sinks, {levels['root_min']} to {levels['root_max']} levels below its root,"
              f" latest {fields['latest']})")
         line(f"skew {domain}", float(fields["skew_ps"]), SKEW_LIMIT)
+    fields = figures["domains"][WHOLE_CORE]
+    line(f"skew {WHOLE_CORE}", float(fields["skew_ps"]), SKEW_LIMIT,
+         f" (always-on and gated parts together, {fields['sinks']} sinks, {float(fields['insertion_min_ps']):.1f}"
+         f" to {float(fields['insertion_max_ps']):.1f} ps)")
+    for launch, capture in CORE_PART_CROSSINGS:
+        sides = figures["crossings"][(launch, capture)]
+        for side, check in (("max", "setup"), ("min", "hold")):
+            fields = sides.get(side)
+            if fields is None or int(fields["paths"]) == 0:
+                verdicts.append(f"{corner} {mode} core paths {launch}->{capture} {check} has no paths")
+                continue
+            line(f"path_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), SKEW_LIMIT,
+                 f" ({fields['paths']} paths, every startpoint of each endpoint, worst {fields['path']})")
+            if int(fields.get("scan_paths", "0")):
+                line(f"path_skew_scan_data {launch}->{capture} {check}", abs(float(fields["scan_worst_skew_ps"])), None,
+                     f" ({fields['scan_paths']} paths from lockup latches or into scan inputs, idle in func)")
     for launch, capture in CROSSINGS:
         sides = figures["crossings"].get((launch, capture))
         if sides is None:
@@ -179,7 +201,8 @@ def judge(corner, mode, figures, verdicts, lines):
                 verdicts.append(f"{corner} {mode} crossing {launch}->{capture} {check} has no paths")
                 continue
             line(f"crossing_skew {launch}->{capture} {check}", abs(float(fields["worst_skew_ps"])), CROSSING_LIMIT,
-                 f" ({fields['paths']} paths, {fields.get('port_paths', '0')} port paths left out, worst {fields['path']})")
+                 f" ({fields['paths']} paths, every startpoint of each endpoint, {fields.get('port_paths', '0')}"
+                 f" port paths left out, worst {fields['path']})")
             if int(fields.get("scan_paths", "0")):
                 line(f"crossing_skew_scan_data {launch}->{capture} {check}", abs(float(fields["scan_worst_skew_ps"])), None,
                      f" ({fields['scan_paths']} paths from lockup latches or into scan inputs, idle in func)")

@@ -6,6 +6,8 @@ set mode $::env(CLOCK_MODE)
 set report_path $::env(CLOCK_REPORT)
 set parasitics $::env(CLOCK_PARASITICS)
 set ideal [expr {[info exists ::env(CLOCK_IDEAL)] && $::env(CLOCK_IDEAL) eq "1"}]
+set core_paths_per_endpoint 1000
+if {[info exists ::env(CLOCK_CORE_PATHS)]} { set core_paths_per_endpoint $::env(CLOCK_CORE_PATHS) }
 
 # Kit views at the corner
 set ::env(FSE_BUILD) [file dirname $report_path]
@@ -128,14 +130,16 @@ puts $report "\[insertion\]"
 set unreached [expr {[dict size $sinks] - [dict size $domain_of]}]
 puts $report "sinks [dict size $sinks] reached [dict size $domain_of] unreached $unreached other_loads $other_loads"
 set cells_of {}
-foreach domain {core_always_on core_gated half quarter apb} {
+# The core domain is also taken whole, over its always-on and gated parts together.
+foreach {domain parts} {core_always_on core_always_on core_gated core_gated core {core_always_on core_gated}
+                        half half quarter quarter apb apb} {
     set count 0
     set total 0.0
     set latest -1e30
     set earliest 1e30
     set earliest_early 1e30
     foreach {name domain_name} $domain_of {
-        if {$domain_name ne $domain} continue
+        if {$domain_name ni $parts} continue
         set pin [dict get $tree_pins $name]
         set vertex [lindex [$pin vertices] 0]
         set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -146,7 +150,7 @@ foreach domain {core_always_on core_gated half quarter apb} {
         }
         set late [expr {[$late arrival] * 1e12}]
         set early [expr {[$early arrival] * 1e12}]
-        dict lappend cells_of $domain [$pin instance]
+        if {$domain eq $parts} { dict lappend cells_of $domain [$pin instance] }
         incr count
         set total [expr {$total + $late}]
         if {$late > $latest} { set latest $late; set latest_pin $name }
@@ -240,7 +244,8 @@ foreach key [lsort [dict keys $counts]] {
 }
 
 # Crossings between core and the divided clocks
-# Each path's capture clock arrival, with the reconvergence credit, less its launch clock arrival.
+# Each path's capture clock arrival, with the reconvergence credit, less its launch clock arrival,
+# on every distinct startpoint of each endpoint.
 puts $report "\[crossings\]"
 set clock_names [lmap clock [all_clocks] { get_name $clock }]
 foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quarter clk_quarter clk_core} {
@@ -251,7 +256,8 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
     foreach side {max min} {
         # The command is built as a list because with_output_to_variable runs it outside this scope.
         with_output_to_variable text [list report_checks -from [get_clocks $launch] -to [get_clocks $capture] \
-            -path_delay $side -group_path_count 1000000 -endpoint_path_count 2 -format full -digits 3]
+            -path_delay $side -group_path_count 100000000 -endpoint_path_count $::core_paths_per_endpoint \
+            -unique_paths_to_endpoint -format full -digits 3]
         set paths 0
         set port_paths 0
         set scan_paths 0
@@ -306,69 +312,83 @@ proc pin_arrivals {inst_name edge edge_ps} {
     list [expr {[$late arrival] * 1e12 - $edge_ps}] [expr {[$early arrival] * 1e12 - $edge_ps}]
 }
 
-proc info_crossing {launch capture from to source} {
-    upvar #0 report report
-    set views [expr {$source eq "pins" ? {max} : {max min}}]
-    foreach view $views {
-        with_output_to_variable text($view) [list report_checks -from $from -to $to \
-            -path_delay $view -group_path_count 1000000 -endpoint_path_count 2 -format full -digits 3]
+proc info_crossing {launch capture from to source {per_endpoint 2}} {
+    upvar #0 report report mode mode
+    set unique [expr {$per_endpoint > 2 ? "-unique_paths_to_endpoint" : ""}]
+    # Endpoints are taken a thousand at a time, since the text of every path at once can fill memory.
+    set chunks {}
+    for {set index 0} {$index < [llength $to]} {incr index 1000} {
+        lappend chunks [lrange $to $index [expr {$index + 999}]]
     }
     foreach side {max min} {
         set paths 0
         set port_paths 0
+        set scan_paths 0
+        set scan_worst 0.0
         set worst 0.0
         set worst_path none
-        set text_side [expr {$source eq "pins" ? "max" : $side}]
-        foreach block [lrange [split [string map [list "Startpoint:" \x01] $text($text_side)] \x01] 1 end] {
-            regexp {^\s*(\S+)} $block -> start
-            regexp {Endpoint:\s*(\S+)} $block -> end
-            if {[regexp {\((input|output) port } $block]} {
-                incr port_paths
-                continue
-            }
-            if {$source eq "pins"} {
-                # The path opens at the launch clock pin. A lockup latch launches on the falling edge,
-                # whose arrival counts from the middle of the period, so that offset is taken off.
-                set launch_edge rise
-                set edge_ps 0.0
-                if {[regexp {\n\s*-?[0-9.]+\s+-?[0-9.]+\s+([\^v])\s} $block -> marker] && $marker eq "v"} {
-                    if {![regexp {clocked by ([^\s)]+)} $block -> launch_clock]} {
+        set view [expr {$source eq "pins" ? "max" : $side}]
+        foreach chunk $chunks {
+            with_output_to_variable text [list report_checks -from $from -to $chunk \
+                -path_delay $view -group_path_count 100000000 -endpoint_path_count $per_endpoint {*}$unique \
+                -format full -digits 3]
+            foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+                regexp {^\s*(\S+)} $block -> start
+                regexp {Endpoint:\s*(\S+)} $block -> end
+                if {[regexp {\((input|output) port } $block]} {
+                    incr port_paths
+                    continue
+                }
+                if {$source eq "pins"} {
+                    # The path opens at the launch clock pin. A lockup latch launches on the falling edge,
+                    # whose arrival counts from the middle of the period, so that offset is taken off.
+                    set launch_edge rise
+                    set edge_ps 0.0
+                    if {[regexp {\n\s*-?[0-9.]+\s+-?[0-9.]+\s+([\^v])\s} $block -> marker] && $marker eq "v"} {
+                        if {![regexp {clocked by ([^\s)]+)} $block -> launch_clock]} {
+                            puts $report "unparsed $launch $capture $side $start $end"
+                            continue
+                        }
+                        set launch_edge fall
+                        set edge_ps [expr {[lindex [[get_clocks $launch_clock] waveform] 1] * 1e12}]
+                    }
+                    set launch_arrivals [pin_arrivals $start $launch_edge $edge_ps]
+                    set capture_arrivals [pin_arrivals $end rise 0.0]
+                    if {[llength $launch_arrivals] != 2 || [llength $capture_arrivals] != 2} {
                         puts $report "unparsed $launch $capture $side $start $end"
                         continue
                     }
-                    set launch_edge fall
-                    set edge_ps [expr {[lindex [[get_clocks $launch_clock] waveform] 1] * 1e12}]
-                }
-                set launch_arrivals [pin_arrivals $start $launch_edge $edge_ps]
-                set capture_arrivals [pin_arrivals $end rise 0.0]
-                if {[llength $launch_arrivals] != 2 || [llength $capture_arrivals] != 2} {
-                    puts $report "unparsed $launch $capture $side $start $end"
-                    continue
-                }
-                # Setup view: early capture less late launch. Hold view: late capture less early launch.
-                if {$side eq "max"} {
-                    set skew [expr {[lindex $capture_arrivals 1] - [lindex $launch_arrivals 0]}]
+                    # Setup view: early capture less late launch. Hold view: late capture less early launch.
+                    if {$side eq "max"} {
+                        set skew [expr {[lindex $capture_arrivals 1] - [lindex $launch_arrivals 0]}]
+                    } else {
+                        set skew [expr {[lindex $capture_arrivals 0] - [lindex $launch_arrivals 1]}]
+                    }
                 } else {
-                    set skew [expr {[lindex $capture_arrivals 0] - [lindex $launch_arrivals 1]}]
+                    set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
+                    if {[llength $delays] != 4} {
+                        puts $report "unparsed $launch $capture $side $start $end"
+                        continue
+                    }
+                    set pessimism 0.0
+                    regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
+                    set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
                 }
-            } else {
-                set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
-                if {[llength $delays] != 4} {
-                    puts $report "unparsed $launch $capture $side $start $end"
+                if {$mode eq "func" && ([string match scan_lockup_* $start] || [regexp {/SI \(} $block])} {
+                    incr scan_paths
+                    if {abs($skew) > abs($scan_worst)} { set scan_worst $skew }
                     continue
                 }
-                set pessimism 0.0
-                regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
-                set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
+                incr paths
+                if {abs($skew) > abs($worst) || $worst_path eq "none"} {
+                    set worst $skew
+                    set worst_path "$start $end"
+                }
             }
-            incr paths
-            if {abs($skew) > abs($worst) || $worst_path eq "none"} {
-                set worst $skew
-                set worst_path "$start $end"
-            }
+            unset text
         }
-        puts $report [format "crossing %s %s %s paths %d port_paths %d source %s worst_skew_ps %.1f path %s" \
-            $launch $capture $side $paths $port_paths $source $worst $worst_path]
+        puts $report [format "crossing %s %s %s paths %d port_paths %d scan_paths %d scan_worst_skew_ps %.1f source %s worst_skew_ps %.1f path %s" \
+            $launch $capture $side $paths $port_paths $scan_paths $scan_worst $source $worst $worst_path]
     }
 }
 
@@ -387,6 +407,14 @@ if {$mode eq "func"} {
     info_crossing apb core [dict get $cells_of apb] $all_core report
     info_crossing core apb $all_core [dict get $cells_of apb] report
 }
+
+# Paths between the two parts of the core tree
+# Both parts are clk_core, so these are judged like the crossings, on every path with each distinct
+# startpoint of an endpoint, not only its worst one.
+set always_on_cells [dict get $cells_of core_always_on]
+set gated_cells [dict get $cells_of core_gated]
+info_crossing core_always_on core_gated $always_on_cells $gated_cells report $::core_paths_per_endpoint
+info_crossing core_gated core_always_on $gated_cells $always_on_cells report $::core_paths_per_endpoint
 
 # Enable timing of the root gates
 # Setup and hold of each gate's enable against its clock, in functional mode only.
