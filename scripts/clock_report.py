@@ -141,7 +141,7 @@ def parse_report(path):
     for launch, capture in CORE_PART_CROSSINGS:
         if (launch, capture) not in figures["crossings"]:
             missing.append(f"core paths {launch}->{capture}")
-    missing = [domain for domain in DOMAINS + [WHOLE_CORE] if domain not in figures["domains"]]
+    missing += [domain for domain in DOMAINS + [WHOLE_CORE] if domain not in figures["domains"]]
     if missing:
         raise ValueError("no figures for " + ", ".join(missing))
     return figures
