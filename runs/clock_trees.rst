@@ -82,4 +82,31 @@ Scan data paths
 
 The report now counts apart, in func, the paths that start at a lockup latch or end at a scan input. With ``scan_en`` at 0 they carry nothing, and shift has one clock. They are printed for information and are not held to 60 ps. The worst is from ``scan_lockup_1``, which ends an always-on stretch of a chain and opens on the falling edge of the always-on clock, to the scan input of ``u_fill.select_width[4]`` on half: 81.6 ps at SS and 40.8 ps at FF. Its setup and hold slack are positive at every mode and corner in the flow's route checks.
 
-Not measured: clock arrivals at TT, and the skew of paths between the gated and always-on parts of the core tree, which the report counts within one domain each.
+Core paths between the always-on and gated trees
+================================================
+
+Both parts of the core tree carry clk_core, so they are one domain. The report had judged each part alone and left the paths between them out. It now gives the skew of the core domain over both parts, and the launch-to-capture skew of every core path between them in both directions, at SS and FF in both modes. Each endpoint is taken with every distinct startpoint, not only its worst path, and the crossings between clocks are now counted the same way. The report is read a thousand endpoints at a time, because the first shift sessions, with all 430,000 path texts held at once, ran out of memory.
+
+On the layout of commit e8d100d one path was over, from an always-on register to a gated one at SS in the setup view::
+
+    clock ss func path_skew core_always_on->core_gated setup 60.1 ps limit 60 FAIL (364289 paths, every startpoint of each endpoint, worst u_cfg_cdc.active[459]$_DFFE_PP_ u_frame_seq.offset_release[34]$_DFF_P_)
+    clock ss func path_skew core_gated->core_always_on hold 59.9 ps limit 60 pass (157 paths, ...)
+
+The always-on tree arrived 15 ps after the gated tree on average at SS and 13 ps at FF, although at CTS its one BUFx4 root-delay stage had left it 7 ps late by the estimates. The root delays are now sized by the middle of each tree's arrival range, since the extremes set the worst path, and a stage stays only when it brings the middles closer. The always-on target is set 10 ps earlier, by the offset between its estimate and the routed result. The always-on tree then lost its stage, and the half and quarter trees kept theirs (0 and 1).
+
+=========================================== ============= ============= ========
+figure (ps)                                 e8d100d SS    74338c3 SS    74338c3 FF
+=========================================== ============= ============= ========
+insertion max, always-on / gated            345.9 / 342.0 317.8 / 341.2 214.7 / 227.7
+skew, core domain whole                     34.7          37.5          25.4
+core path always-on to gated, setup         60.1 (over)   32.1          26.0
+core path always-on to gated, hold          35.5          59.1          34.6
+core path gated to always-on, setup         18.1          43.2          21.5
+core path gated to always-on, hold          59.9          32.0          24.5
+worst crossing, every startpoint            not measured  51.7          33.1
+scan data path, lockup to half SI           81.6          38.2          17.5
+=========================================== ============= ============= ========
+
+The func and shift sessions give the same core figures, and the shift mode's scan paths between the parts are within 53.0 ps. The worst core path is now ``u_clock_ctrl.rst`` to ``u_fill.wr[112]``, the latest sink of the gated tree, at 59.1 ps in the hold view at SS. The sign-off command's timing on this layout, run alone with ``--only slack,electrical``, gave setup slack +49.2 ps and hold slack +6.9 ps, with every electrical item passing. The figures of the table come from ``scripts/clock_report.py`` on that layout, built in a separate build folder from commit 74338c3.
+
+Not measured: clock arrivals at TT.
