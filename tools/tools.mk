@@ -84,6 +84,8 @@ EQCHECK_PENDING ?= yes
 
 .PHONY: eqcheck eqcheck-broken
 
+# The search follows the inner stages of a second synthesis run. That run must give the flow's
+# netlist byte for byte, or its stages would lead elsewhere.
 eqcheck: $(EQCHECK_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@test -n "$(realpath build)" || { echo "no build folder"; exit 1; }
@@ -91,6 +93,10 @@ eqcheck: $(EQCHECK_NETLIST)
 	$(SYNTH_TOOL) ref --top fse_top -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) constraints/fse_func.sdc \
+	    $(RTL_FILES) > $(EQCHECK_DIR)/stages.log 2>&1 || { tail -5 $(EQCHECK_DIR)/stages.log; exit 1; }
+	@cmp -s $(EQCHECK_DIR)/in/synth/fse_synth.v $(SYNTH_NETLIST) \
+	    || { echo "eqcheck: the synthesis for the hints differs from $(SYNTH_NETLIST)"; exit 1; }
 	python3 tools/eqcheck/prepare.py --netlist $(EQCHECK_NETLIST) --out $(EQCHECK_DIR)/in/net.v \
 	    --remove-port scan_out --template tools/eqcheck/fse.yaml --job $(EQCHECK_DIR)/job.yaml \
 	    --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
@@ -103,8 +109,9 @@ eqcheck: $(EQCHECK_NETLIST)
 
 # The same job on a copy in which two output bits trade drivers must end as not equivalent (exit 1).
 eqcheck-broken: $(LAYOUT_NETLIST)
-	python3 tools/eqcheck/swap_outputs.py --netlist $(LAYOUT_NETLIST) --out $(SCAN_CHECK_DIR)/swapped.v
-	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(SCAN_CHECK_DIR)/swapped.v EQCHECK_PENDING=no
+	@mkdir -p $(EQCHECK_DIR)
+	python3 tools/eqcheck/swap_outputs.py --netlist $(LAYOUT_NETLIST) --out $(EQCHECK_DIR)/swapped.v
+	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQCHECK_DIR)/swapped.v EQCHECK_PENDING=no
 	@status=$$(cat $(EQCHECK_DIR)/exit 2>/dev/null); \
 	    if [ "$$status" = 1 ]; then echo "swapped outputs caught (exit 1)"; \
 	    else echo "swapped outputs NOT caught (exit $${status:-none})"; exit 1; fi
