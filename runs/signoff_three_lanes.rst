@@ -61,3 +61,28 @@ handoff, handoff-check                pass, models within 6.7 ps of flat timing
 ===================================== ==============================================================
 
 ``make signoff`` therefore ended with an error, on the equivalence check alone. The miss was then listed in signoff/pending (``equivalence_layout``), where ``make ci`` and ``make signoff`` report it and go on, so the design is not signed off. The landing check (``.ci/run``) on a clean clone of commit 136e4e7, with an empty HOME, passed in 32 minutes 40 seconds while the release run shared the machine, of which the equivalence job took about 11.
+
+Equivalence, fourth attempt
+===========================
+
+The equivalence job of the routed netlist against the RTL now ends EQUIVALENT (exit 0). ``make eqcheck`` took 57 s at ``THREADS=6`` on the routed netlist of the release run, of which the equivalence checker took 37 s and at most 3.4 GB.
+
+We first split the proof. Against the synthesis netlist the old job was just as undecided, with 2,403 registers of the reference without partner, so the scan flops, lockup latches and clock trees of the layout were not the cause. Names were not either. The flops carry the same names in the synthesis and layout netlists, where the layout adds only the four lockup latches, and the reference's registers pair through their output nets (``u_frame_seq.offset_release``) although their cells have generated names (``_25126_``). Of the 256 registers without partner that the report names, 255 are in the level selector. The other is bit 26 of ``offset_release``, which synthesis removed as unread.
+
+The cause is the gate of the level selector, ``lane_full[stage_lane[8]]`` (fse_level_sel.sv, line 384). At three lanes ``stage_lane`` has two bits, so the index can be 3 and the read passes the end of the three-bit vector, which the RTL leaves as x. From reset the index never reaches 3, because the walk wraps at ``NUM_LANES - 1``. The checker also compares from power-up states in which it does, though, and the old job asked the netlist to agree there with every value of that x. Synthesis took ``lane_full[1]``, so no netlist could. Every enable of the selector's pipeline depends on this read, which is why its registers found no partner. At two lanes the index has one bit and the read stays inside the vector, and the same job passed.
+
+We changed the job in two ways. An x of the reference may now take any value, which is the usual reading of RTL against a netlist. The checker is also guided by the inner stages of a second synthesis run, which show the value that synthesis chose for the read, and the recipe stops unless that run gives the flow's netlist byte for byte. Neither change decided the proof alone (about 4 minutes each against the synthesis netlist, both inconclusive). With the resets named in the reset mode and registers without a reset set to values chosen after it, the job had not decided after 20 minutes against the synthesis netlist, and we stopped it.
+
+=================================== ===================== ======================
+figure                              release run           fourth attempt
+=================================== ===================== ======================
+verdict                             INCONCLUSIVE (exit 2) EQUIVALENT (exit 0)
+time of the equivalence job         875 s at 8 threads    37 s at 6 threads
+registers without partner           8,125                 none
+compare points proved               0 of 3,265            3,265 of 3,265
+register bits, reference / netlist  27,927 / 28,472       27,927 / 28,472
+=================================== ===================== ======================
+
+The compare points are the 224 outputs, 3,032 pins of the 20 macros and 9 other points. The netlist count holds the flops, the latches of the clock gates and the lockup latches. The copy in which ``apb_prdata[0]`` and ``[1]`` trade drivers still ends not equivalent (exit 1), in about 5 minutes.
+
+Since any value now passes where the reference holds an x, the pass also covers the x defaults of 178 multiplexers of the reference, which the findings name beside the read. The two-lane reference has 130 of the same defaults and passed with every x held strict. A job that fixed only the ``lane_full`` read to ``lane_full[1]`` in a copy of the reference and kept every other x strict had not decided after 15 minutes. As before, the scan paths are compared with ``scan_en`` held at 0 only, and glitches on clocks and resets are not looked for. The tool settings and log lines are in tools/README.rst. The read itself could be closed in the RTL with a four-entry vector or a default, once the RTL is open for changes again.
