@@ -55,7 +55,8 @@
       "+test=registers +seed=8",
       "+test=reset_core +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=phase +seed=11"
+      "+test=phase +seed=11",
+      "+test=slow_display +case=workload +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -160,6 +160,7 @@ module fse_tb;
 
   // Case data
   string test_name = "workload";
+  string case_name = "";
   int unsigned seed = 1;
   int unsigned random_state = 1;
   logic [63:0] cfg_words[MAX_CFG_WORDS];
@@ -171,6 +172,7 @@ module fse_tb;
   int          num_groups = 0;
   int          num_frames = 0;
   int          next_frame = 0;
+  int          frames_run = 0;
   int          errors = 0;
   realtime     watchdog_ns = 400000;
   realtime     vsync_time = 0;
@@ -190,7 +192,7 @@ module fse_tb;
   task automatic finish_run();
     if (next_frame != num_frames)
       fail($sformatf("test used %0d of the case's %0d frames", next_frame, num_frames));
-    $display("%s: %0d frames, %0d quads, %0d bursts, %0d beats, %0d errors", test_name, next_frame,
+    $display("%s: %0d frames, %0d quads, %0d bursts, %0d beats, %0d errors", test_name, frames_run,
              u_sink.quads_total, u_axi.bursts, u_axi.beats, total_errors());
     if (total_errors() == 0) begin
       $display("BENCH PASS");
@@ -276,7 +278,7 @@ module fse_tb;
 
   task automatic load_case();
     string path;
-    path = {"tests/cases/", test_name, ".cfg"};
+    path = {"tests/cases/", case_name, ".cfg"};
     for (int i = 0; i < MAX_CFG_WORDS; i++)
       cfg_words[i] = {CFG_END, 60'h0};
     $readmemh(path, cfg_words);
@@ -302,7 +304,7 @@ module fse_tb;
     end
     if (num_groups == 0 || num_frames == 0)
       fail($sformatf("%s holds no program or no frame", path));
-    u_sink.load({"tests/cases/", test_name, ".exp"});
+    u_sink.load({"tests/cases/", case_name, ".exp"});
     if (u_sink.frames_in_file != num_frames)
       fail($sformatf("%0d expected frames for %0d frame records", u_sink.frames_in_file, num_frames));
   endtask
@@ -408,26 +410,30 @@ module fse_tb;
     wait_core_cycles(6);
   endtask
 
-  // Arm the checkers for the next frame record, then raise disp_vsync
-  task automatic start_frame();
+  // Arm the read checks for a program and a DRAM image, then raise disp_vsync
+  task automatic launch_frame(input int group, input logic [31:0] image_seed);
     stream_t streams[NUM_STREAMS];
-    int group;
-    if (next_frame >= num_frames) begin
-      fail("no frame record left");
-      return;
-    end
-    group = frame_group[next_frame];
     if (u_axi.outstanding() != 0)
       fail($sformatf("%0d bursts outstanding at frame start", u_axi.outstanding()));
     decode_streams(group_regs[group], streams);
     u_axi.streams = streams;
-    u_axi.seed = frame_seed[next_frame];
+    u_axi.seed = image_seed;
     u_axi.frame_open = 1;
     u_axi.frame_open_time = $realtime;
     beats_at_start = u_axi.beats;
+    frames_run++;
+    vsync_pulse();
+  endtask
+
+  // Arm the checkers for the next frame record, then raise disp_vsync
+  task automatic start_frame();
+    if (next_frame >= num_frames) begin
+      fail("no frame record left");
+      return;
+    end
     u_sink.expect_frame(next_frame);
     next_frame++;
-    vsync_pulse();
+    launch_frame(frame_group[next_frame - 1], frame_seed[next_frame - 1]);
   endtask
 
   // From the disp_vsync rise to the first quad, against 3.6 us plus twice the read latency
@@ -1031,9 +1037,44 @@ module fse_tb;
     finish_frame();
   endtask
 
+  // A slow display holds every lane full with its slot references, so a slot that a waiting
+  // pixel still reads must not take a new word. The coarse level only shows in blended pixels,
+  // so the last two frames blend the fovea's coarse level in everywhere. The case file has no
+  // pixels for that program: the frame is recorded with an always-ready display and must come
+  // back the same under the slow one.
+  task automatic test_slow_display();
+    logic [31:0] size;
+    int row_quads;
+    int recorded;
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.ready_percent = 50;
+    power_on_reset(100.0);
+    program_group(0);
+    commit();
+    start_frame();
+    finish_frame(400000);
+
+    u_apb.write(RING_BASE + 12'h01C, 32'h0);
+    u_apb.write(RING_BASE + 12'h020, 32'h400);
+    commit();
+    size = group_regs[frame_group[0]][REG_FRAME_SIZE[11:2]];
+    row_quads = int'(size[11:0]) / 4;
+    u_sink.ready_mode = READY_ALWAYS;
+    u_sink.record_frame(row_quads * int'(size[27:16]), row_quads, recorded);
+    launch_frame(frame_group[0], frame_seed[0]);
+    finish_frame(400000);
+
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.expect_frame(recorded);
+    launch_frame(frame_group[0], frame_seed[0]);
+    finish_frame(400000);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
     #(0.05);
     load_case();
     u_axi.random_state = seed * 32'h9e3779b1 + 3;
@@ -1053,6 +1094,7 @@ module fse_tb;
       "reset_core": test_reset_core();
       "resets": test_resets();
       "phase": test_phase();
+      "slow_display": test_slow_display();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #(200.0);

@@ -31,12 +31,16 @@ module fse_tb_sink (
   int frame_start[MAX_FRAMES];
   int frame_quads[MAX_FRAMES];
   int frames_in_file = 0;
+  int frames_known = 0;
+  int words_used = 0;
 
   // Frame in progress
   bit     active = 0;
   int     frame = -1;
   int     quad = 0;
   bit     done = 0;
+  bit     recording = 0;
+  int     row_quads = 1;
   longint first_cycle = 0;
   longint last_cycle = 0;
   realtime first_time = 0;
@@ -96,18 +100,38 @@ module fse_tb_sink (
     end
     if (index >= MAX_EXP_WORDS || expected[index][123:122] != EXP_END)
       fail($sformatf("%s is not a complete list of frames", path));
+    frames_known = frames_in_file;
+    words_used = index + 1;
   endtask
 
-  // Start checking frame number index of the file
+  // Take the next frame's quads as they come and keep them as a new expected frame, for a
+  // frame whose pixels the case file does not hold
+  task automatic record_frame(input int quads, input int quads_per_row, output int index);
+    index = frames_known;
+    if (index >= MAX_FRAMES || words_used + quads > MAX_EXP_WORDS) begin
+      fail($sformatf("no room to record a frame of %0d quads", quads));
+      return;
+    end
+    frame_start[index] = words_used;
+    frame_quads[index] = quads;
+    words_used += quads;
+    frames_known++;
+    row_quads = quads_per_row;
+    expect_frame(index);
+    recording = 1;
+  endtask
+
+  // Start checking expected frame number index
   task automatic expect_frame(input int index);
     if (active && !done)
       fail($sformatf("frame %0d still open at quad %0d of %0d", frame, quad, frame_quads[frame]));
-    if (index >= frames_in_file)
+    if (index >= frames_known)
       fail($sformatf("no expected data for frame %0d", index));
     frame = index;
     quad = 0;
     done = 0;
     active = 1;
+    recording = 0;
   endtask
 
   // A core reset ends the frame early
@@ -155,6 +179,8 @@ module fse_tb_sink (
       fail($sformatf("quad outside a frame: sof %b eol %b data %030x", sample_sof, sample_eol, sample_data));
       return;
     end
+    if (recording)
+      expected[frame_start[frame] + quad] = {EXP_QUAD, 1'((quad + 1) % row_quads == 0), 1'(quad == 0), sample_data};
     word = expected[frame_start[frame] + quad];
     if (quad == 0) begin
       first_cycle = core_cycles;
