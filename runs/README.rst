@@ -129,3 +129,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 19,225 cells
      - signoff_three_lanes.rst
 
+   * - always-on root delay removed, core paths judged
+     - 74338c3
+     - GDS
+     - 93,765
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - clock_trees.rst

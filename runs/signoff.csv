@@ -5,16 +5,16 @@ fse,bench_blank_end_ns,20844
 fse,bench_blank_start_ns,16845
 fse,bench_pixels_per_kcycle,1000
 fse,bench_underflow_count,0
-fse,cell_area_um2,19225.5
+fse,cell_area_um2,19256.1
 fse,core_area_um2,78331.2
 fse,die_area_um2,79570.3
 fse,excepted_endpoints,4154
 fse,exceptions,11
-fse,hold_slack_ns,0.007645
+fse,hold_slack_ns,0.006887
 fse,max_delays_ns,0.74
 fse,period_ns,0.74074
-fse,power_mw,205.666
-fse,setup_slack_ns,0.052183
+fse,power_mw,205.798
+fse,setup_slack_ns,0.04919
 fse,synth_cells,93765
 fse,timed_endpoints,118191
-fse,wire_length_um,1.3659e+06
+fse,wire_length_um,1.39924e+06
