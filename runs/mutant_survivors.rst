@@ -89,3 +89,34 @@ Open
 ====
 
 The four remaining survivors are argued above and not proved. The catch of mutant 6 rests on where the output buffer boundaries fall in the workload frame, so a change of the buffer depth, the lane FIFOs or the run length can move the three stalls and needs this run checked again. The run was not repeated on the routed netlist.
+
+Proofs
+======
+
+No survivor is proved yet. We started with mutant 19, the smallest, and ran out of time before 104 and 9.
+
+The miter instantiates ``fse_level_sel`` twice with ``NUM_LANES`` 3, once from ``rtl/`` and once from a patched copy in the build folder that is renamed ``fse_level_sel_mutant``. The patch leaves ``stage_x[5]`` out of the reset clear, which is what a write to the missing address 7 does. Both copies share every input. Reset is assumed in the first cycle and every output is asserted equal in every later cycle, with nothing assumed about internal state. The units are read with ``read_slang --ignore-assertions`` because the frontend rejects their concurrent assertions, and the miter is read afterwards with its own immediate assertions. We ran it under SymbiYosys with two threads at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - run
+     - time
+     - result
+   * - ``abc pdr``, prove mode
+     - 16 min, stopped
+     - no answer, last line ``14 : ... 4825 7853 4140 290 217 1255 361 3125`` (frame 14, three outputs timed out)
+   * - ``yosys-abc`` on the same AIGER, ``fold; strash; scorr; pdr``
+     - 10 min, stopped
+     - no answer, still in frame 13
+   * - ``smtbmc z3``, BMC to depth 24, bad copy
+     - 15 min, stopped
+     - no answer, 7 minutes a step from step 5 on
+   * - ``abc bmc3``, BMC to depth 24, bad copy that inverts bit 0 of ``walk_sample``
+     - 30 s
+     - ``Output 7 of miter "model/design_aiger" was asserted in frame 4``, engine returned FAIL
+
+The bad copy reaches ``release_y`` four cycles after reset and the miter catches it, so the assertions are live. SymbiYosys then stopped with an internal error while it turned the witness into a trace, so that run ends as ERROR and not as a clean FAIL.
+
+None of these is a proof. The difficulty is that the two copies are not equal register by register. The stale ``stage_x[5]`` flows on every enabled cycle into the registers of the four coordinate units, so their stages 6 to 8 differ too whenever those stages hold no pixel. The invariant that closes the induction is conditional (``stage_valid[5]`` implies equal ``stage_x[5]``, and each valid coordinate stage implies equal coordinates). Signal correspondence only finds plain equalities, and PDR has to learn the conditional ones across two copies of the 21 x 16 bit blend multiplier, which it did not do in 16 minutes. The next attempt should state these invariants as proved assertions on the flattened miter and use k-induction with a bit-level engine, or cut the blend datapath out of the miter after showing separately that both copies feed it the same inputs.
