@@ -185,15 +185,15 @@ Read-back
 
 ``make handoff-check`` reads the LEF into the router in a fresh session and compares its outline, pins and pin layers with the DEF. It reads each model into the timer and checks that every pin and arc of the file is there. The netlist, the SPEF and each SDC are then timed at each mode and corner, and no endpoint may be unconstrained. Every SDC must hold only SDC commands, with no Tcl variable, expression or path of our machine. The check fails on a missing view, a failed session, a warning that it does not expect, or a report line that it cannot parse.
 
-The release run (``make signoff`` from a clean checkout of commit b7bc6a7, which runs ``make handoff handoff-check``) gave these worst slacks:
+The release 1.1 run (``make signoff`` from a clean checkout of commit 26dd0fc, whose stage inputs are those of release 1.1, and which runs ``make handoff handoff-check``) gave these worst slacks:
 
 ====== ====== ============ ============ ===============
 mode   corner setup (ps)   hold (ps)    unconstrained
 ====== ====== ============ ============ ===============
-func   SS     46.7         24.4         0
-func   FF     231.1        9.0          0
-shift  SS     4465.4       7.8          0
-shift  FF     4556.7       9.0          0
+func   SS     41.2         22.8         0
+func   FF     230.2        8.8          0
+shift  SS     4444.3       6.6          0
+shift  FF     4544.4       8.8          0
 ====== ====== ============ ============ ===============
 
-Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release run the largest difference was 6.7 ps, on the latest clock-to-output of the scan outputs at SS, over 862 port arcs at each corner, and the input arcs agreed within 0.3 ps. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
+Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release 1.1 run the largest difference was 3.0 ps, on the earliest clock-to-output of the AXI4 outputs at SS, over 862 port arcs at each corner, and the input arcs agreed within 0.2 ps. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
