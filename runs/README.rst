@@ -140,3 +140,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - clock_trees.rst
+   * - release 1.1, make signoff from a clean checkout, sign-off command again after recording
+     - 26dd0fc, 3230519
+     - GDS and views
+     - 93,765
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - signoff_three_lanes.rst

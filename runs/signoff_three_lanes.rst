@@ -86,3 +86,30 @@ register bits, reference / netlist  27,927 / 28,472       27,927 / 28,472
 The compare points are the 224 outputs, 3,032 pins of the 20 macros and 9 other points. The netlist count holds the flops, the latches of the clock gates and the lockup latches. The copy in which ``apb_prdata[0]`` and ``[1]`` trade drivers still ends not equivalent (exit 1), in about 5 minutes.
 
 Since any value now passes where the reference holds an x, the pass also covers the x defaults of 178 multiplexers of the reference, which the findings name beside the read. The two-lane reference has 130 of the same defaults and passed with every x held strict. A job that fixed only the ``lane_full`` read to ``lane_full[1]`` in a copy of the reference and kept every other x strict had not decided after 15 minutes. As before, the scan paths are compared with ``scan_en`` held at 0 only, and glitches on clocks and resets are not looked for. The tool settings and log lines are in tools/README.rst. The read itself could be closed in the RTL with a four-entry vector or a default, once the RTL is open for changes again.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3230519. On a clean checkout of commit 26dd0fc with build/ empty, ``make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_JOBS=6`` rebuilt every stage to GDS, and its final DEF equals byte for byte that of the layout built earlier in another folder from the same stage inputs (commit 74338c3). The sign-off command failed one item, the recorded wire length::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail wire_length_um: 1.3992e+06, recorded as 1.3659e+06 (within 2.73e+04)
+
+The clock-tree change of commit 74338c3 had moved the layout's figures, and runs/signoff.csv still held those of e8d100d. ``signoff run --record --only routing,placement,slack,power`` on the same layout renewed them (commit 3230519). A clean checkout of 3230519, sharing that build folder, then ran ``make signoff-run SIGNOFF_ARGS=--release``. Every stage was up to date, since 3230519 changes no stage input, and the sign-off command ran again under the release bars. The project's checks are those of the first run, on the same layout. Between the two commits the bench gained the run ``slow_display`` and split its frame-start task, so the idle-power script's workload activity comes from the bench of 26dd0fc. The sign-off command's own power figure, from the workload run on the routed netlist, is the same in both runs (205.798 mW).
+
+===================================== ==============================================================
+step                                  result
+===================================== ==============================================================
+``signoff run ... --release``         SIGNOFF PASS, 28 passed, ``record`` 21 of 21 (second run)
+own-vt                                3.43% SLVT, pass
+own-clocks                            pass, worst core path 59.1 ps, worst crossing 51.7 ps, core insertion 341.2 ps, all at SS
+own-power                             2.36% (1.3571 / 57.4632 mW), pass
+scan-shift                            16 chains, 3,476 cycles, pass
+reset-x                               pass
+bumps-check                           pass, VDD 35 and VSS 28 bumps
+handoff, handoff-check                pass, models within 3.0 ps of flat timing
+===================================== ==============================================================
+
+The first run's sign-off figures, which equal the second's on every item that both judged: setup slack +49.2 ps (func SS), hold slack +6.9 ps (shift FF), IR drop 1.50% on VDD and 1.39% on VSS, DRC and router violations 0, LVS pass, coverage 99.5% of lines and 98.9% of branches, die 79,570 um2 and 19,256 um2 of cells. Its mutants check caught 26 of 30 and 19 of 20 with the bench of 26dd0fc. The second run had the bench run ``slow_display`` too, and caught 27 of 30 and 19 of 20, with survivors 9, 18, 19 and 104 (runs: mutant_survivors).
+
+The equivalence proof of the routed netlist is not part of ``make signoff`` any more. It runs in CI, and the landing check below proved this layout's netlist equal to the RTL.
