@@ -194,6 +194,6 @@ Release 1.0 was run again from a clean checkout as a new user would run it, and 
    * - S5
      - low
      - CI took 32 minutes 40 seconds against an aim of about 30, measured while other work shared the machine.
-     - CI_FIX
+     - Measured again alone. The equivalence job, which ran to its 11-minute search limit at release 1.0, now decides in under a minute, and nothing else needed shortening.
      - ``.ci/run`` on a clean clone with an empty HOME and nothing else running
-     - CI_STATUS
+     - passed: 17 minutes 25 seconds, stage times in the README
