@@ -243,6 +243,22 @@ foreach key [lsort [dict keys $counts]] {
     puts $report "cells $key [dict get $counts $key]"
 }
 
+# Launch-to-capture skew of one path report: the capture clock's arrival with the reconvergence
+# credit, less the launch clock's arrival. Empty when the report has no two clock arrivals.
+proc path_skew {block} {
+    set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
+    if {[llength $delays] != 4} { return "" }
+    set pessimism 0.0
+    regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
+    expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}
+}
+# Scan data paths (from a lockup latch, or into a scan input) carry nothing in func, where scan_en
+# is 0, and shift has one clock. They are counted apart and shown for information.
+proc is_scan_data {start block} {
+    upvar #0 mode mode
+    expr {$mode eq "func" && ([string match scan_lockup_* $start] || [regexp {/SI \(} $block])}
+}
+
 # Crossings between core and the divided clocks
 # Each path's capture clock arrival, with the reconvergence credit, less its launch clock arrival,
 # on every distinct startpoint of each endpoint.
@@ -272,17 +288,12 @@ foreach {launch capture} {clk_core clk_half clk_half clk_core clk_core clk_quart
                 incr port_paths
                 continue
             }
-            set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
-            if {[llength $delays] != 4} {
+            set skew [path_skew $block]
+            if {$skew eq ""} {
                 puts $report "unparsed $launch $capture $side $start $end"
                 continue
             }
-            set pessimism 0.0
-            regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
-            set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
-            # Scan data paths (from a lockup latch, or into a scan input) carry nothing in func, where
-            # scan_en is 0, and shift has one clock. They are counted apart and shown for information.
-            if {$mode eq "func" && ([string match scan_lockup_* $start] || [regexp {/SI \(} $block])} {
+            if {[is_scan_data $start $block]} {
                 incr scan_paths
                 if {abs($skew) > abs($scan_worst)} { set scan_worst $skew }
                 continue
@@ -365,16 +376,13 @@ proc info_crossing {launch capture from to source {per_endpoint 2}} {
                         set skew [expr {[lindex $capture_arrivals 0] - [lindex $launch_arrivals 1]}]
                     }
                 } else {
-                    set delays [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:propagated|ideal)\)} $block]
-                    if {[llength $delays] != 4} {
+                    set skew [path_skew $block]
+                    if {$skew eq ""} {
                         puts $report "unparsed $launch $capture $side $start $end"
                         continue
                     }
-                    set pessimism 0.0
-                    regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> pessimism
-                    set skew [expr {[lindex $delays 3] + $pessimism - [lindex $delays 1]}]
                 }
-                if {$mode eq "func" && ([string match scan_lockup_* $start] || [regexp {/SI \(} $block])} {
+                if {[is_scan_data $start $block]} {
                     incr scan_paths
                     if {abs($skew) > abs($scan_worst)} { set scan_worst $skew }
                     continue
