@@ -112,4 +112,10 @@ handoff, handoff-check                pass, models within 3.0 ps of flat timing
 
 The first run's sign-off figures, which equal the second's on every item that both judged: setup slack +49.2 ps (func SS), hold slack +6.9 ps (shift FF), IR drop 1.50% on VDD and 1.39% on VSS, DRC and router violations 0, LVS pass, coverage 99.5% of lines and 98.9% of branches, die 79,570 um2 and 19,256 um2 of cells. Its mutants check caught 26 of 30 and 19 of 20 with the bench of 26dd0fc. The second run had the bench run ``slow_display`` too, and caught 27 of 30 and 19 of 20, with survivors 9, 18, 19 and 104 (runs: mutant_survivors).
 
-The equivalence proof of the routed netlist is not part of ``make signoff`` any more. It runs in CI, and the landing check below proved this layout's netlist equal to the RTL.
+The equivalence proof of the routed netlist is not part of ``make signoff`` any more. It runs in CI. The landing check (``.ci/run``) on a clean clone of commit 09eaf95, whose stage inputs are those of release 1.1, with an empty HOME and nothing else running, passed in 1,045 s and proved this layout's netlist equal to the RTL::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    eqcheck exit 0
+    SCAN_SHIFT PASS 16 chains, 3476 cycles
+
+Its stage times are in the README.
