@@ -92,6 +92,7 @@ include tools/tools.mk
 include mk/signoff_own.mk
 include mk/power_bumps.mk
 include mk/handoff.mk
+include mk/mutant_proofs.mk
 
 $(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
@@ -146,7 +147,7 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants reset-x flow bumps-check early route eqcheck scan-shift
+ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early route eqcheck scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with
