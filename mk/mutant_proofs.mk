@@ -1,8 +1,9 @@
 # Proofs that the mutants which survive the bench change no output
 # Each proof's own include holds its miter, its patch and a bad copy that must fail.
+include mk/proof_18.mk
 include mk/proof_19.mk
 
-MUTANT_PROOFS := 19
+MUTANT_PROOFS := 18 19
 
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))

@@ -7,7 +7,7 @@ PROOF_18_BAD_DIR := build/formal/mutant_18_bad
 PROOF_18_RTL := rtl/fse_pkg.sv rtl/fse_reset_sync.sv rtl/fse_sync.sv rtl/fse_clock_gate.sv \
 	rtl/fse_clock_ctrl.sv rtl/fse_fill.sv sim/models/ICGx2_ASAP7_75t_L.v
 PROOF_18_FILES := tests/formal/mutant_18.sv tests/formal/mutant_18_clock.v
-PROOF_18_TASKS := lemma lemma_free prove prove_free window
+PROOF_18_TASKS := lemma lemma_free prove prove_free
 
 .PHONY: proof-18 proof-18-bad proof-18-run proof-18-bad-run
 
@@ -39,14 +39,13 @@ proof-18-run:
 	    grep -q 'DONE (PASS' $(PROOF_18_DIR)/mutant_18_$$task/logfile.txt \
 	    && grep -q 'successful proof by k-induction' $(PROOF_18_DIR)/mutant_18_$$task/logfile.txt \
 	    || { echo "proof-18: $$task did not pass"; tail -5 $(PROOF_18_DIR)/sby.log; exit 1; }; done
-	@grep -q 'DONE (PASS' $(PROOF_18_DIR)/mutant_18_window/logfile.txt \
-	    && grep -q 'Reached cover statement' $(PROOF_18_DIR)/mutant_18_window/logfile.txt \
-	    || { echo "proof-18: the enables were never seen to differ"; tail -5 $(PROOF_18_DIR)/sby.log; exit 1; }
 	@grep 'DONE' $(PROOF_18_DIR)/sby.log
 
 # The bad copy drops the asynchronous clear of the port synchronizer, and its outputs must differ
 # at the next reset after the first one. The true mutant's outputs must differ once the reset may
-# be shorter than a core cycle.
+# be shorter than a core cycle. The cover shows that the two enables do differ after a reset of
+# the specified length, so the proof is not vacuous; it takes about six minutes, so it runs here
+# and not in every landing.
 proof-18-bad:
 	@start=$$(date +%s); \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory proof-18-bad-run; status=$$?; \
@@ -58,7 +57,7 @@ proof-18-bad-run:
 	$(call proof_18_prepare,$(PROOF_18_BAD_DIR)/pulse,tests/formal/mutant_18.patch)
 	cd $(PROOF_18_BAD_DIR)/patch && TMPDIR=/tmp timeout 1200 sby -f -j $(PROOF_18_THREADS) mutant_18.sby reach \
 	    > sby.log 2>&1 || true
-	cd $(PROOF_18_BAD_DIR)/pulse && TMPDIR=/tmp timeout 1200 sby -f -j $(PROOF_18_THREADS) mutant_18.sby short_pulse \
+	cd $(PROOF_18_BAD_DIR)/pulse && TMPDIR=/tmp timeout 1200 sby -f -j $(PROOF_18_THREADS) mutant_18.sby short_pulse window \
 	    > sby.log 2>&1 || true
 	@grep -q 'DONE (FAIL' $(PROOF_18_BAD_DIR)/patch/mutant_18_reach/logfile.txt \
 	    && grep -q 'failed assertion' $(PROOF_18_BAD_DIR)/patch/mutant_18_reach/logfile.txt \
@@ -66,4 +65,7 @@ proof-18-bad-run:
 	@grep -q 'DONE (FAIL' $(PROOF_18_BAD_DIR)/pulse/mutant_18_short_pulse/logfile.txt \
 	    && grep -q 'failed assertion' $(PROOF_18_BAD_DIR)/pulse/mutant_18_short_pulse/logfile.txt \
 	    || { echo "proof-18-bad: the short reset did not fail"; tail -5 $(PROOF_18_BAD_DIR)/pulse/sby.log; exit 1; }
+	@grep -q 'DONE (PASS' $(PROOF_18_BAD_DIR)/pulse/mutant_18_window/logfile.txt \
+	    && grep -q 'Reached cover statement' $(PROOF_18_BAD_DIR)/pulse/mutant_18_window/logfile.txt \
+	    || { echo "proof-18-bad: the enables were never seen to differ"; tail -5 $(PROOF_18_BAD_DIR)/pulse/sby.log; exit 1; }
 	@grep -h 'failed assertion\|DONE' $(PROOF_18_BAD_DIR)/patch/sby.log $(PROOF_18_BAD_DIR)/pulse/sby.log
