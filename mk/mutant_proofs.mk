@@ -1,9 +1,10 @@
 # Proofs that the mutants which survive the bench change no output
 # Each proof's own include holds its miter, its patch and a bad copy that must fail.
+include mk/proof_9.mk
 include mk/proof_18.mk
 include mk/proof_19.mk
 
-MUTANT_PROOFS := 18 19
+MUTANT_PROOFS := 9 18 19
 
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
