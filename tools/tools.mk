@@ -82,11 +82,11 @@ EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
 # A miss that signoff/pending lists under equivalence_layout lets the target end without error.
 EQCHECK_PENDING ?= yes
 
-.PHONY: eqcheck eqcheck-broken
+.PHONY: equivalence equivalence-broken
 
 # The search follows the inner stages of a second synthesis run. That run must give the flow's
 # netlist byte for byte, or its stages would lead elsewhere.
-eqcheck: $(EQCHECK_NETLIST)
+equivalence: $(EQCHECK_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@test -n "$(realpath build)" || { echo "no build folder"; exit 1; }
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/exit && mkdir -p $(EQCHECK_DIR)/in
@@ -108,10 +108,10 @@ eqcheck: $(EQCHECK_NETLIST)
 	    exit $$status
 
 # The same job on a copy in which two output bits trade drivers must end as not equivalent (exit 1).
-eqcheck-broken: $(LAYOUT_NETLIST)
+equivalence-broken: $(LAYOUT_NETLIST)
 	@mkdir -p $(EQCHECK_DIR)
 	python3 tools/eqcheck/swap_outputs.py --netlist $(LAYOUT_NETLIST) --out $(EQCHECK_DIR)/swapped.v
-	-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQCHECK_DIR)/swapped.v EQCHECK_PENDING=no
+	-$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(EQCHECK_DIR)/swapped.v EQCHECK_PENDING=no
 	@status=$$(cat $(EQCHECK_DIR)/exit 2>/dev/null); \
 	    if [ "$$status" = 1 ]; then echo "swapped outputs caught (exit 1)"; \
 	    else echo "swapped outputs NOT caught (exit $${status:-none})"; exit 1; fi
