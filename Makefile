@@ -147,7 +147,7 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early route eqcheck scan-shift
+ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early route equivalence scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with

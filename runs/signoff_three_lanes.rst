@@ -55,7 +55,7 @@ own-clocks                            pass, worst crossing 50.8 ps at SS, core i
 own-power                             2.36% (1.3533 / 57.3347 mW), pass
 scan-shift                            16 chains of 1,733 or 1,734 flops, 3,476 cycles, pass
 reset-x                               pass
-eqcheck                               **INCONCLUSIVE (exit 2)**, no relation found for the registers
+equivalence                           **INCONCLUSIVE (exit 2)**, no relation found for the registers
 bumps-check                           pass, VDD 35 and VSS 28 bumps
 handoff, handoff-check                pass, models within 6.7 ps of flat timing
 ===================================== ==============================================================
@@ -65,7 +65,7 @@ handoff, handoff-check                pass, models within 6.7 ps of flat timing
 Equivalence, fourth attempt
 ===========================
 
-The equivalence job of the routed netlist against the RTL now ends EQUIVALENT (exit 0). ``make eqcheck`` took 57 s at ``THREADS=6`` on the routed netlist of the release run, of which the equivalence checker took 37 s and at most 3.4 GB.
+The equivalence job of the routed netlist against the RTL now ends EQUIVALENT (exit 0). ``make equivalence`` took 57 s at ``THREADS=6`` on the routed netlist of the release run, of which the equivalence checker took 37 s and at most 3.4 GB.
 
 We first split the proof. Against the synthesis netlist the old job was just as undecided, with 2,403 registers of the reference without partner, so the scan flops, lockup latches and clock trees of the layout were not the cause. Names were not either. The flops carry the same names in the synthesis and layout netlists, where the layout adds only the four lockup latches, and the reference's registers pair through their output nets (``u_frame_seq.offset_release``) although their cells have generated names (``_25126_``). Of the 256 registers without partner that the report names, 255 are in the level selector. The other is bit 26 of ``offset_release``, which synthesis removed as unread.
 
@@ -112,10 +112,33 @@ handoff, handoff-check                pass, models within 3.0 ps of flat timing
 
 The first run's sign-off figures, which equal the second's on every item that both judged: setup slack +49.2 ps (func SS), hold slack +6.9 ps (shift FF), IR drop 1.50% on VDD and 1.39% on VSS, DRC and router violations 0, LVS pass, coverage 99.5% of lines and 98.9% of branches, die 79,570 um2 and 19,256 um2 of cells. Its mutants check caught 26 of 30 and 19 of 20 with the bench of 26dd0fc. The second run had the bench run ``slow_display`` too, and caught 27 of 30 and 19 of 20, with survivors 9, 18, 19 and 104 (runs: mutant_survivors).
 
-The equivalence proof of the routed netlist is not part of ``make signoff`` any more. It runs in CI. The landing check (``.ci/run``) on a clean clone of commit 09eaf95, whose stage inputs are those of release 1.1, with an empty HOME and nothing else running, passed in 1,045 s and proved this layout's netlist equal to the RTL::
+The equivalence proof of the routed netlist is not part of ``make signoff`` any more. It runs in CI. The landing check (``.ci/run``) on a clean clone of commit 09eaf95, whose stage inputs are those of release 1.1, with an empty HOME and nothing else running, passed in 1,045 s and proved this layout's netlist equal to the RTL, with the verdict EQUIVALENT and exit status 0 (the checker's own lines are in tools/README.rst), and shifted the pattern through every chain::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-    eqcheck exit 0
     SCAN_SHIFT PASS 16 chains, 3476 cycles
 
 Its stage times are in the README.
+
+Release 1.1 in one run
+======================
+
+The release above took two runs, because the recorded figures had to be renewed between them. To show that one run now does it, ``make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_JOBS=6`` ran once on a clean checkout of commit 5df7aee, with build/ empty and an empty HOME. Its stage inputs are those of 3230519. It rebuilt every stage to GDS, and the sign-off command and every project check passed. It took 7,264 s, on a machine that was also running the mutant proofs (runs: mutant_survivors).
+
+::
+
+    SIGNOFF PASS fse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+
+===================================== ==============================================================
+step                                  result
+===================================== ==============================================================
+``signoff run ... --release``         SIGNOFF PASS, 28 passed, ``record`` 21 of 21
+own-vt                                3.43% SLVT, pass
+own-clocks                            pass, worst core path 59.1 ps, worst crossing 51.7 ps, core insertion 341.2 ps, all at SS
+own-power                             2.36% (1.3571 / 57.4632 mW), pass
+scan-shift                            16 chains, 3,476 cycles, pass
+reset-x                               pass
+bumps-check                           pass, VDD 35 and VSS 28 bumps
+handoff, handoff-check                pass, models within 3.0 ps of flat timing (862 port arcs a corner)
+===================================== ==============================================================
+
+Since ``record`` passed all 21 items against the figures recorded at 3230519, the rebuilt layout gives the release's figures: setup slack +49.19 ps (func SS), hold slack +6.89 ps (shift FF), wire length 1.3992e6 um, die 79,570 um2 with 19,256 um2 of cells, 93,765 synthesized cells, and 205.8 mW in the sign-off command's power check. The mutants check again caught 27 of 30 and 19 of 20.
