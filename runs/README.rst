@@ -151,3 +151,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - signoff_three_lanes.rst
+   * - release 1.1 in one run, make signoff from a clean checkout
+     - 5df7aee
+     - GDS and views
+     - 93,765
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - signoff_three_lanes.rst
