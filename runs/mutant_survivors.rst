@@ -103,7 +103,7 @@ The bad copy also inverts bit 0 of ``walk_sample``. The proof fails on that regi
 
     SBY 19:52:34 [mutant_19_outputs] summary:   failed assertion mutant_19.check_outputs_equal_1 at  step 4
 
-The same miter with the helpers given to ``abc pdr`` had not finished after 10 minutes, so the proof rests on k-induction.
+The same miter with its helper invariants given to ``abc pdr`` had not finished after 10 minutes, so the proof rests on k-induction.
 
 Mutant 18
 ---------
