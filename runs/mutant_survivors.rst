@@ -170,11 +170,11 @@ The bad copy drives ``pix_valid`` from the output register alone, so a quad leav
 Mutant 104, not proved
 ----------------------
 
-Mutant 104 differs from the design only in a cycle in which bank 1 has a newly arriving fill write while a read heads its queue. A proof must therefore show that a fill write and a read never meet on bank 1, which ties together the fill unit, the frame sequencer's slot states, the level selector's row readiness and the bank queues. Two links of that chain are proved:
+Mutant 104 differs from the design only in a cycle in which bank 1 has a newly arriving fill write while a read heads its queue. A proof must therefore show that a fill write and a read never meet on bank 1, which ties together the fill unit, the frame sequencer's slot states, the level selector's row readiness and release, and the bank queues. The chain we aimed for is: a fill write to bank 1 needs slot 1 of stream 0 to be filling, a read queued or arriving at bank 1 needs that slot to be valid, so the two never meet, which is the assumption under which the bank equals the mutant's. Two attempts proved six links:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 12 58 30
 
    * - link
      - statement
@@ -184,9 +184,21 @@ Mutant 104 differs from the design only in a cycle in which bank 1 has a newly a
      - ``abc pdr``, 37 s, PASS; bad copy FAIL
    * - write side
      - on the clock control, fill unit, frame sequencer and bank 1 together, a write to bank 1 implies that slot 1 of stream 0 is filling
-     - k-induction, 11 s, PASS, but under one assumed link (below)
+     - k-induction, 11 s, PASS under the stop link
+   * - stop
+     - after the first reset, outside a running frame or while the clocks are about to stop, the sequencer runs no frame and requests no row
+     - k-induction, 29 s, PASS under the walk-end link and the lanes lemma of mutant 9
+   * - walk end
+     - once every pixel of the frame has gone to a lane, ``walk_done`` has been high for three cycles
+     - k-induction, 7 s, PASS under the assumptions of the selector lemma of mutant 9
+   * - hold
+     - a read queued or arriving at bank 1 implies the slot is valid
+     - k-induction, 1 s, PASS under the two open read links
+   * - row map
+     - the selector's texel row equals the sequencer's row for every ring, level and specified image height
+     - k-induction, 1 s, PASS
 
-Open are the link that the write side assumes (outside a running frame the sequencer requests no row, which needs the selector's ``walk_done`` and the packer's end of frame) and the read side (a read queued or arriving at bank 1 implies the slot is not filling), which needs the selector's readiness check, its issue stages and its release position against the sequencer's release rule. Neither was built. The write side also rests on the AXI4 rule that a burst returns exactly ``arlen`` + 1 beats after its address handshake, which the interface specification does not state as something the design relies on.
+Open are three links. The first is that a read arriving at bank 1 finds the slot valid, which needs the gate's readiness check carried through the issue stages and the selector's release position never passing a row that a lane still holds. A lemma for that release order ran past 10 minutes under k-induction and 25 minutes under ``abc pdr`` without an answer. The second is that no read is queued at bank 1 at a frame start, which needs every request answered before the frame ends. The third is the cycles before the first reset: from one arbitrary state the mutant can write bank 1 differently at the first core edges, so the proof also needs every word read after the reset to have been written after it, which ties the fill's bursts (exactly ``arlen`` + 1 beats each, the AXI4 rule) to the selector's word addresses. Because the chain does not close, the partial harnesses are not in the repository.
 
 First attempt on mutant 19
 --------------------------
