@@ -3,8 +3,9 @@
 include mk/proof_9.mk
 include mk/proof_18.mk
 include mk/proof_19.mk
+include mk/proof_104.mk
 
-MUTANT_PROOFS := 9 18 19
+MUTANT_PROOFS := 9 18 19 104
 
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
