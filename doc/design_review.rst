@@ -182,9 +182,9 @@ Release 1.0 was run again from a clean checkout as a new user would run it, and 
    * - S3
      - medium
      - Five mutants survived the bench (6, 9, 18, 19 and control mutant 104).
-     - The bench run ``slow_display`` blends the fovea's coarse level into every pixel and replays a recorded frame under a half-ready display, so a lane-0 pixel that waits on a full output buffer still needs its coarse word. 9, 18 and 19 change no output under the specification's input rules, which formal proofs show: a two-copy miter of the level selector (19), of the fill unit with the real clock control (18), and of the packer and lanes with four lemmas on the other units (9). For 104 every run gives the same outputs, and six links of its proof hold, with three open.
-     - ``slow_display`` bench run (catches 6), ``make mutant-proofs`` in CI (9, 18, 19), sign-off's mutants check
-     - open: 6 caught, 9, 18 and 19 proved, 27 of 30 and 19 of 20; 104 survives without a proof (runs: mutant_survivors)
+     - The bench run ``slow_display`` blends the fovea's coarse level into every pixel and replays a recorded frame under a half-ready display, so a lane-0 pixel that waits on a full output buffer still needs its coarse word. 9, 18 and 19 change no output under the specification's input rules, which formal proofs show: a two-copy miter of the level selector (19), of the fill unit with the real clock control (18), and of the packer and lanes with four lemmas on the other units (9). For 104 a chain of eleven lemmas shows that a fill write never meets a read on bank 1 after a reset and that nothing written before the first reset is read.
+     - ``slow_display`` bench run (catches 6), ``make mutant-proofs`` in CI (9, 18, 19, 104), sign-off's mutants check
+     - closed: 6 caught, 9, 18, 19 and 104 proved, 27 of 30 and 19 of 20 (runs: mutant_survivors)
    * - S4
      - medium
      - The clock report judged the always-on and gated parts of the core tree apart, so paths between them, all on clk_core, were never measured. Measured, one was at 60.1 ps against 60 at SS.

@@ -82,7 +82,7 @@ proof-104:
 	$(call proof_104_run,$(PROOF_104_DIR),$(PROOF_104_RUNS),$(PROOF_104_PASS))
 
 # Each lemma has a bad input that must fail. The bank miter's bad copy gives the compared bank
-# a write grant without the first-cycle write, which the miter must catch.
+# a write grant that no longer writes at once when no read waits, which the miter must catch.
 proof-104-bad:
 	$(call proof_104_setup,$(PROOF_104_BAD_DIR),tests/formal/mutant_104.patch)
 	$(call proof_104_setup,$(PROOF_104_BAD_DIR)/bank,tests/formal/mutant_104_bad.patch)

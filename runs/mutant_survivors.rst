@@ -2,7 +2,7 @@
 Mutant survivors
 ================
 
-The sign-off mutants check left five survivors on the three-lane design: 6, 9, 18 and 19 in the full draw and 104 among the control mutants. One of them breaks a real case that no run reached, and it now has a bench run. The other four change nothing at any output in any sequence that the specification allows, so no bench run can catch them. Three of these, 9, 18 and 19, are now proved equal to the design under the specification's input rules, and ``make mutant-proofs`` repeats the proofs in every landing check. Mutant 104 is not proved.
+The sign-off mutants check left five survivors on the three-lane design: 6, 9, 18 and 19 in the full draw and 104 among the control mutants. One of them breaks a real case that no run reached, and it now has a bench run. The other four change nothing at any output in any sequence that the specification allows, so no bench run can catch them. All four, 9, 18, 19 and 104, are now proved equal to the design under the specification's input rules, and ``make mutant-proofs`` repeats the proofs in every landing check.
 
 Survivor 6 and the slow display
 ===============================
@@ -38,7 +38,7 @@ Mutant 19 turns the clear of ``stage_x[5]`` into a write of address 7, which ``s
 
 Mutant 18 holds the first stage of the fill port's reset synchronizer at 1, so ``port_enable`` rises one ``clk_half`` edge early. ``axi_rready`` and ``axi_arvalid`` also need registers that the core domain's synchronous reset clears, and that reset ends at least three core cycles after ``rst_core_n`` rises, never before the port synchronizer's normal release. The early release lets nothing through. We drove ``rst_core_n`` low in mid-frame for 0.3, 0.8, 1.5, 2.3, 3.0 and 80 ns. Only the 0.3 ns pulse, shorter than one core cycle, gave a difference (``axi_rready`` high for one ``clk_half`` cycle while the core was still in reset). The specification requires 80 ns. The proof below shows it under that assumption.
 
-Mutant 104 inverts ``urgent`` in the write grant of bank 1, one of the fovea's base banks. The inverted term only matters when a fill write and a queued read meet on the bank. A base bank holds one row, a slot is refilled only after its row has been released and its queued reads served, and a row is read only after its last write (block specification, Ring banks and slots). So writes and reads never meet on a base bank. A probe on every run saw them meet only on coarse banks (4, 5, 10, 11 and 16). This one is not proved yet (see below).
+Mutant 104 inverts ``urgent`` in the write grant of bank 1, one of the fovea's base banks. The inverted term only matters when a fill write and a queued read meet on the bank. A base bank holds one row, a slot is refilled only after its row has been released and its queued reads served, and a row is read only after its last write (block specification, Ring banks and slots). So writes and reads never meet on a base bank. A probe on every run saw them meet only on coarse banks (4, 5, 10, 11 and 16). The proof below shows it.
 
 Proofs
 ======
@@ -69,6 +69,11 @@ Each proof compares the design with a copy that carries the mutant, made by a pa
      - frame size in its range, reset of at least 24 core edges, ``div_sync`` one cycle in four with at most two irregular cycles in a reset
      - ``smtbmc yices``, k-induction, and ``abc pdr``
      - 145 to 164 s
+   * - 104
+     - two banks 1 from power-up, and ten lemmas on the bank, fill, sequencer, selector, clock control, packer and configuration crossing
+     - reset of at least 4 to 24 core cycles, ``div_sync`` one cycle in four, AXI4 bursts of exactly ``arlen`` + 1 beats and read data only for an open burst, frame size in its range
+     - ``smtbmc yices`` and ``z3``, k-induction, and ``abc pdr``
+     - 163 to 188 s, six jobs side by side
 
 ``make mutant-proofs`` runs the three in 200 s (commit f0b02a8, three threads each) and fails unless every task ends PASS. ``make mutant-proofs-bad`` runs the bad copies and fails unless each fails. Yices serves where every sum is 28 bits or narrower.
 
@@ -167,38 +172,79 @@ In the miter, each lane's quad data and each output macro's read data are one fr
 
 The bad copy drives ``pix_valid`` from the output register alone, so a quad leaves while the pixel port is in reset, and the miter fails at step 1. That bad copy tests the output stage and not the path through ``active``: a bounded search for a pop-related change had not reached an output difference at depth 8 when it was stopped. Removing the push assumption from the lanes lemma gave a FAIL, and removing either assumption of the select lemma left its induction failing, so those assumptions are needed. A cover of the control lemma reached the state after a frame's last pop in 69 steps.
 
-Mutant 104, not proved
-----------------------
+Mutant 104
+----------
 
-Mutant 104 differs from the design only in a cycle in which bank 1 has a newly arriving fill write while a read heads its queue. A proof must therefore show that a fill write and a read never meet on bank 1, which ties together the fill unit, the frame sequencer's slot states, the level selector's row readiness and release, and the bank queues. The chain we aimed for is: a fill write to bank 1 needs slot 1 of stream 0 to be filling, a read queued or arriving at bank 1 needs that slot to be valid, so the two never meet, which is the assumption under which the bank equals the mutant's. Two attempts proved six links:
+Mutant 104 differs from the design only in a cycle in which a fill write arrives at bank 1 while a read heads its queue. In that cycle the design writes when ring 0 is urgent and reads otherwise, while the mutant does neither when ring 0 is urgent and writes and reads the SRAM at once when it is not. The proof shows that the design never lets the two meet on bank 1 after a reset, and that the cycles before the first reset leave nothing behind that a later read can see. It is a chain of lemmas, each on the real RTL of one to four units with the rest free and some datapaths cut, in which every assumption is a rule of the specification or the guarantee of another lemma, written as the same expression over the same signals. Two earlier attempts proved parts of the chain but left three links open: the release order of the selector, a frame start with reads still queued, and the cycles before the first reset. The chain now closes as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 13 27 33 27
 
-   * - link
-     - statement
-     - run
-   * - bank
-     - assuming no fill write to bank 1 while its ``pending[0]`` is 1, the mutant's bank equals the design's at every port and SRAM pin
-     - ``abc pdr``, 37 s, PASS; bad copy FAIL
-   * - write side
-     - on the clock control, fill unit, frame sequencer and bank 1 together, a write to bank 1 implies that slot 1 of stream 0 is filling
-     - k-induction, 11 s, PASS under the stop link
-   * - stop
-     - after the first reset, outside a running frame or while the clocks are about to stop, the sequencer runs no frame and requests no row
-     - k-induction, 29 s, PASS under the walk-end link and the lanes lemma of mutant 9
-   * - walk end
-     - once every pixel of the frame has gone to a lane, ``walk_done`` has been high for three cycles
-     - k-induction, 7 s, PASS under the assumptions of the selector lemma of mutant 9
-   * - hold
-     - a read queued or arriving at bank 1 implies the slot is valid
-     - k-induction, 1 s, PASS under the two open read links
-   * - row map
-     - the selector's texel row equals the sequencer's row for every ring, level and specified image height
-     - k-induction, 1 s, PASS
+   * - lemma (sby file)
+     - units
+     - guarantee
+     - assumes
+   * - bank (``bank``)
+     - design and mutant ``fse_bank`` #(3, 1), SRAM read data cut and shared
+     - every port and SRAM pin equal from one start state
+     - F with ``rst`` low, F' in every cycle
+   * - power (``power_bank``)
+     - design and mutant bank 1 from one power-up state, SRAM reduced to one watched word at an arbitrary address
+     - returns (data when valid) and ``pending`` equal in every cycle, every output equal from the first reset on
+     - F, R1, address and fill bounds after the reset, at most one clock edge before the reset acts
+   * - write (``write``)
+     - clock control, fill unit, frame sequencer and bank 1, all clocks
+     - a write to bank 1 only while slot 1 of stream 0 is filling, a take only into a free slot, F: no write arrives at bank 1 while a read is queued or arriving there, F' the same for queued reads in every cycle
+     - R1, E1, AXI4 read data only for an open burst, reset and ``div_sync`` rules
+   * - control (``control``)
+     - clock control, packer and frame sequencer
+     - E1: outside a running frame the sequencer requests no row; CFG: the whole active configuration stays as the frame start found it until the frame's pixels are handed to the lanes
+     - configuration lemma, lanes lemma of mutant 9, walk end, reset of 24 edges
+   * - config (``config``)
+     - configuration crossing
+     - the active set changes only with ``config_load`` or the reset
+     - none
+   * - walk end (``walk``)
+     - level selector
+     - the frame's pixels handed over imply ``walk_done``, and the frame height holds while the walker or pipeline is busy
+     - frame size range, CFG for the frame size, frame start only after the frame's pixels are handed over (mutant 9)
+   * - order (``order``, ten steps)
+     - level selector, datapaths cut
+     - ``release_y`` and its value three cycles earlier never pass the row of a pixel in the walker, the pipeline, a lane's issue queue or issue register
+     - frame height range and held (walk end)
+   * - read (``read``, 64 steps)
+     - level selector and frame sequencer
+     - R1: a read arrives at bank 1 only while slot 1 of stream 0 is valid
+     - order, CFG, walk end, take only into a free slot (write)
+   * - fill (``power_fill``)
+     - clock control, fill unit, frame sequencer and bank 1
+     - a valid slot 1 of stream 0 has every word of ring 0's row width written since the reset
+     - AXI4 bursts of exactly ``arlen`` + 1 beats, E1, configuration, reset and ``div_sync`` rules
+   * - address (``power_select``)
+     - level selector
+     - a read to bank 1 has a word address of at most (width - 1) / 4 of ring 0
+     - CFG for the width, walk end
+   * - clock, config (``power_clock``, ``power_config``)
+     - clock control; configuration crossing
+     - bank 1's clock has at most one edge before the reset acts; the active set changes only with ``config_load`` or the reset
+     - ``rst_core_n`` asserted at the start
 
-Open are three links. The first is that a read arriving at bank 1 finds the slot valid, which needs the gate's readiness check carried through the issue stages and the selector's release position never passing a row that a lane still holds. A lemma for that release order ran past 10 minutes under k-induction and 25 minutes under ``abc pdr`` without an answer. The second is that no read is queued at bank 1 at a frame start, which needs every request answered before the frame ends. The third is the cycles before the first reset: from one arbitrary state the mutant can write bank 1 differently at the first core edges, so the proof also needs every word read after the reset to have been written after it, which ties the fill's bursts (exactly ``arlen`` + 1 beats each, the AXI4 rule) to the selector's word addresses. Because the chain does not close, the partial harnesses are not in the repository.
+The read side carries the gate's readiness check through the pipeline. A ring 0 pixel of panel row y needs only base row v0 (its vertical sample falls on texel centres, so there is no second row), and it asks bank 1 only when v0 mod 4 is 1. The sequencer found that row valid in slot 1 four cycles before the gate, through ``slot_valid``, ``ready_cur`` and ``ready_next``, the selector's ``ready_now`` and ``ready_after`` and ``gate_ready``. The slot then stays valid until the request has arrived, because a take needs a free slot, the done flag acts only on a filling slot, and a release needs the slot's row below ``row_release``, which is v0 of ``release_y`` three cycles earlier, and the order lemma puts that below every row still held. Once a read is queued, the bank's ``pending`` holds the release off.
+
+The write side bounds time from a frame start. Reads left in bank 1's queue at a frame start drain in at most 19 cycles (a cover on the bank alone found 13), and the first write of the new frame reaches bank 1 20 core cycles after the frame start at the earliest, because the sequencer refills five stages and the fill's request, take, select, address and AR stages each take a ``clk_half`` cycle. Without the AXI4 rule that read data come only for an open burst, an early write at 14 cycles would be possible. Reads that arrive later find the slot valid (R1), so by the write guarantee no write meets them.
+
+Before the first reset acts, the two copies can write bank 1's SRAM differently in one or two words. The power miter watches one word at an arbitrary address and shows that after the reset a read of it comes only after a write of it, from the fill bound (every word up to (width - 1) / 4 written before the slot becomes valid, under AXI4's ``rlast`` rule), the address bound and R1. Because a later reset can meet a fill write in its first cycle too, the watched flag is cleared by every reset.
+
+Large conjunctions of the invariants of the order and read lemmas did not decide in 10 minutes with either k-induction or ``abc pdr``, although each piece alone is inductive. Those two lemmas are therefore split into steps, one sby task each, and each step assumes only steps that earlier tasks proved. The read lemma's queue invariants are split by lane and entry with parameters. Assuming a proved invariant in a later step is sound because the earlier task proved it over every reachable state of the same harness.
+
+``make proof-104`` runs the 84 tasks in 22 jobs, six side by side with one thread each, and two runs of it took 163 and 188 s. ``make proof-104-bad`` runs twelve bad inputs, all of which fail: the bank miter against a copy that no longer writes at once when no read waits (step 1), the write lemma without R1 (F fails at step 71), the control lemma without the configuration lemma (CFG fails at step 63), the order lemma with a cut ``walk_sample_q`` (step 4), the read lemma with the release row one row later than the order lemma allows (R1 fails at step 34: slot 1 goes free under a held pixel), the power miter without the fill bound (the mutant's power-up write is read back), the fill lemma without the ``rlast`` rule, the address lemma without the steady width, and the walk-end, configuration and clock lemmas each with an assumption removed. Covers, run once and not in make, reached a write to bank 1 and a frame start with reads still queued (write, step 71 and 85), a request to bank 1 with the slot valid (read, step 31), and a valid slot with the watched last word written (fill, step 79).
+
+Steps argued and not checked by a tool:
+
+* The write lemma steps on every ``clk_core`` half period and assumes R1 at every step, while the read lemma proves R1 at every ``clk`` edge. R1 is about registers on ``clk``, which hold between edges and while the clock is gated. The read lemma likewise assumes the take guarantee in every cycle, where the write lemma proves it before every core edge that reaches the sequencer.
+* From equal bank 1 outputs the rest of the engine is equal: every other unit is the same RTL in both copies, the sequencer is in reset in the one cycle where ``row_done`` may differ, and a lane loads a returned word only under ``ret.valid`` (``take_first`` and ``take_second`` in ``fse_lane``).
+* The lemmas assume resets of 4 to 24 core cycles where 108 are specified, which covers every longer reset, and the control lemma uses mutant 9's lanes lemma, proved by ``make proof-9``.
 
 First attempt on mutant 19
 --------------------------
@@ -233,9 +279,9 @@ Results
      - ``make proof-19``
      - proved equal
    * - 104
-     - none found, reads and fill writes never met on a base bank in any run
-     - none
-     - survives, not proved
+     - none, a fill write never meets a read on bank 1
+     - ``make proof-104``
+     - proved equal, eleven lemmas
 
 ========================================= ================== ==================
 figure                                    before             after
@@ -243,7 +289,7 @@ figure                                    before             after
 bench runs                                11                 12
 mutants caught, all                       26 of 30 (87%)     27 of 30 (90%)
 mutants caught, control                   19 of 20 (95%)     19 of 20 (95%)
-survivors proved equal to the design      0                  3 (9, 18, 19)
+survivors proved equal to the design      0                  4 (9, 18, 19, 104)
 coverage, lines                           99.543%            99.543%
 coverage, branches                        98.904%            98.904%
 bench time, all runs one after another    5.1 to 5.6 s       7.0 to 8.5 s
@@ -254,4 +300,4 @@ The mutant scores are sign-off's, which does not count a proof of our own. The b
 Open
 ====
 
-Mutant 104 survives without a proof. The proofs of 9, 18 and 19 hold for ``NUM_LANES`` 3 and for a comparison that starts at the first reset (9, 18) or from a shared power-up state with the reset in the first cycle (19). The proof of 9 allows a reset of 24 core edges and up to two irregular ``div_sync`` cycles in it, and it argues, without a tool, that lemmas stepping on the core clock and on half core cycles share their facts soundly. Its bad copy tests the output stage, not the path through ``active``. The catch of mutant 6 rests on where the output buffer boundaries fall in the workload frame, so a change of the buffer depth, the lane FIFOs or the run length can move the three stalls and needs this run checked again. The run was not repeated on the routed netlist.
+The proofs hold for ``NUM_LANES`` 3 and for a comparison that starts at the first reset (9, 18) or from a shared power-up state with the reset in the first cycle (19). The proof of 9 allows a reset of 24 core edges and up to two irregular ``div_sync`` cycles in it, and it argues, without a tool, that lemmas stepping on the core clock and on half core cycles share their facts soundly. Its bad copy tests the output stage, not the path through ``active``. The catch of mutant 6 rests on where the output buffer boundaries fall in the workload frame, so a change of the buffer depth, the lane FIFOs or the run length can move the three stalls and needs this run checked again. The run was not repeated on the routed netlist.
