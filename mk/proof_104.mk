@@ -21,7 +21,6 @@ PROOF_104_RUNS := \
     order:walker,lane0,lane1,lane2,release,walk_order,held0,held1,held2,guarantee \
     config:prove \
     write:prove \
-    power_config:prove \
     power_fill:prove \
     walk:prove \
     bank:prove \
@@ -38,7 +37,6 @@ PROOF_104_BAD_RUNS := \
     config:bad \
     walk:bad \
     power_bank:bad \
-    power_config:bad \
     power_clock:bad
 
 .PHONY: proof-104 proof-104-bad

@@ -225,9 +225,9 @@ Mutant 104 differs from the design only in a cycle in which a fill write arrives
      - level selector
      - a read to bank 1 has a word address of at most (width - 1) / 4 of ring 0
      - CFG for the width, walk end
-   * - clock, config (``power_clock``, ``power_config``)
-     - clock control; configuration crossing
-     - bank 1's clock has at most one edge before the reset acts; the active set changes only with ``config_load`` or the reset
+   * - clock (``power_clock``)
+     - clock control
+     - bank 1's clock has at most one edge before the reset acts
      - ``rst_core_n`` asserted at the start
 
 The read side carries the gate's readiness check through the pipeline. A ring 0 pixel of panel row y needs only base row v0 (its vertical sample falls on texel centres, so there is no second row), and it asks bank 1 only when v0 mod 4 is 1. The sequencer found that row valid in slot 1 four cycles before the gate, through ``slot_valid``, ``ready_cur`` and ``ready_next``, the selector's ``ready_now`` and ``ready_after`` and ``gate_ready``. The slot then stays valid until the request has arrived, because a take needs a free slot, the done flag acts only on a filling slot, and a release needs the slot's row below ``row_release``, which is v0 of ``release_y`` three cycles earlier, and the order lemma puts that below every row still held. Once a read is queued, the bank's ``pending`` holds the release off.
@@ -238,7 +238,7 @@ Before the first reset acts, the two copies can write bank 1's SRAM differently 
 
 Large conjunctions of the invariants of the order and read lemmas did not decide in 10 minutes with either k-induction or ``abc pdr``, although each piece alone is inductive. Those two lemmas are therefore split into steps, one sby task each, and each step assumes only steps that earlier tasks proved. The read lemma's queue invariants are split by lane and entry with parameters. Assuming a proved invariant in a later step is sound because the earlier task proved it over every reachable state of the same harness.
 
-``make proof-104`` runs the 84 tasks in 22 jobs, six side by side with one thread each, and two runs of it took 163 and 188 s. ``make proof-104-bad`` runs twelve bad inputs, all of which fail: the bank miter against a copy that no longer writes at once when no read waits (step 1), the write lemma without R1 (F fails at step 71), the control lemma without the configuration lemma (CFG fails at step 63), the order lemma with a cut ``walk_sample_q`` (step 4), the read lemma with the release row one row later than the order lemma allows (R1 fails at step 34: slot 1 goes free under a held pixel), the power miter without the fill bound (the mutant's power-up write is read back), the fill lemma without the ``rlast`` rule, the address lemma without the steady width, and the walk-end, configuration and clock lemmas each with an assumption removed. Covers, run once and not in make, reached a write to bank 1 and a frame start with reads still queued (write, step 71 and 85), a request to bank 1 with the slot valid (read, step 31), and a valid slot with the watched last word written (fill, step 79).
+``make proof-104`` runs the 83 tasks in 21 jobs, six side by side with one thread each, and two runs of it took 163 and 188 s (with a second copy of the configuration lemma, since dropped). ``make proof-104-bad`` runs eleven bad inputs, all of which fail: the bank miter against a copy that no longer writes at once when no read waits (step 1), the write lemma without R1 (F fails at step 71), the control lemma without the configuration lemma (CFG fails at step 63), the order lemma with a cut ``walk_sample_q`` (step 4), the read lemma with the release row one row later than the order lemma allows (R1 fails at step 34: slot 1 goes free under a held pixel), the power miter without the fill bound (the mutant's power-up write is read back), the fill lemma without the ``rlast`` rule, the address lemma without the steady width, and the walk-end, configuration and clock lemmas each with an assumption removed or a start out of reset. Covers, run once and not in make, reached a write to bank 1 and a frame start with reads still queued (write, step 71 and 85), a request to bank 1 with the slot valid (read, step 31), and a valid slot with the watched last word written (fill, step 79).
 
 Steps argued and not checked by a tool:
 

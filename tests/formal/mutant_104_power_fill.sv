@@ -213,8 +213,8 @@ module mutant_104_power_fill
 
   // Active configuration
   // The configuration crossing loads the active set only at a core edge with config_load or
-  // the core reset (lemma mutant_104_power_config). Only ring 0's width matters here, so the
-  // other fields stay free.
+  // the core reset (configuration lemma, mutant_104_config.sv, whose guarantee over the whole
+  // set gives this one for ring 0's width). The other fields stay free.
   logic        config_seen = 1'b0;
   logic        load_q;
   logic [10:0] width_q;
