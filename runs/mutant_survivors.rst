@@ -73,9 +73,9 @@ Each proof compares the design with a copy that carries the mutant, made by a pa
      - two banks 1 from power-up, and ten lemmas on the bank, fill, sequencer, selector, clock control, packer and configuration crossing
      - reset of at least 4 to 24 core cycles, ``div_sync`` one cycle in four, AXI4 bursts of exactly ``arlen`` + 1 beats and read data only for an open burst, frame size in its range
      - ``smtbmc yices`` and ``z3``, k-induction, and ``abc pdr``
-     - 163 to 188 s, six jobs side by side
+     - 133 s, six jobs side by side (commit 7bfc1ec)
 
-``make mutant-proofs`` runs the three in 200 s (commit f0b02a8, three threads each) and fails unless every task ends PASS. ``make mutant-proofs-bad`` runs the bad copies and fails unless each fails. Yices serves where every sum is 28 bits or narrower.
+``make mutant-proofs`` ran the first three in 200 s (commit f0b02a8, three threads each) and all four in 294 s (commit 7bfc1ec) and fails unless every task ends PASS. ``make mutant-proofs-bad`` runs the bad copies and fails unless each fails. Yices serves where every sum is 28 bits or narrower.
 
 Mutant 19
 ---------
@@ -238,7 +238,7 @@ Before the first reset acts, the two copies can write bank 1's SRAM differently 
 
 Large conjunctions of the invariants of the order and read lemmas did not decide in 10 minutes with either k-induction or ``abc pdr``, although each piece alone is inductive. Those two lemmas are therefore split into steps, one sby task each, and each step assumes only steps that earlier tasks proved. The read lemma's queue invariants are split by lane and entry with parameters. Assuming a proved invariant in a later step is sound because the earlier task proved it over every reachable state of the same harness.
 
-``make proof-104`` runs the 83 tasks in 21 jobs, six side by side with one thread each, and two runs of it took 163 and 188 s (with a second copy of the configuration lemma, since dropped). ``make proof-104-bad`` runs eleven bad inputs, all of which fail: the bank miter against a copy that no longer writes at once when no read waits (step 1), the write lemma without R1 (F fails at step 71), the control lemma without the configuration lemma (CFG fails at step 63), the order lemma with a cut ``walk_sample_q`` (step 4), the read lemma with the release row one row later than the order lemma allows (R1 fails at step 34: slot 1 goes free under a held pixel), the power miter without the fill bound (the mutant's power-up write is read back), the fill lemma without the ``rlast`` rule, the address lemma without the steady width, and the walk-end, configuration and clock lemmas each with an assumption removed or a start out of reset. Covers, run once and not in make, reached a write to bank 1 and a frame start with reads still queued (write, step 71 and 85), a request to bank 1 with the slot valid (read, step 31), and a valid slot with the watched last word written (fill, step 79).
+``make proof-104`` runs the 83 tasks in 21 jobs, six side by side with one thread each. It took 133 s in the landing check on a clean clone of commit 7bfc1ec with nothing else running. ``make proof-104-bad`` runs eleven bad inputs, all of which fail: the bank miter against a copy that no longer writes at once when no read waits (step 1), the write lemma without R1 (F fails at step 71), the control lemma without the configuration lemma (CFG fails at step 63), the order lemma with a cut ``walk_sample_q`` (step 4), the read lemma with the release row one row later than the order lemma allows (R1 fails at step 34: slot 1 goes free under a held pixel), the power miter without the fill bound (the mutant's power-up write is read back), the fill lemma without the ``rlast`` rule, the address lemma without the steady width, and the walk-end, configuration and clock lemmas each with an assumption removed or a start out of reset. Covers, run once and not in make, reached a write to bank 1 and a frame start with reads still queued (write, step 71 and 85), a request to bank 1 with the slot valid (read, step 31), and a valid slot with the watched last word written (fill, step 79).
 
 Steps argued and not checked by a tool:
 
