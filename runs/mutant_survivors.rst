@@ -75,7 +75,7 @@ Each proof compares the design with a copy that carries the mutant, made by a pa
      - ``smtbmc yices`` and ``z3``, k-induction, and ``abc pdr``
      - 133 s, six jobs side by side (commit 7bfc1ec)
 
-``make mutant-proofs`` ran the first three in 200 s (commit f0b02a8, three threads each) and all four in 294 s (commit 7bfc1ec) and fails unless every task ends PASS. ``make mutant-proofs-bad`` runs the bad copies and fails unless each fails. Yices serves where every sum is 28 bits or narrower.
+``make mutant-proofs`` ran the first three in 200 s (commit f0b02a8, three threads each) and all four in 294 s (commit 7bfc1ec). It fails unless every task ends PASS. ``make mutant-proofs-bad`` runs the bad copies and fails unless each fails. Yices serves where every sum is 28 bits or narrower.
 
 Mutant 19
 ---------
