@@ -2,7 +2,8 @@
 
 BUMPS_DEF ?= $(PLACE_DEF)
 BUMPS_DIR ?= build/bumps
-POWER_BUMPS = python3 scripts/power_bumps.py --config $(SIGNOFF_CONFIG)
+BUMPS_CONFIG ?= signoff/fse_common.toml
+POWER_BUMPS = python3 scripts/power_bumps.py --config $(BUMPS_CONFIG)
 
 .PHONY: bumps bumps-check bumps-check-selftest
 

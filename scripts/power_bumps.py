@@ -228,7 +228,7 @@ def split_config(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", default="signoff/fse.toml")
+    parser.add_argument("--config", default="signoff/fse_common.toml")
     parser.add_argument("--check", action="store_true", help="compare only, and fail when the block differs")
     args = parser.parse_args()
 
