@@ -12,7 +12,25 @@ NUM_LANES ?= 3
 FLOW_DIR := build/flow
 STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Release to build and judge: 1.2 (the revised layout, the default) or 1.1 (the frozen layout)
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG ?= signoff/fse.toml
+DESIGN_FILE ?= design.json
+RELEASE_LAYOUT := layout
+RELEASE_CHECKS := route equivalence
+else
+SIGNOFF_CONFIG ?= signoff/fse_eco.toml
+DESIGN_FILE ?= build/rev12/design.json
+LAST_DB = $(REVISION_DB)
+LAST_DB_TARGET = $(REVISION_DEF)
+OWN_DEF = $(REVISION_DEF)
+HANDOFF_DB = $(REVISION_DB)
+HANDOFF_GDS = $(REVISION_GDS)
+RELEASE_LAYOUT := layout revision rev-synth
+RELEASE_CHECKS := route revision-route rev-equivalence
+endif
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/fse_synth.v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/fse_floorplan.odb
@@ -88,6 +106,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,,$(STAMPS)/eco.sum $(FINAL_INPUTS))
 
+include mk/rev12.mk
 include tools/tools.mk
 include mk/signoff_own.mk
 include mk/power_bumps.mk
@@ -126,14 +145,14 @@ cases-check:
 	python3 model/make_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-bench:
+bench: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
-mutants:
+mutants: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
 
-reset-x:
-	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x
+reset-x: $(DESIGN_FILE)
+	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x --design $(DESIGN_FILE)
 
 # Scan shift through every chain of the last layout netlist, and once through a broken copy
 SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
@@ -147,23 +166,23 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early route equivalence scan-shift
+ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early $(RELEASE_CHECKS) scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with
 # the RTL is one of the command's checks; the proof of the layout netlist runs in ci.
 .PHONY: signoff signoff-run
 signoff:
-	$(MAKE) --no-print-directory -k layout signoff-run own-check scan-shift reset-x bumps-check handoff-all
+	$(MAKE) --no-print-directory -k $(RELEASE_LAYOUT) signoff-run own-check scan-shift reset-x bumps-check handoff-all
 
 # SIGNOFF_ARGS takes --release for a release, or --record to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff-run: layout
+signoff-run: $(RELEASE_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Views for chip integration, each read back by the tool that consumes it
 .PHONY: handoff-all
-handoff-all: layout
+handoff-all: $(RELEASE_LAYOUT)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 

@@ -150,7 +150,7 @@ Fill bandwidth: per output row (3,680 core cycles) the engine needs at most one 
 Level selector
 --------------
 
-The selector walks the frame one pixel per core cycle. It computes ``d2`` incrementally, picks the ring, the blend factor and the texel coordinates on both levels, and sends each pixel to lane ``(n div 16) mod NUM_LANES`` for raster pixel index ``n``. A lane thus gets runs of four consecutive quads and reuses the words of its own run.
+The selector walks the frame one pixel per core cycle. It computes ``d2`` incrementally, picks the ring, the blend factor and the texel coordinates on both levels, and sends each pixel to lane ``(n div 16) mod NUM_LANES`` for raster pixel index ``n``. A lane thus gets runs of four consecutive quads and reuses the words of its own run. From release 1.2 the gate takes a lane code at or above ``NUM_LANES`` (code 3 at three lanes, which the walk never produces) as a full lane, so such a pixel waits and nothing is issued to a lane that does not exist.
 
 Every lane has its own issue stage in the selector, fed by a descriptor FIFO so that a lane that waits does not hold up the walk. For each pixel the stage needs up to two words (``u0 >> 2`` and ``u1 >> 2``) from each of four banks: the base rows ``v0`` and ``v1`` and the coarse rows ``v0`` and ``v1``. A lane keeps two words for each of its twelve return ports, one per word parity, tagged with the row and the word address. A word that a slot already holds, with the same row and address, is merged: no request is sent and the lane reuses it. Tags are cleared at frame start, so a word can never be reused from a previous frame or from a row that has since been refilled. A new word may overwrite a slot only when no waiting pixel of that lane still needs the slot's old word. A straddling pixel (``u0`` and ``u1`` in different words) therefore costs one request to each word and later pixels of the run merge against both, so the periphery's pixels between texels 3 and 4 need two reads for the whole run, not one per pixel.
 

@@ -293,6 +293,7 @@ def main():
                         help="take the built simulation from an earlier run's folder, with its runs where present")
     parser.add_argument("--swap-windows", action="store_true",
                         help="measure the active window as idle and the reverse, which must fail")
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
@@ -307,7 +308,9 @@ def main():
 
 
 def measure(args):
-    with open("design.json") as handle:
+    if not os.path.isfile(args.design):
+        raise Failure(f"missing input: {args.design}")
+    with open(args.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
     models = sorted(os.path.join("sim/models", name) for name in os.listdir("sim/models") if name.endswith(".v"))
@@ -320,9 +323,9 @@ def measure(args):
     if missing:
         raise Failure("missing input: " + " ".join(missing))
     if not bench["files"][-1].endswith(f"{bench['top']}.sv"):
-        raise Failure(f"design.json's bench files do not end with the top, {bench['top']}.sv")
+        raise Failure(f"{args.design}: the bench files do not end with the top, {bench['top']}.sv")
     if WORKLOAD not in bench["plusargs"]:
-        raise Failure(f"design.json has no {WORKLOAD} run")
+        raise Failure(f"{args.design} has no {WORKLOAD} run")
     out = args.out
     os.makedirs(out, exist_ok=True)
 

@@ -18,13 +18,9 @@ BENCH = "tests/reset_x/fse_reset_x_tb.sv"
 TOP = "fse_reset_x_tb"
 
 
-def design_files():
-    path = os.path.join(ROOT, "design.json")
-    if os.path.exists(path):
-        with open(path) as handle:
-            return json.load(handle)["files"]
-    rtl = sorted(os.path.relpath(f, ROOT) for f in glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
-    return ["rtl/fse_pkg.sv"] + [f for f in rtl if f != "rtl/fse_pkg.sv"]
+def design_files(path):
+    with open(path) as handle:
+        return json.load(handle)["files"]
 
 
 def main():
@@ -32,15 +28,19 @@ def main():
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "reset_x"))
     parser.add_argument("--skip-reset", action="store_true", help="apply no reset; the check must then fail")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description that names the RTL")
     args = parser.parse_args()
 
     template = os.environ.get("RESET_X_SIM")
     if not template:
         print("RESET_X_SIM is not set, so the check cannot run")
         return 1
+    if not os.path.exists(args.design):
+        print(f"missing: {args.design}")
+        return 1
     os.makedirs(args.build_dir, exist_ok=True)
     models = sorted(os.path.relpath(f, ROOT) for f in glob.glob(os.path.join(ROOT, "sim", "models", "*.v")))
-    files = [os.path.join(ROOT, f) for f in design_files() + models + [BENCH]]
+    files = [os.path.join(ROOT, f) for f in design_files(args.design) + models + [BENCH]]
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         print(f"missing: {' '.join(missing)}")
