@@ -146,3 +146,27 @@ $(ROUTE_CHECKS): $(STAMPS)/eco.sum $(ROUTE_DB)
 $(FINAL_DEF): $(STAMPS)/final.sum $(ROUTE_CHECKS)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) -log $(@D)/final.log flow/final.tcl > /dev/null
+
+# Synthesis of the release 1.2 copy, with the same script
+$(REV_SYNTH_NETLIST): $(STAMPS)/rev_synth.sum $(REV_DESIGN)
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) constraints/fse_func.sdc $(REV_RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
+
+# Revision of the routed database (release 1.2), then the route checks and sign-off timing of
+# every mode and corner on it, one corner a session
+$(REVISION_DEF): $(STAMPS)/revision.sum $(FINAL_DEF)
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/revision.log flow/revision.tcl > /dev/null || { tail -5 $(@D)/revision.log; exit 1; }
+	@grep -h '^REVISION' $(@D)/revision.log
+
+$(REVISION_CHECKS): $(STAMPS)/revision_checks.sum $(REVISION_DEF)
+	printf 'source flow/settings.tcl\nsource flow/read_kit.tcl\nread_db %s\nset report_dir %s\nsource flow/route_checks.tcl\n' \
+	    $(REVISION_DB) $(@D) | $(LAYOUT_RUN) -log $(@D)/route_checks.log /dev/stdin > /dev/null
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} FSE_STAGE=revision $(LAYOUT_RUN) \
+	        -log $(@D)/timing_$${run%:*}_$${run#*:}.log flow/corner_timing.tcl > /dev/null || exit 1; \
+	done
+	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
+	  echo "route_unmatched_constraints $$(cat $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
