@@ -107,7 +107,9 @@ $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,,$(STAMPS)/eco.sum $(FINAL_INPUTS))
 
 include mk/rev12.mk
+include mk/rev12_tests.mk
 include tools/tools.mk
+include tools/rev12_equivalence.mk
 include mk/signoff_own.mk
 include mk/power_bumps.mk
 include mk/handoff.mk

@@ -45,9 +45,9 @@ PROOF_104_BAD_RUNS := \
 # sources under src/, so src is the folder itself.
 define proof_104_setup
 	rm -rf $(1) && mkdir -p $(1)
-	cp rtl/*.sv sim/models/*.v tests/formal/mutant_104_* tests/formal/mutant_9_frame.svh \
+	cp $(PROOF_RTL)/*.sv sim/models/*.v tests/formal/mutant_104_* tests/formal/mutant_9_frame.svh \
 	    tests/formal/mutant_9_control_state.svh tests/formal/mutant_9_macro.sv tests/formal/mutant_9_toggle.il $(1)/
-	cp rtl/fse_bank.sv $(1)/fse_bank_mutant.sv
+	cp $(PROOF_RTL)/fse_bank.sv $(1)/fse_bank_mutant.sv
 	patch -s -d $(1) -p1 < $(2)
 	ln -s . $(1)/src
 endef

@@ -4,8 +4,8 @@ SHELL := /bin/bash
 PROOF_18_THREADS ?= 3
 PROOF_18_DIR := build/formal/mutant_18
 PROOF_18_BAD_DIR := build/formal/mutant_18_bad
-PROOF_18_RTL := rtl/fse_pkg.sv rtl/fse_reset_sync.sv rtl/fse_sync.sv rtl/fse_clock_gate.sv \
-	rtl/fse_clock_ctrl.sv rtl/fse_fill.sv sim/models/ICGx2_ASAP7_75t_L.v
+PROOF_18_RTL := $(PROOF_RTL)/fse_pkg.sv $(PROOF_RTL)/fse_reset_sync.sv $(PROOF_RTL)/fse_sync.sv $(PROOF_RTL)/fse_clock_gate.sv \
+	$(PROOF_RTL)/fse_clock_ctrl.sv $(PROOF_RTL)/fse_fill.sv sim/models/ICGx2_ASAP7_75t_L.v
 PROOF_18_FILES := tests/formal/mutant_18.sv tests/formal/mutant_18_clock.v
 PROOF_18_TASKS := lemma lemma_free prove prove_free
 
@@ -16,8 +16,8 @@ PROOF_18_TASKS := lemma lemma_free prove prove_free
 define proof_18_prepare
 	rm -rf $(1) && mkdir -p $(1)/src
 	cp $(PROOF_18_RTL) $(PROOF_18_FILES) $(1)/src/
-	cp rtl/fse_fill.sv $(1)/src/fse_fill_mutant.sv
-	cp rtl/fse_reset_sync.sv $(1)/src/fse_reset_sync_mutant.sv
+	cp $(PROOF_RTL)/fse_fill.sv $(1)/src/fse_fill_mutant.sv
+	cp $(PROOF_RTL)/fse_reset_sync.sv $(1)/src/fse_reset_sync_mutant.sv
 	patch -s -d $(1)/src -p1 < $(2)
 	cp tests/formal/mutant_18.sby $(1)/
 endef

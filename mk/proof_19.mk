@@ -4,8 +4,8 @@ SHELL := /bin/bash
 PROOF_19_THREADS ?= 3
 PROOF_19_DIR := build/formal/mutant_19
 PROOF_19_BAD_DIR := build/formal/mutant_19_bad
-PROOF_19_RTL := rtl/fse_pkg.sv rtl/fse_level_sel_square.sv rtl/fse_level_sel_coord.sv \
-	rtl/fse_level_sel_issue.sv rtl/fse_level_sel.sv
+PROOF_19_RTL := $(PROOF_RTL)/fse_pkg.sv $(PROOF_RTL)/fse_level_sel_square.sv $(PROOF_RTL)/fse_level_sel_coord.sv \
+	$(PROOF_RTL)/fse_level_sel_issue.sv $(PROOF_RTL)/fse_level_sel.sv
 PROOF_19_FILES := tests/formal/mutant_19.sv tests/formal/mutant_19_pairs.py tests/formal/mutant_19.sby
 
 .PHONY: proof-19 proof-19-bad proof-19-run proof-19-bad-run
@@ -14,7 +14,7 @@ PROOF_19_FILES := tests/formal/mutant_19.sv tests/formal/mutant_19_pairs.py test
 define proof_19_prepare
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(PROOF_19_RTL) $(PROOF_19_FILES) $(1)/
-	cp rtl/fse_level_sel.sv $(1)/fse_level_sel_mutant.sv
+	cp $(PROOF_RTL)/fse_level_sel.sv $(1)/fse_level_sel_mutant.sv
 	patch -s $(1)/fse_level_sel_mutant.sv $(2)
 	cd $(1) && TMPDIR=/tmp yosys -q -y mutant_19_pairs.py > pairs.log 2>&1 || { tail -3 pairs.log; exit 1; }
 	tail -1 $(1)/pairs.log

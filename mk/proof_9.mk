@@ -14,10 +14,10 @@ PROOF_9_RUNS := miter:prove lanes:prove select:prove config:prove control:prove
 # $(1) is the folder and $(2) the patch that makes fse_packer_mutant.
 define proof_9_setup
 	rm -rf $(1) && mkdir -p $(1)/src
-	cp $(PROOF_9_RTL:%=rtl/%.sv) $(PROOF_9_MODELS) $(1)/src/
+	cp $(PROOF_9_RTL:%=$(PROOF_RTL)/%.sv) $(PROOF_9_MODELS) $(1)/src/
 	cp tests/formal/mutant_9_*.sv tests/formal/mutant_9_*.svh tests/formal/mutant_9_toggle.il $(1)/src/
 	cp tests/formal/mutant_9_*.sby $(1)/
-	cp rtl/fse_packer.sv $(1)/src/fse_packer_mutant.sv
+	cp $(PROOF_RTL)/fse_packer.sv $(1)/src/fse_packer_mutant.sv
 	patch -s -d $(1)/src -p1 < $(2)
 endef
 

@@ -3,7 +3,7 @@
 # copies under build/rev12, and the copy's design.json names the copied files.
 
 REV_DIR := build/rev12
-REV_PATCHES := eco/lane_full.patch
+REV_PATCHES := eco/lane_full.patch eco/bench_case.patch
 REV_DESIGN := $(REV_DIR)/design.json
 REV_RTL_FILES = $(patsubst rtl/%,$(REV_DIR)/rtl/%,$(RTL_FILES))
 REV_SYNTH_NETLIST := $(REV_DIR)/synth/fse_synth.v
