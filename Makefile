@@ -20,6 +20,7 @@ SIGNOFF_CONFIG ?= signoff/fse.toml
 DESIGN_FILE ?= design.json
 RELEASE_LAYOUT := layout
 RELEASE_CHECKS := route equivalence
+RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 else
 SIGNOFF_CONFIG ?= signoff/fse_eco.toml
 DESIGN_FILE ?= build/rev12/design.json
@@ -30,6 +31,7 @@ HANDOFF_DB = $(REVISION_DB)
 HANDOFF_GDS = $(REVISION_GDS)
 RELEASE_LAYOUT := layout revision rev-synth
 RELEASE_CHECKS := route revision-route rev-equivalence
+RELEASE_SYNTH := build/rev12/synth/fse_synth.v
 endif
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/fse_synth.v
@@ -127,7 +129,7 @@ check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl \
 	    --report $(FLOW_DIR)/place/floorplan_report.txt
 
-early: $(PLACE_DEF)
+early: $(PLACE_DEF) $(RELEASE_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 # ---------------------------------------------------------------------------

@@ -18,3 +18,22 @@ fse,setup_slack_ns,0.04919
 fse,synth_cells,93765
 fse,timed_endpoints,118191
 fse,wire_length_um,1.39924e+06
+fse_eco,bench_active_end_ns,15844
+fse_eco,bench_active_start_ns,4952
+fse_eco,bench_blank_end_ns,20844
+fse_eco,bench_blank_start_ns,16845
+fse_eco,bench_pixels_per_kcycle,1000
+fse_eco,bench_underflow_count,0
+fse_eco,cell_area_um2,19256.2
+fse_eco,core_area_um2,78331.2
+fse_eco,die_area_um2,79570.3
+fse_eco,excepted_endpoints,4154
+fse_eco,exceptions,11
+fse_eco,hold_slack_ns,0.006887
+fse_eco,max_delays_ns,0.74
+fse_eco,period_ns,0.74074
+fse_eco,power_mw,205.798
+fse_eco,setup_slack_ns,0.04919
+fse_eco,synth_cells,93981
+fse_eco,timed_endpoints,118191
+fse_eco,wire_length_um,1.39924e+06
