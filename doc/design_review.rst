@@ -176,9 +176,9 @@ Release 1.0 was run again from a clean checkout as a new user would run it, and 
    * - S2
      - high
      - The equivalence proof of the routed netlist ended inconclusive at three lanes, with 8,125 registers of the reference without partner.
-     - The cause is a read past the end of ``lane_full`` in the level selector, whose x no netlist could match in every value. The job lets an x take any value and follows the stages of a second synthesis run.
-     - ``make equivalence`` in CI
-     - passed (runs: signoff_three_lanes, Equivalence, fourth attempt)
+     - The cause is a read past the end of ``lane_full`` in the level selector, whose x no netlist could match in every value. At release 1.1 the job let an x take any value and followed the stages of a second synthesis run. Release 1.2 removes the cause: a lane code past the last lane reads as full at the gate (eco/lane_full.patch, carried into the layout by flow/revision.tcl), and the job holds every x strict.
+     - ``make rev-equivalence`` in CI, ``make rev-bad-lane``, sign-off of release 1.2
+     - closed: EQUIVALENT with every x strict on the revised layout (runs: release_1_2)
    * - S3
      - medium
      - Five mutants survived the bench (6, 9, 18, 19 and control mutant 104).

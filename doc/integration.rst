@@ -146,7 +146,7 @@ The views are meant to be used as follows. The LEF serves chip floorplanning and
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the block into build/handoff/ from the final routed database, and ``make handoff-check`` reads each of them back with the tool that would consume it. Every view is written from one copy of the database (``fse.odb``), so all of them describe the same layout.
+``make handoff`` writes the views of the block into build/handoff/ from the final routed database (for release 1.2 the revised one, build/flow/revision), and ``make handoff-check`` reads each of them back with the tool that would consume it. Every view is written from one copy of the database (``fse.odb``), so all of them describe the same layout.
 
 ======================== ==================================================================== ==============================================================
 file                     contains                                                             leaves out
@@ -197,3 +197,8 @@ shift  FF     4544.4       8.8          0
 ====== ====== ============ ============ ===============
 
 Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release 1.1 run the largest difference was 3.0 ps, on the earliest clock-to-output of the AXI4 outputs at SS, over 862 port arcs at each corner, and the input arcs agreed within 0.2 ps. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
+
+Release 1.2
+===========
+
+Release 1.2 adds one gate to the routed layout of release 1.1 (runs: release_1_2), and nothing changes for chip integration. The ports, pins and outline are those of release 1.1 (sign-off's ``frozen`` check: ports, pins, pin order and outline unchanged), and the clock tree is untouched. We compared the views of the release 1.1 run with those that ``make handoff`` wrote from the release 1.2 layout, file by file. The LEF and the four SDC files are identical. The two Liberty models differ only in the block's area (47,057.902 against 47,057.989 um2, the new cell's 0.087 um2) and in one clock-to-output table of ``pix_valid``, where six entries moved by 0.01 ps. ``make handoff-check`` passed on the release 1.2 views, with the same worst slacks as the table above and every model arc within 8 ps of the flat timing. The netlist, SPEF, DEF, GDS and database change by the one cell and its three rerouted nets, so chip LVS, flat timing and the chip's layout merge must take the release 1.2 files.

@@ -162,3 +162,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - signoff_three_lanes.rst
+   * - release 1.2 revision of the 1.1 layout, sign-off of signoff/fse_eco.toml with --record
+     - 946c4b1
+     - GDS
+     - 93,766 (93,981 in the patched synthesis)
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - release_1_2.rst
