@@ -191,21 +191,30 @@ handoff-all: $(RELEASE_LAYOUT)
 	$(MAKE) --no-print-directory handoff-check
 
 # Routed layout
-# route fails on every check of the routed database that signoff/pending does not list by its key.
-route: $(ROUTE_CHECKS)
-	@test -s $(ROUTE_CHECKS) || { echo "route: no checks in $(ROUTE_CHECKS)"; exit 1; }
+# A route check fails on every line of its checks file that signoff/pending does not list by its key.
+define route_verdict
+	@test -s $(2) || { echo "$(1): no checks in $(2)"; exit 1; }
 	@status=0; while read -r key count detail; do \
 	    [ "$$count" = 0 ] && continue; \
-	    if grep -qs "^$$key[[:space:]]" signoff/pending; then echo "route: pending $$key $$count $$detail"; \
-	    else echo "route: FAIL $$key $$count $$detail"; status=1; fi; \
-	done < $(ROUTE_CHECKS); exit $$status
+	    if grep -qs "^$$key[[:space:]]" signoff/pending; then echo "$(1): pending $$key $$count $$detail"; \
+	    else echo "$(1): FAIL $$key $$count $$detail"; status=1; fi; \
+	done < $(2); exit $$status
+endef
 
-$(FINAL_GDS): $(FINAL_DEF)
-	klayout -zz -r flow/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@ \
+route: $(ROUTE_CHECKS)
+	$(call route_verdict,route,$(ROUTE_CHECKS))
+
+# GDS of a DEF ($(1)) into $(2), with the log $(3)
+define gds_merge
+	klayout -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$(2) \
 	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)" \
 	    -rd cells="$(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)" \
-	    -rd empty='fakeram.*' > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
+	    -rd empty='fakeram.*' > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+endef
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call gds_merge,$(FINAL_DEF),$@,$(FLOW_DIR)/final/gds.log)
 
 # The README's picture of the final layout, reduced to 900 pixels and 256 colours
 readme-picture: $(FINAL_PICTURE)

@@ -48,16 +48,7 @@ revision: $(REVISION_GDS) $(REVISION_CHECKS)
 
 # Like route, on the checks of the revised database
 revision-route: $(REVISION_CHECKS)
-	@test -s $(REVISION_CHECKS) || { echo "revision-route: no checks in $(REVISION_CHECKS)"; exit 1; }
-	@status=0; while read -r key count detail; do \
-	    [ "$$count" = 0 ] && continue; \
-	    if grep -qs "^$$key[[:space:]]" signoff/pending; then echo "revision-route: pending $$key $$count $$detail"; \
-	    else echo "revision-route: FAIL $$key $$count $$detail"; status=1; fi; \
-	done < $(REVISION_CHECKS); exit $$status
+	$(call route_verdict,revision-route,$(REVISION_CHECKS))
 
 $(REVISION_GDS): $(REVISION_DEF)
-	klayout -zz -r flow/gds_merge.py -rd def=$(REVISION_DEF) -rd gds=$@ \
-	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)" \
-	    -rd cells="$(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)" \
-	    -rd empty='fakeram.*' > $(REVISION_DIR)/gds.log 2>&1 || { tail -5 $(REVISION_DIR)/gds.log; exit 1; }
+	$(call gds_merge,$(REVISION_DEF),$@,$(REVISION_DIR)/gds.log)
