@@ -7,7 +7,7 @@ These are the figures that chip integration takes with the views of ``make hando
 Release 1.2 against release 1.1
 ===============================
 
-Release 1.1 figures are from its release run (clean checkout of commit 5df7aee). Release 1.2 figures are from the runs of the release 1.2 record (runs: release_1_2).
+Release 1.1 figures are from its release run (clean checkout of commit 5df7aee), and release 1.2 figures from its own (``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit 13d3c93, runs: release_1_2).
 
 ================================================= ========================= =========================
 figure                                            release 1.1               release 1.2

@@ -173,3 +173,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - release_1_2.rst
+   * - release 1.2, make signoff --release from a clean checkout
+     - 13d3c93
+     - GDS and views
+     - 93,766 (93,981 in the patched synthesis)
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - release_1_2.rst

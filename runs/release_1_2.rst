@@ -113,6 +113,34 @@ Mutants
 
 Sign-off draws its mutants from the patched RTL. The same five survive as at release 1.1, with control mutant 104 now numbered 103 (``urgent`` inverted in bank 1's write grant), and the scores stay at 27 of 30 and 19 of 20. ``make mutant-proofs`` now takes the RTL of the release under judgement, and proofs 9, 18, 19 and 104 pass on the patched copy.
 
+Release run
+===========
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_JOBS=6`` ran on a clean checkout of commit 13d3c93 with build/ empty. It built the release 1.1 layout from synthesis to fill, applied the patches to the copy, synthesized it, ran the revision stage, and judged the revised layout with signoff/fse_eco.toml under the release bars. The later commits of release 1.2 change documents, and two make recipes that now share their commands with the release 1.1 stages (the route verdict and the GDS merge), but no input of a stage. The sign-off command passed every check, with ``record`` comparing all 21 figures against the release 1.2 rows of runs/signoff.csv and ``lock`` not applicable in a checkout outside the project's folder (it passed in the project's own folder)::
+
+    PASS  frozen       6 of 6 items passed, 367 s
+    PASS  slack        39 of 39 items passed, 828 s
+    PASS  ir           2 of 2 items passed, 2359 s
+    PASS  mutants      2 of 2 items passed, 3160 s
+    PASS  drc          3 of 3 items passed, 3192 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fse_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The items of its report.json give the goals at ``cells_added`` 1, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 3, every ``frozen`` item at 0 changes, the drop at 1.499% on VDD and 1.392% on VSS (10.5 and 9.74 mV, at a leaf clock buffer at (301.4, 172.5) um), setup slack +49.19 ps and hold slack +6.89 ps, lines and branches covered at 99.56% and 98.95%, and mutants caught at 90% and 95% (27 of 30, 19 of 20, with survivors 9, 18, 19 and 103). Its timing tables equal those of the release 1.1 run line for line (scripts/timing_summary.py on both).
+
+The project's own checks then passed on the revised layout, and the whole run took 6,696 s::
+
+    VT MIX PASS                                      (3.435% SLVT of 113,455 cells)
+    CLOCKS PASS
+    figure idle_pct 2.36 limit 15 pass (idle over full-load standard-cell power, 1.3571 / 57.4633 mW)
+    SCAN_SHIFT PASS 16 chains, 3476 cycles
+    RESET_X PASS
+    PASS bumps: signoff/fse_common.toml matches build/flow/place/fse_place.def (VDD 35, VSS 28 bumps)
+    handoff-check: PASS (models against flat timing within 8 ps)
+
+The clock report gives the same insertion, skew, crossing and core path figures as at release 1.1 in both modes at SS and FF. Only the slacks of the root gates' enables differ, by at most 0.033 ps. The core path between the always-on and gated trees with the least margin is again 59.1 ps at SS against 60 (``u_clock_ctrl.rst`` to ``u_fill.wr[112]``, hold), the worst crossing 51.7 ps (``u_fill.half_wr[112]`` to ``u_fill.wr[112]``, hold), and the full comparison is in the hand-off figures (doc/handoff.rst).
+
 What failed on the way
 ======================
 
