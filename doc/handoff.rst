@@ -2,7 +2,7 @@
 Hand-off figures
 ================
 
-These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views). They come from the layout of release 1.2, which is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure below was measured on both layouts, and none moved by as much as the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
+These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views). They come from the layout of release 1.2, which is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure below was measured on both layouts, and none moved by more than one unit of the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
 
 Release 1.2 against release 1.1
 ===============================
@@ -16,11 +16,11 @@ setup WNS, func SS / TT / FF (ps)                 49.2 / 201.1 / 233.7      49.2
 setup WNS, shift SS / TT / FF (ps)                4445.7 / 4509.0 / 4543.2  4445.7 / 4509.0 / 4543.2
 hold WNS, func SS / TT / FF (ps)                  22.5 / 13.4 / 8.2         22.5 / 13.4 / 8.2
 hold WNS, shift SS / TT / FF (ps)                 8.9 / 7.9 / 6.9           8.9 / 7.9 / 6.9
-insertion max, core whole / half / quarter, SS    341.2 / 319.5 / 325.1     341.2 / 319.5 / 325.1
+insertion, core whole / half / quarter, SS (ps)   341.2 / 319.5 / 325.1     341.2 / 319.5 / 325.1
 skew, core whole / half / quarter, SS (ps)        37.5 / 11.1 / 17.4        37.5 / 11.1 / 17.4
 worst path skew, core and half, SS (ps)           51.7                      51.7
 worst path skew, core and quarter, SS (ps)        44.8                      44.8
-worst path skew, always-on and gated core, SS     59.1                      59.1
+worst path skew, core trees, SS (ps)              59.1                      59.1
 full-load standard-cell power, TT (mW)            57.4632                   57.4633
 idle standard-cell power, TT (mW)                 1.3571                    1.3571
 idle over full load                               2.36%                     2.36%
