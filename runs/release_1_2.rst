@@ -11,7 +11,7 @@ The cone
 
 In the release 1.1 netlist the gate's lookup is two cells of the level selector. ``u_level_sel._4860_`` (OA211) ORs the inverted full flag of lane 1 (``u_level_sel._0346_``, the QN of ``g_lane[1].u_issue.full``) with the inverted low code bit (``_0338_``), so codes 1 and 3 both look at lane 1. ``u_level_sel._4861_`` (OA331) takes lanes 0 and 2 and ANDs in the first. The patched synthesis builds the same lookup from one AO33, one AND3 and two inverters on the same five register outputs (the two code bits and the three full flags), with code 3 blocked.
 
-The patched synthesis as a whole is no guide to the ECO. It has 94,001 cells against 93,785 (sign-off counts 93,981 against 93,765), and every unit moved by a few to 147 cells, because the gate's pass signal enables the whole selector pipeline and synthesis sized and buffered around it afresh. We therefore take only the difference of function: for code 3 the lookup must give 1 where release 1.1 gave lane 1's flag. On the release 1.1 netlist that is an AND of the inverted flag of lane 1 and the inverted high code bit (``_0339_``) in front of ``_4860_/A1``. Code 1 still sees lane 1, and code 3 now never passes.
+The patched synthesis as a whole is no guide to the ECO. It has 94,001 cells against 93,785 (sign-off counts 93,981 against 93,765), and every unit moved by a few to 147 cells. We did not trace each difference, but a change spread over every unit points to synthesis sizing and buffering afresh around the gate's pass signal, which enables the whole selector pipeline. We therefore take only the difference of function: for code 3 the lookup must give 1 where release 1.1 gave lane 1's flag. On the release 1.1 netlist that is an AND of the inverted flag of lane 1 and the inverted high code bit (``_0339_``) in front of ``_4860_/A1``. Code 1 still sees lane 1, and code 3 now never passes.
 
 A metal-only change cannot express this. The OA211 has no spare input, lane 1's flag drives only that OA211 and a hold buffer on the scan path, so no existing gate combines it with the code bit, and a tie cell on ``A1`` would block code 1 as well. The change therefore needs one new cell, and the goals were set from that before the run:
 
@@ -29,7 +29,7 @@ nets_rerouted   3      the two register outputs, which lose or gain a load, and 
 The layout change
 =================
 
-flow/revision.tcl finds the three registers by name, takes their QN nets, and looks among the loads of lane 1's flag for the OA211 input whose OR partner is the low code bit. It stops unless it finds exactly one. It then removes the fill and decap cells within 3 um and two rows of that OA211, locks every placed cell, adds ``revision_lane_full`` (AND2x2, LVT) and its output net ``revision_lane_full_out``, moves ``_4860_/A1`` onto that net, and legalizes the new cell alone. The wires of the three touched nets are destroyed and routed again incrementally, the gaps are refilled with the flow's fill list, and the database, DEF, netlist and GDS are written. The stage is called ``revision`` (build/flow/revision), apart from the flow's hold-repair stage ``eco``. It takes under two minutes at 8 threads::
+flow/revision.tcl finds the three registers by name, takes their QN nets, and looks among the loads of lane 1's flag for the OA211 input whose OR partner is the low code bit. It stops unless it finds exactly one. It then removes the fill and decap cells within 3 um and two rows of that OA211, locks every placed cell, adds ``revision_lane_full`` (AND2x2, LVT) and its output net ``revision_lane_full_out``, moves ``_4860_/A1`` onto that net, and legalizes the new cell alone. The wires of the three touched nets are destroyed and routed again incrementally, the gaps are refilled with the flow's fill list, and the database, DEF and netlist are written. make then merges the GDS from the DEF as for release 1.1. The stage is called ``revision`` (build/flow/revision), apart from the flow's hold-repair stage ``eco``. It takes under two minutes at 8 threads::
 
     REVISION gate input u_level_sel._4860_/A1 on u_level_sel._0346_, partner u_level_sel._0338_, high code bit u_level_sel._0339_
     REVISION removed 36 fill and decap cells around the gate
@@ -129,9 +129,9 @@ Release run
 
 The items of its report.json give the goals at ``cells_added`` 1, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 3, every ``frozen`` item at 0 changes, the drop at 1.499% on VDD and 1.392% on VSS (10.5 and 9.74 mV, at a leaf clock buffer at (301.4, 172.5) um), setup slack +49.19 ps and hold slack +6.89 ps, lines and branches covered at 99.56% and 98.95%, and mutants caught at 90% and 95% (27 of 30, 19 of 20, with survivors 9, 18, 19 and 103). Its timing tables equal those of the release 1.1 run line for line (scripts/timing_summary.py on both).
 
-The project's own checks then passed on the revised layout, and the whole run took 6,696 s::
+The project's own checks then passed on the revised layout (3.435% SLVT of 113,455 cells), and the whole run took 6,696 s::
 
-    VT MIX PASS                                      (3.435% SLVT of 113,455 cells)
+    VT MIX PASS
     CLOCKS PASS
     figure idle_pct 2.36 limit 15 pass (idle over full-load standard-cell power, 1.3571 / 57.4633 mW)
     SCAN_SHIFT PASS 16 chains, 3476 cycles
