@@ -14,7 +14,8 @@ mutant proofs 9, 18 and 19 added, 1dff2bc     1,450      alone, the proofs took 
 mutant proof 104 added, 7bfc1ec               1,443      alone, the proofs took 294 s (133 s for 104)
 release 1.2, clean clone of e8f7e2f           1,688      the release 1.2 run's sign-off shared the machine
 release 1.2, clean clone of d149622           1,453      the release run's last project checks shared the
-                                                         machine (README, Building and testing)
+                                                         machine
+release 1.2, clean clone of a2ff703           1,624      alone (README, Building and testing)
 ============================================= ========== ======================================================
 
 The stages of the check at 09eaf95, with the mutant proofs measured at 7bfc1ec:
