@@ -217,8 +217,9 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call gds_merge,$(FINAL_DEF),$@,$(FLOW_DIR)/final/gds.log)
 
 # The README's picture of the final layout, reduced to 900 pixels and 256 colours
-readme-picture: $(FINAL_PICTURE)
-	convert $(FINAL_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
+README_PICTURE = $(if $(filter 1.1,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE))
+readme-picture: $(README_PICTURE)
+	convert $(README_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
 
 $(FINAL_PICTURE): $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
