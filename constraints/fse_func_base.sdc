@@ -1,8 +1,9 @@
 # Clocks, budgets and exceptions shared by the func and flow modes (ps, fF)
+# The including file sets the grade's figures first (fse_clocks_GRADE.sdc).
 
 # clk_core
-create_clock -name clk_core -period 740.74 [get_ports clk_core]
-set_clock_uncertainty -setup 22.2 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_half and clk_quarter
@@ -11,9 +12,9 @@ create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5
     [get_pins -hierarchical *u_gate_half?u_icg/GCLK]
 create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 2 9} \
     [get_pins -hierarchical *u_gate_quarter?u_icg/GCLK]
-set_clock_uncertainty -setup 44.4 [get_clocks clk_half]
+set_clock_uncertainty -setup $half_setup [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
-set_clock_uncertainty -setup 88.9 [get_clocks clk_quarter]
+set_clock_uncertainty -setup $quarter_setup [get_clocks clk_quarter]
 set_clock_uncertainty -hold 8 [get_clocks clk_quarter]
 
 # clk_apb
@@ -23,7 +24,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_apb]
 
 # Uncertainty between clocks
 # A pair takes the uncertainty of its capture clock.
-foreach {capture setup} {clk_core 22.2 clk_half 44.4 clk_quarter 88.9 clk_apb 300} {
+foreach {capture setup} [list clk_core $core_setup clk_half $half_setup clk_quarter $quarter_setup clk_apb 300] {
     foreach launch {clk_core clk_half clk_quarter clk_apb} {
         if {$launch eq $capture} continue
         set_clock_uncertainty -setup $setup -from [get_clocks $launch] -to [get_clocks $capture]
@@ -96,15 +97,15 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_data_out
 # APB crossings
 set core_clocks [get_clocks {clk_core clk_half clk_quarter}]
 # APB is asynchronous to the core clocks, so each crossing is bounded to one core period without hold.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_apb] -to $core_clocks
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_apb] -to $core_clocks
 set_false_path -hold -from [get_clocks clk_apb] -to $core_clocks
 # Status returns to APB through the same handshake, so it gets the same bound.
-set_max_delay 740 -ignore_clock_latency -from $core_clocks -to [get_clocks clk_apb]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to [get_clocks clk_apb]
 set_false_path -hold -from $core_clocks -to [get_clocks clk_apb]
 
 # Asynchronous inputs
 set async_in [get_ports {disp_vsync rst_core_n rst_apb_n}]
 # Frame sync and resets enter through synchronizers, so they are bounded to one core period without hold.
 # The bound ends at registers: the reset bypass for scan reaches the ports only with scan_mode set.
-set_max_delay 740 -ignore_clock_latency -from $async_in -to [all_registers]
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_in -to [all_registers]
 set_false_path -hold -from $async_in
