@@ -13,7 +13,7 @@ source flow/corner_libs.tcl
 read_db $build/$stage/fse_$stage.odb
 
 set ::clock_tree_built 1
-read_sdc constraints/fse_$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 source $platform/setRC.tcl
 # Without -for_timing the extraction only checks the nets and the timer keeps no wires.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -exact

@@ -21,7 +21,7 @@ if {$eco_mode eq "func" && $eco_corner eq "both"} {
     read_db $build/eco/fse_eco.odb
 }
 set ::clock_tree_built 1
-read_sdc constraints/fse_$eco_mode.sdc
+read_sdc [dict get $mode_sdc $eco_mode]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use

@@ -18,7 +18,7 @@ read_spef $out/fse.spef
 set ::clock_tree_built 1
 
 if {$step eq "sdc"} {
-    read_sdc constraints/fse_$mode.sdc
+    read_sdc [dict get $mode_sdc $mode]
     write_sdc -digits 4 $work/fse_${mode}_$corner.sdc
 
     # Port budgets keep their -reference_pin, a register clock pin of the netlist, so that the timer

@@ -3,7 +3,19 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FSE_BUILD)
 set threads $::env(FSE_THREADS)
-set flow_sdc constraints/fse_flow.sdc
+
+# Speed grade: 1350 for releases 1.1 and 1.2, 1500 for the 1.5 GHz grade
+set grade 1350
+if {[info exists ::env(FSE_GRADE)]} { set grade $::env(FSE_GRADE) }
+if {$grade == 1350} {
+    set flow_sdc constraints/fse_flow.sdc
+    set mode_sdc {func constraints/fse_func.sdc shift constraints/fse_shift.sdc}
+} elseif {$grade == 1500} {
+    set flow_sdc constraints/fse_1500_flow.sdc
+    set mode_sdc {func constraints/fse_1500_func.sdc shift constraints/fse_shift.sdc}
+} else {
+    error "unknown speed grade $grade"
+}
 
 # Kit
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,6 +36,10 @@ lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
 set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHLx* ICGx*}
 
 # Floorplan
+# The 1.5 GHz grade keeps the die of the 1.35 GHz layout, so that its outline and pins stay;
+# the 1.35 GHz floorplan sizes the die from the synthesized area.
+set fixed_die {}
+if {$grade == 1500} { set fixed_die {345.492 230.31} }
 set utilization 0.62
 set aspect 1.5
 set growth 0.16

@@ -279,7 +279,11 @@ def main():
 
     failures = []
     lines = []
-    inputs = [SCRIPT, "flow/settings.tcl"] + [f"constraints/fse_{mode}.sdc" for mode in args.modes]
+    # The grade picks the functional constraints, as in flow/settings.tcl.
+    grade = os.environ.get("FSE_GRADE", "1350")
+    sdc = {"func": "constraints/fse_func.sdc" if grade == "1350" else f"constraints/fse_{grade}_func.sdc",
+           "shift": "constraints/fse_shift.sdc"}
+    inputs = [SCRIPT, "flow/settings.tcl"] + [sdc[mode] for mode in args.modes]
     if not args.reports:
         inputs.append(args.def_path)
     missing = [path for path in inputs if not os.path.isfile(path)]

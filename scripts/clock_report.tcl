@@ -30,7 +30,7 @@ read_def $def
 
 # Constraints of the mode
 if {!$ideal} { set ::clock_tree_built 1 }
-read_sdc constraints/fse_$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 if {!$ideal} { set_propagated_clock [all_clocks] }
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which would leave
 # every gated sink of the shift mode without an arrival. The test controls are left free here instead,

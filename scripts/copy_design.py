@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Point the design description of a patched copy at the copy's RTL and bench files."""
+"""Point the design description of a patched copy at the copy's RTL and bench files, and set a grade's core period."""
 import json
 import sys
 from pathlib import Path
@@ -20,4 +20,13 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+# A speed grade's core period, as the bench, power workload and netlist runs take it
+if len(sys.argv) > 2:
+    period = float(sys.argv[2])
+    core = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+    if len(core) != 1:
+        sys.exit("copy_design: no single clk_core entry")
+    core[0]["period_ns"] = period
+    core[0]["target_ns"] = period
 description.write_text(json.dumps(design, indent=2) + "\n")

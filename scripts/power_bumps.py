@@ -174,7 +174,7 @@ def number(value, scale):
     return text if "." in text else text + ".0"
 
 
-def block(def_path, scale, die, pattern):
+def block(def_path, config, scale, die, pattern):
     width = number(die[2] - die[0], scale)
     height = number(die[3] - die[1], scale)
     counts = []
@@ -183,7 +183,7 @@ def block(def_path, scale, die, pattern):
         rows = len({centre[1] for centre, _ in pattern[rail]})
         counts.append(f"{rail} {columns} x {rows}")
     lines = [BEGIN_MARKER,
-             f'{GENERATED} "python3 scripts/power_bumps.py --def {def_path}" (make bumps); do not edit',
+             f'{GENERATED} "python3 scripts/power_bumps.py --def {def_path} --config {config}" (make bumps); do not edit',
              f"# die {width} x {height} um, bumps {', '.join(counts)}"]
     for rail in RAILS:
         lines.append(f"sources.{rail} = [")
@@ -228,14 +228,14 @@ def split_config(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", default="signoff/fse_common.toml")
+    parser.add_argument("--config", default="signoff/fse_grade_1350.toml")
     parser.add_argument("--check", action="store_true", help="compare only, and fail when the block differs")
     args = parser.parse_args()
 
     before, committed, after = split_config(args.config)
     scale, die, straps = read_def(args.def_file)
     pattern = bumps(scale, die, straps)
-    generated = block(args.def_file, scale, die, pattern)
+    generated = block(args.def_file, args.config, scale, die, pattern)
     summary = ", ".join(f"{rail} {len(pattern[rail])}" for rail in RAILS)
 
     if args.check:

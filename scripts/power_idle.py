@@ -12,18 +12,16 @@ import shlex
 import shutil
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 IDLE_LIMIT_PCT = 15.0
 UNANNOTATED_LIMIT = 0.01
 WORKLOAD = "+test=workload"
-CORE_PERIOD_NS = 0.74074
 WINDOWS = {"full": ("active_start_ns", "active_end_ns"), "idle": ("blank_start_ns", "blank_end_ns")}
 WINDOW_NAMES = {"active_start_ns": "active frame, from the first to the last accepted quad",
                 "blank_start_ns": "vertical blanking with the root gates closed"}
 RING_NAMES = ["fovea", "middle", "periphery"]
-# Specification's power budget per macro (mW), not measured here
-MACRO_BUDGET_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 3.0}
 KIT_GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 KIT_FLAVOURS = ["LVT", "SLVT", "RVT"]
 POWER_GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
@@ -185,11 +183,11 @@ def describe_workload(log, bench, plusargs, sim_binary):
     return lines, workload
 
 
-def macro_counts(netlist):
+def macro_counts(netlist, macros):
     """Instances of each budgeted macro in the netlist."""
     with open(netlist) as handle:
         text = handle.read()
-    return {macro: len(re.findall(rf"^\s*{macro}\s", text, re.M)) for macro in MACRO_BUDGET_MW}
+    return {macro: len(re.findall(rf"^\s*{macro}\s", text, re.M)) for macro in macros}
 
 
 def is_routed(def_path):
@@ -293,7 +291,9 @@ def main():
                         help="take the built simulation from an earlier run's folder, with its runs where present")
     parser.add_argument("--swap-windows", action="store_true",
                         help="measure the active window as idle and the reverse, which must fail")
-    parser.add_argument("--design", default="design.json", help="design description that names the bench")
+    parser.add_argument("--design", default="design.json", help="design description that names the bench and the core period")
+    parser.add_argument("--limits", default="signoff/fse.limits.toml", help="limits that give the macro power budgets")
+    parser.add_argument("--sdc", default="constraints/fse_func.sdc", help="functional constraints of the grade")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
@@ -313,9 +313,15 @@ def measure(args):
     with open(args.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
+    core_period_ns = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"][0]
+    if not os.path.isfile(args.limits):
+        raise Failure(f"missing input: {args.limits}")
+    with open(args.limits, "rb") as handle:
+        # Specification's power budget per macro (mW), not measured here
+        macro_budget_mw = tomllib.load(handle)["power"]["macro_mw"]
     models = sorted(os.path.join("sim/models", name) for name in os.listdir("sim/models") if name.endswith(".v"))
     case = os.path.join("tests", "cases", WORKLOAD.split("=", 1)[1] + ".cfg")
-    inputs = [args.def_path, "scripts/power_idle.tcl", "constraints/fse_func.sdc", case, "model/fse_model.py",
+    inputs = [args.def_path, "scripts/power_idle.tcl", args.sdc, case, "model/fse_model.py",
               "model/make_cases.py"] + bench["files"] + models
     if args.parasitics.endswith(".spef"):
         inputs.append(args.parasitics)
@@ -337,7 +343,7 @@ def measure(args):
             raise Failure(f"missing input: {layout}")
     else:
         shutil.copyfile(args.def_path, layout)
-    env = dict(os.environ, POWER_DEF=layout, POWER_OUT=out, FSE_THREADS=str(args.threads))
+    env = dict(os.environ, POWER_DEF=layout, POWER_OUT=out, POWER_SDC=args.sdc, FSE_THREADS=str(args.threads))
 
     # Netlist and cell models
     sim_binary = os.path.join(sim_dir, "obj", "power_sim")
@@ -368,7 +374,7 @@ def measure(args):
         run(command, os.path.join(out, "build.log"), args.timeout)
 
     # Workload on the netlist
-    plusargs = [WORKLOAD, f"+period_ns={CORE_PERIOD_NS}", "+verilator+rand+reset+0"]
+    plusargs = [WORKLOAD, f"+period_ns={core_period_ns}", "+verilator+rand+reset+0"]
     log_path = os.path.join(sim_dir, "workload.log")
     if not (args.reuse and os.path.exists(log_path)):
         run([sim_binary] + plusargs, log_path, args.timeout)
@@ -433,7 +439,7 @@ def measure(args):
         cell_mw[window] = 1e3 * sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock"))
         macro_mw[window] = 1e3 * rows["Macro"][3]
         print(f"power {window} window: {names[window]}, {start:.0f} to {end:.0f} ns "
-              f"({(end - start) / CORE_PERIOD_NS:.0f} core cycles), {measured[window]['annotated_pins']} pins "
+              f"({(end - start) / core_period_ns:.0f} core cycles), {measured[window]['annotated_pins']} pins "
               f"annotated, {measured[window]['unannotated_pins']} not, {measured[window]['unknown_nets']} simulated "
               f"pins and nets not in the layout")
         print(f"figure {window}_cell_mw {cell_mw[window]:.4f} (sequential {1e3 * rows['Sequential'][3]:.4f}, "
@@ -441,10 +447,10 @@ def measure(args):
               f"leakage {1e3 * sum(rows[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.4f})")
 
     # Macros by budget
-    counts = macro_counts(os.path.join(sim_dir, "fse_netlist.v"))
-    budget_mw = {macro: count * MACRO_BUDGET_MW[macro] for macro, count in counts.items()}
+    counts = macro_counts(os.path.join(sim_dir, "fse_netlist.v"), macro_budget_mw)
+    budget_mw = {macro: count * macro_budget_mw[macro] for macro, count in counts.items()}
     for macro, count in counts.items():
-        print(f"power macro budget {macro}: {count} at {MACRO_BUDGET_MW[macro]:.1f} mW, {budget_mw[macro]:.1f} mW, "
+        print(f"power macro budget {macro}: {count} at {macro_budget_mw[macro]:.2f} mW, {budget_mw[macro]:.1f} mW, "
               "for information, not measured")
     print(f"power macro budget in all {sum(budget_mw.values()):.1f} mW, for information; the macros' typical "
           f"Liberty gives {macro_mw['full']:.4f} mW in the full window and {macro_mw['idle']:.4f} mW idle, and "

@@ -35,7 +35,7 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_def $def
 
 set ::clock_tree_built 1
-read_sdc constraints/fse_func.sdc
+read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
