@@ -1,4 +1,4 @@
-include = ["signoff/fse.limits.toml", "signoff/fse_common.toml"]
+include = ["signoff/fse.limits.toml", "signoff/fse_common.toml", "signoff/fse_grade_1350.toml"]
 design = "design.json"
 patience = 3
 

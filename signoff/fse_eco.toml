@@ -1,5 +1,5 @@
 # Release 1.2: the release 1.1 layout with the functional ECO of eco/ (flow/revision.tcl)
-include = ["signoff/fse.limits.toml", "signoff/fse_common.toml"]
+include = ["signoff/fse.limits.toml", "signoff/fse_common.toml", "signoff/fse_grade_1350.toml"]
 design = "build/rev12/design.json"
 patience = 3
 
