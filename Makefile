@@ -9,18 +9,54 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 NUM_LANES ?= 3
-FLOW_DIR := build/flow
-STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Release to build and judge: 1.2 (the revised layout, the default) or 1.1 (the frozen layout)
+# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds release 2.0 in a folder
+# of its own, from the release 1.2 RTL with a 1.5 GHz core clock
+GRADE ?= 1350
+ifeq ($(GRADE),1350)
+GRADE_DIR := build
+FUNC_SDC := constraints/fse_func.sdc
+FLOW_SDC := constraints/fse_flow.sdc
+CLOCKS_SDC := constraints/fse_clocks_1350.sdc
+GRADE_SETTINGS := signoff/fse_grade_1350.toml
+LIMITS := signoff/fse.limits.toml
 RELEASE ?= 1.2
+else ifeq ($(GRADE),1500)
+GRADE_DIR := build/g1500
+FUNC_SDC := constraints/fse_1500_func.sdc
+FLOW_SDC := constraints/fse_1500_flow.sdc
+CLOCKS_SDC := constraints/fse_clocks_1500.sdc
+GRADE_SETTINGS := signoff/fse_grade_1500.toml
+LIMITS := signoff/fse_1500.limits.toml
+GRADE_PERIOD_NS := 0.66667
+RELEASE ?= 2.0
+else
+$(error GRADE is 1350 or 1500)
+endif
+FLOW_DIR := $(GRADE_DIR)/flow
+STAMPS := $(FLOW_DIR)/stamps
+SYNTH_RTL_FILES = $(RTL_FILES)
+
+# Release to build and judge: at 1.35 GHz 1.2 (the revised layout, the default) or 1.1 (the frozen
+# layout); at 1.5 GHz 2.0
+ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0,$(GRADE):$(RELEASE)),)
+$(error release $(RELEASE) is not built at grade $(GRADE))
+endif
 ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG ?= signoff/fse.toml
 DESIGN_FILE ?= design.json
 RELEASE_LAYOUT := layout
 RELEASE_CHECKS := route equivalence
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
+else ifeq ($(RELEASE),2.0)
+SIGNOFF_CONFIG ?= signoff/fse_1500.toml
+DESIGN_FILE ?= $(REV_DESIGN)
+SYNTH_RTL_FILES = $(REV_RTL_FILES)
+RELEASE_LAYOUT := layout start-layout
+RELEASE_CHECKS := route rev-equivalence
+RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
+REV_HINT_NETLIST = $(SYNTH_NETLIST)
 else
 SIGNOFF_CONFIG ?= signoff/fse_eco.toml
 DESIGN_FILE ?= build/rev12/design.json
@@ -49,20 +85,21 @@ FINAL_GDS := $(FLOW_DIR)/final/fse_final.gds
 FINAL_PICTURE := $(FLOW_DIR)/final/fse_final_small.png
 
 LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl
-SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py constraints/fse_func.sdc constraints/fse_func_base.sdc $(RTL_FILES)
-FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py $(FUNC_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc $(SYNTH_RTL_FILES)
+FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
 PDN_INPUTS := $(LAYOUT_COMMON) flow/pdn.tcl
 SCAN_INPUTS := $(LAYOUT_COMMON) flow/scan_swap.tcl
-PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
-ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/timing_report.tcl constraints/fse_flow.sdc constraints/fse_func_base.sdc
+PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
+ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/timing_report.tcl $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
 CTS_INPUTS := $(ROUTED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(ROUTED_COMMON) flow/route.tcl
 ECO_INPUTS := $(ROUTED_COMMON) flow/eco.tcl flow/route_checks.tcl flow/corner_timing.tcl flow/corner_libs.tcl \
-    constraints/fse_func.sdc constraints/fse_shift.sdc
+    $(FUNC_SDC) constraints/fse_shift.sdc
 FINAL_INPUTS := $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py flow/final_picture.tcl
 
 export FSE_BUILD := $(FLOW_DIR)
 export FSE_THREADS := $(THREADS)
+export FSE_GRADE := $(GRADE)
 
 .PHONY: flow synth floorplan pdn scan place picture units check-floorplan early cts route final layout FORCE
 
@@ -150,13 +187,13 @@ cases-check:
 	diff -r tests/cases build/cases
 
 bench: $(DESIGN_FILE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-bench
 
 mutants: $(DESIGN_FILE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-mutants
 
 reset-x: $(DESIGN_FILE)
-	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir build/reset_x --design $(DESIGN_FILE)
+	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir $(GRADE_DIR)/reset_x --design $(DESIGN_FILE)
 
 # Scan shift through every chain of the last layout netlist, and once through a broken copy
 SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
@@ -170,7 +207,19 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(SCAN_SHIFT) --break-chain 5
 
 # What every landing runs
-ci: model-test cases-check mutants mutant-proofs reset-x flow bumps-check early $(RELEASE_CHECKS) scan-shift
+# The two grades' flows run side by side, each at THREADS, with the output of each kept together.
+ci: model-test cases-check mutants mutant-proofs
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-grade-1350 ci-grade-1500
+
+.PHONY: ci-grade-1350 ci-grade-1500 ci-flow start-layout
+ci-grade-1350 ci-grade-1500:
+	$(MAKE) --no-print-directory -j1 GRADE=$(subst ci-grade-,,$@) ci-flow
+
+ci-flow: $(if $(GRADE_PERIOD_NS),bench) reset-x flow bumps-check early $(RELEASE_CHECKS) scan-shift
+
+# The grade's frozen check starts from the 1.35 GHz layout.
+start-layout:
+	$(MAKE) --no-print-directory GRADE=1350 build/flow/final/fse_final.def
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with

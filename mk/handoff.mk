@@ -2,7 +2,7 @@
 
 HANDOFF_DB ?= $(FLOW_DIR)/final/fse_final.odb
 HANDOFF_GDS ?= $(FINAL_GDS)
-HANDOFF_OUT ?= build/handoff
+HANDOFF_OUT ?= $(GRADE_DIR)/handoff
 HANDOFF_CHECK_DIR = $(HANDOFF_OUT)/check
 HANDOFF_THREADS ?= 2
 HANDOFF_MODES := func shift

@@ -1,8 +1,8 @@
 # Supply bumps of the IR-drop analysis, generated from the placed power grid
 
 BUMPS_DEF ?= $(PLACE_DEF)
-BUMPS_DIR ?= build/bumps
-BUMPS_CONFIG ?= signoff/fse_common.toml
+BUMPS_DIR ?= $(GRADE_DIR)/bumps
+BUMPS_CONFIG ?= $(GRADE_SETTINGS)
 POWER_BUMPS = python3 scripts/power_bumps.py --config $(BUMPS_CONFIG)
 
 .PHONY: bumps bumps-check bumps-check-selftest

@@ -1,8 +1,9 @@
 # Release 1.2: the patched copy of the RTL and its synthesis
 # rtl/, tb/ and design.json stay as release 1.1 froze them. The patches in eco/ are applied to
-# copies under build/rev12, and the copy's design.json names the copied files.
+# copies under build/rev12, and the copy's design.json names the copied files. The 1.5 GHz grade
+# has a copy of its own, whose design.json also gives the grade's core period.
 
-REV_DIR := build/rev12
+REV_DIR := $(if $(GRADE_PERIOD_NS),$(GRADE_DIR)/design,build/rev12)
 REV_PATCHES := eco/lane_full.patch eco/bench_case.patch
 REV_DESIGN := $(REV_DIR)/design.json
 REV_RTL_FILES = $(patsubst rtl/%,$(REV_DIR)/rtl/%,$(RTL_FILES))
@@ -15,7 +16,7 @@ rev-copy: $(REV_DESIGN)
 rev-synth: $(REV_SYNTH_NETLIST)
 
 $(STAMPS)/rev_copy.sum: FORCE
-	$(call stamp,rev_copy,,$(REV_SOURCES) scripts/copy_design.py)
+	$(call stamp,rev_copy,$(GRADE_PERIOD_NS),$(REV_SOURCES) scripts/copy_design.py)
 $(STAMPS)/rev_synth.sum: $(STAMPS)/rev_copy.sum FORCE
 	$(call stamp,rev_synth,lanes=$(NUM_LANES),$(STAMPS)/rev_copy.sum $(SYNTH_INPUTS))
 
@@ -23,7 +24,7 @@ $(REV_DESIGN): $(STAMPS)/rev_copy.sum
 	rm -rf $(REV_DIR)/rtl $(REV_DIR)/tb $@ && mkdir -p $(REV_DIR)
 	cp -r rtl tb design.json $(REV_DIR)/
 	for patch in $(REV_PATCHES); do patch -s -p1 -d $(REV_DIR) < $$patch || exit 1; done
-	python3 scripts/copy_design.py $(REV_DIR)
+	python3 scripts/copy_design.py $(REV_DIR) $(GRADE_PERIOD_NS)
 
 # Revision of the release 1.1 routed database
 # It reruns when the patches or the start database change.

@@ -22,7 +22,7 @@ endef
 
 # Configuration $(1) on design $(2)
 define bench_config
-	printf '%s\n' 'include = ["signoff/fse.limits.toml", "signoff/fse_common.toml"]' 'design = "$(2)"' \
+	printf '%s\n' 'include = ["signoff/fse.limits.toml", "signoff/fse_common.toml", "signoff/fse_grade_1350.toml"]' 'design = "$(2)"' \
 	    > $(REV_TESTS)/$(1).toml
 endef
 

@@ -1,7 +1,7 @@
 # Targets that sign-off does not measure: clocks by domain and crossing, idle power and Vt mix
 
-OWN_DEF ?= build/flow/final/fse_final.def
-OWN_DIR ?= build/own
+OWN_DEF ?= $(FLOW_DIR)/final/fse_final.def
+OWN_DIR ?= $(GRADE_DIR)/own
 OWN_THREADS ?= 4
 # Sessions of the clock report that run side by side, each with OWN_THREADS / OWN_JOBS threads
 OWN_JOBS ?= 2
@@ -17,7 +17,8 @@ own-clocks:
 	    --jobs $(OWN_JOBS) --threads $$(( $(OWN_THREADS) / $(OWN_JOBS) ))
 
 own-power:
-	python3 scripts/power_idle.py --def $(OWN_DEF) --out $(OWN_DIR)/power --threads $(OWN_THREADS)
+	python3 scripts/power_idle.py --def $(OWN_DEF) --out $(OWN_DIR)/power --threads $(OWN_THREADS) \
+	    --design $(DESIGN_FILE) --limits $(LIMITS) --sdc $(FUNC_SDC)
 
 own-vt:
 	python3 scripts/vt_mix.py $(OWN_DEF) --report $(OWN_DIR)/vt_mix.json
@@ -50,4 +51,4 @@ own-check-selftest:
 	@sed 's/^\(crossing core_always_on core_gated max .*worst_skew_ps\) [-0-9.]*/\1 -75.0/' $(OWN_DIR)/clocks/ss_func.txt > $(SELFTEST)/clocks/ss_func.txt
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_core_path_over,"path_skew core_always_on->core_gated setup")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")
-	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_POWER_RUN) --swap-windows --threads $(OWN_THREADS),power_swapped,"idle power over the limit")
+	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_POWER_RUN) --swap-windows --threads $(OWN_THREADS) --design $(DESIGN_FILE) --limits $(LIMITS) --sdc $(FUNC_SDC),power_swapped,"idle power over the limit")
