@@ -1,7 +1,8 @@
 # Equivalence of the release 1.2 layout netlist with the patched RTL
 
-REV_EQCHECK_DIR = $(realpath build)/eqcheck-rev12
-# Include after tools.mk. RELEASE=1.2 writes this netlist from the revised database.
+REV_EQCHECK_DIR = $(realpath build)$(patsubst build%,%,$(GRADE_DIR))/eqcheck-rev12
+# Include after tools.mk. RELEASE=1.2 writes this netlist from the revised database, and GRADE=1500
+# from the grade's final database, with the grade's synthesis for the hints.
 REV_EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
 
 # The hints are the stages of the patched synthesis, although the layout netlist is the release
@@ -20,7 +21,7 @@ rev-equivalence: $(REV_EQCHECK_NETLIST) $(REV_DESIGN) $(REV_HINT_NETLIST)
 	$(SYNTH_TOOL) ref --top fse_top -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --findings $(REV_EQCHECK_DIR)/in/findings.txt -o $(REV_EQCHECK_DIR)/in/ref.v \
 	    $(REV_RTL_FILES) > $(REV_EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(REV_EQCHECK_DIR)/ref.log; exit 1; }
-	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(REV_EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) constraints/fse_func.sdc \
+	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(REV_EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) $(FUNC_SDC) \
 	    $(REV_HINT_RTL_FILES) > $(REV_EQCHECK_DIR)/stages.log 2>&1 || { tail -5 $(REV_EQCHECK_DIR)/stages.log; exit 1; }
 	@cmp -s $(REV_EQCHECK_DIR)/in/synth/fse_synth.v $(REV_HINT_NETLIST) \
 	    || { echo "eqcheck: the synthesis for the hints differs from $(REV_HINT_NETLIST)"; exit 1; }

@@ -4,10 +4,10 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
 # Synthesis
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(filter $(REV_DESIGN),$(DESIGN_FILE))
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) constraints/fse_func.sdc $(RTL_FILES) \
+	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(SYNTH_RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
 
@@ -15,7 +15,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 synth-lanes-%:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/synth_lanes$*
-	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_DIR)/synth_lanes$* $* $(THREADS) constraints/fse_func.sdc $(RTL_FILES) \
+	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_DIR)/synth_lanes$* $* $(THREADS) $(FUNC_SDC) $(SYNTH_RTL_FILES) \
 	    > $(FLOW_DIR)/synth_lanes$*/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth_lanes$*/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $(FLOW_DIR)/synth_lanes$*/fse_synth.v $(FLOW_DIR)/synth_lanes$*/cells_by_unit.txt
 
@@ -46,7 +46,7 @@ RESET_X_SIM ?= poppy sim -f {files} --top {top}
 # The scan shift and the equivalence check read it. Taps and fill have no function and stay out.
 LAST_DB ?= $(FLOW_DIR)/final/fse_final.odb
 LAST_DB_TARGET ?= $(FINAL_DEF)
-SCAN_CHECK_DIR := build/scan-check
+SCAN_CHECK_DIR := $(GRADE_DIR)/scan-check
 LAYOUT_NETLIST := $(SCAN_CHECK_DIR)/fse_layout.v
 
 $(LAYOUT_NETLIST): $(LAST_DB_TARGET)
@@ -77,7 +77,7 @@ SCAN_SHIFT_SIM ?= poppy sim -f {files} --top {top}
 # so it runs in the real folder with its inputs one folder below. scan_out is taken off both sides
 # and scan_en is held low, so the chains are compared in functional mode only.
 EQCHECK_TOOL ?= eqcheck
-EQCHECK_DIR = $(realpath build)/eqcheck
+EQCHECK_DIR = $(realpath build)$(patsubst build%,%,$(GRADE_DIR))/eqcheck
 EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
 # A miss that signoff/pending lists under equivalence_layout lets the target end without error.
 EQCHECK_PENDING ?= yes
@@ -93,7 +93,7 @@ equivalence: $(EQCHECK_NETLIST)
 	$(SYNTH_TOOL) ref --top fse_top -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(EQCHECK_DIR)/ref.log; exit 1; }
-	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) constraints/fse_func.sdc \
+	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) $(FUNC_SDC) \
 	    $(RTL_FILES) > $(EQCHECK_DIR)/stages.log 2>&1 || { tail -5 $(EQCHECK_DIR)/stages.log; exit 1; }
 	@cmp -s $(EQCHECK_DIR)/in/synth/fse_synth.v $(SYNTH_NETLIST) \
 	    || { echo "eqcheck: the synthesis for the hints differs from $(SYNTH_NETLIST)"; exit 1; }
@@ -150,7 +150,7 @@ $(FINAL_DEF): $(STAMPS)/final.sum $(ROUTE_CHECKS)
 # Synthesis of the release 1.2 copy, with the same script
 $(REV_SYNTH_NETLIST): $(STAMPS)/rev_synth.sum $(REV_DESIGN)
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) constraints/fse_func.sdc $(REV_RTL_FILES) \
+	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(REV_RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
 
