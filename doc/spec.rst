@@ -4,7 +4,7 @@ Starthroat-FSE block specification
 
 Starthroat-FSE is the foveated scanout engine of one eye of the headset display processor. The GPU renders three nested density rings into DRAM: a full-density fovea, a half-density middle ring and a quarter-density periphery, each with its next-coarser mip level. The engine reads those six images over an AXI4 read port, filters every output pixel from the ring that covers it, and streams the 3680 x 3680 panel at 90 Hz as quads of four RGB10 pixels to the display compressor.
 
-The design is one flat level named ``fse`` with top module ``fse_top``, built in ASAP7 for a 1.35 GHz core clock. Ports and registers are specified in the interface specification (doc/interface.rst). This document gives the function, the arithmetic that the reference model follows bit for bit, the micro-architecture, the clocks and resets, and the floorplan.
+The design is one flat level named ``fse`` with top module ``fse_top``, built in ASAP7 for a 1.35 GHz core clock, with a 1.5 GHz speed grade (section Speed grades). Ports and registers are specified in the interface specification (doc/interface.rst). This document gives the function, the arithmetic that the reference model follows bit for bit, the micro-architecture, the clocks and resets, and the floorplan.
 
 .. contents::
    :local:
@@ -240,6 +240,25 @@ Clock tree and power
 The clock enters on the west edge at the height of the centre band. A shared trunk takes it to the die centre, where the three root gates stand side by side, and each gate drives its own tree, balanced to one insertion target. Targets: core insertion at most 380 ps, half and quarter at most 450 ps, skew at most 60 ps within each domain and between launch and capture flops of every core-half and core-quarter path. The 5% derate on the unshared parts of the trees costs about 30 ps on each crossing, which is why each crossing is captured by one register each way. The SRAM clock pins hang on the register tree.
 
 Signals route on M1 to M7, and the power grid may use M8 and M9, crossing the macros' M4 supply stripes with straps. Static IR drop must stay within 2% per rail with 4.0 mW per ring bank and 3.0 mW per output macro. Cells are LVT by default and SLVT on critical paths only, at most 28% of cells. Standard-cell power in vertical blanking must be at most 15% of full-load power, both measured on the routed netlist with the workload's activity.
+
+Speed grades
+============
+
+The block has two speed grades built from the same RTL, function and testbench. Release 1.2 runs ``clk_core`` at 1.35 GHz for a 3680 x 3680 panel at 90 Hz. Release 2.0 runs it at 1.5 GHz for the same panel at 100 Hz. Half and quarter scale with core, because the fabric and the display neighbour divide the same faster PLL output.
+
+At one pixel per core cycle a frame of 13.54 Mpixel takes 13.54 M core cycles, and a frame period is 15.0 M core cycles at both grades (1.35 GHz / 90 Hz and 1.5 GHz / 100 Hz). The frame therefore takes 90.3% of the frame time at either grade, and the clocks are stopped for the rest: 1.08 ms of 11.11 ms at 90 Hz, 0.97 ms of 10 ms at 100 Hz. Every budget counted in core cycles (fill bandwidth, the 5-cycle return, the output buffer) is the same at both grades.
+
+=============== ============ ============ ================
+clock           1.35 GHz     1.5 GHz      setup uncertainty
+=============== ============ ============ ================
+``clk_core``    740.74 ps    666.67 ps    3% of the period
+``clk_half``    1,481.48 ps  1,333.33 ps  3% of the period
+``clk_quarter`` 2,962.96 ps  2,666.67 ps  3% of the period
+=============== ============ ============ ================
+
+The setup uncertainties are therefore 22.2, 44.4 and 88.9 ps at 1.35 GHz and 20.0, 40.0 and 80.0 ps at 1.5 GHz. Hold uncertainty stays 8 ps. Crossings and asynchronous inputs are bounded to one core period, 740 ps and 666 ps. The port budgets stay in absolute terms, since the neighbours keep theirs: the AXI4 port leaves 743 ps of a ``clk_half`` period inside the block at 1.5 GHz (891 ps at 1.35 GHz), and ``div_sync`` leaves 367 ps of a core period (441 ps).
+
+The 1.5 GHz grade keeps the die, core and pin positions of release 1.2, so that it drops into the chip floorplan with the same LEF abstract. Its floorplan takes that die instead of sizing one from the synthesized area, and fails before placement if the expected routed cell area (the floorplan's estimate with 16% growth) exceeds 62% of the core less the macros, which is 20,172 um2. The SRAMs are accessed more often per second, so their power budgets for IR drop scale with the clock: 4.45 mW per ring bank and 3.34 mW per output macro (4.0 and 3.0 mW times 1.5 / 1.35). At 1.5 GHz the prefetch at frame start takes 2.97 us, so the start latency is at most 3.2 us plus twice the DRAM read latency.
 
 Scan
 ====
