@@ -186,8 +186,8 @@ dict for {domain net} $root_nets {
 }
 set target [middle_arrival [dict get $sinks core]]
 # After routing, the always-on tree arrived 12 ps (FF) to 14 ps (SS) later against the gated tree
-# than this estimate showed, so its target is set earlier by 10 ps.
-set routed_offset {always_on 10.0 half 0.0 quarter 0.0}
+# than this estimate showed, so at 1.35 GHz its target is set earlier by 10 ps (always_on_offset).
+set routed_offset [list always_on $always_on_offset half 0.0 quarter 0.0]
 set delays {}
 foreach domain {always_on half quarter} {
     if {$domain eq "always_on"} {

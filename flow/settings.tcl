@@ -69,3 +69,10 @@ set tie_group 16
 # Placement
 set place_density 0.60
 set setup_margin 0
+
+# Clock tree
+# The always-on root delay aims this much earlier than the gated core tree's middle arrival, for the
+# shift that routing gives against the placement estimate. At 1.5 GHz the routed always-on tree came
+# 23 ps early with the 1.35 GHz offset, which put 63.5 ps of hold skew on always-on to gated paths.
+set always_on_offset 10.0
+if {$grade == 1500} { set always_on_offset 0.0 }
