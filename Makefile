@@ -153,6 +153,7 @@ include mk/signoff_own.mk
 include mk/power_bumps.mk
 include mk/handoff.mk
 include mk/mutant_proofs.mk
+include mk/speed_grade.mk
 
 $(PICTURE): $(STAMPS)/picture.sum $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
