@@ -21,6 +21,7 @@ FLOW_SDC := constraints/fse_flow.sdc
 CLOCKS_SDC := constraints/fse_clocks_1350.sdc
 GRADE_SETTINGS := signoff/fse_grade_1350.toml
 LIMITS := signoff/fse.limits.toml
+PIN_TABLE :=
 RELEASE ?= 1.2
 else ifeq ($(GRADE),1500)
 GRADE_DIR := build/g1500
@@ -29,6 +30,7 @@ FLOW_SDC := constraints/fse_1500_flow.sdc
 CLOCKS_SDC := constraints/fse_clocks_1500.sdc
 GRADE_SETTINGS := signoff/fse_grade_1500.toml
 LIMITS := signoff/fse_1500.limits.toml
+PIN_TABLE := flow/pins_release_1_2.txt
 GRADE_PERIOD_NS := 0.66667
 RELEASE ?= 2.0
 else
@@ -86,7 +88,7 @@ FINAL_PICTURE := $(FLOW_DIR)/final/fse_final_small.png
 
 LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl
 SYNTH_INPUTS = tools/synth.tcl scripts/cell_counts.py $(FUNC_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc $(SYNTH_RTL_FILES)
-FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
+FLOORPLAN_INPUTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PIN_TABLE) $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
 PDN_INPUTS := $(LAYOUT_COMMON) flow/pdn.tcl
 SCAN_INPUTS := $(LAYOUT_COMMON) flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_SDC) $(CLOCKS_SDC) constraints/fse_func_base.sdc
@@ -216,7 +218,8 @@ ci: model-test cases-check mutants mutant-proofs
 ci-grade-1350 ci-grade-1500:
 	$(MAKE) --no-print-directory -j1 GRADE=$(subst ci-grade-,,$@) ci-flow
 
-ci-flow: $(if $(GRADE_PERIOD_NS),bench) reset-x flow bumps-check early $(RELEASE_CHECKS) scan-shift
+ci-flow: $(if $(GRADE_PERIOD_NS),bench) reset-x flow bumps-check $(if $(GRADE_PERIOD_NS),,pin-table-check) early \
+    $(RELEASE_CHECKS) scan-shift
 
 # The grade's frozen check starts from the 1.35 GHz layout.
 start-layout:

@@ -36,10 +36,14 @@ lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
 set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHLx* ICGx*}
 
 # Floorplan
-# The 1.5 GHz grade keeps the die of the 1.35 GHz layout, so that its outline and pins stay;
-# the 1.35 GHz floorplan sizes the die from the synthesized area.
+# The 1.5 GHz grade keeps the die and the pins of release 1.2, so that its abstract stays the same;
+# the 1.35 GHz floorplan sizes the die from the synthesized area and places pins by interface.
 set fixed_die {}
-if {$grade == 1500} { set fixed_die {345.492 230.31} }
+set pin_table {}
+if {$grade == 1500} {
+    set fixed_die {345.492 230.31}
+    set pin_table flow/pins_release_1_2.txt
+}
 set utilization 0.62
 set aspect 1.5
 set growth 0.16

@@ -32,3 +32,16 @@ slack-histogram:
 	    $(LAYOUT_RUN) -log $(HISTOGRAM_DIR)/histogram.log scripts/slack_histogram.tcl > /dev/null \
 	    || { tail -5 $(HISTOGRAM_DIR)/histogram.log; exit 1; }
 	@cat $(HISTOGRAM_DIR)/slack.txt
+
+# Pins of release 1.2, which the grade's floorplan places its pins by
+# No prerequisite on the DEF, so that neither target can start a layout run. In CI the check comes
+# after the 1.35 GHz placement, which places the pins of release 1.2 as its floorplan made them.
+PIN_TABLE_DEF ?= build/flow/place/fse_place.def
+
+.PHONY: pin-table pin-table-check
+
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --table flow/pins_release_1_2.txt
+
+pin-table-check:
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --table flow/pins_release_1_2.txt --check
