@@ -18,6 +18,25 @@ fse,setup_slack_ns,0.04919
 fse,synth_cells,93765
 fse,timed_endpoints,118191
 fse,wire_length_um,1.39924e+06
+fse_1500,bench_active_end_ns,14395
+fse_1500,bench_active_start_ns,4593
+fse_1500,bench_blank_end_ns,19395
+fse_1500,bench_blank_start_ns,15396
+fse_1500,bench_pixels_per_kcycle,1000
+fse_1500,bench_underflow_count,0
+fse_1500,cell_area_um2,19250.6
+fse_1500,core_area_um2,78331.2
+fse_1500,die_area_um2,79570.3
+fse_1500,excepted_endpoints,4154
+fse_1500,exceptions,11
+fse_1500,hold_slack_ns,0.004542
+fse_1500,max_delays_ns,0.666
+fse_1500,period_ns,0.66667
+fse_1500,power_mw,229.577
+fse_1500,setup_slack_ns,0.038386
+fse_1500,synth_cells,93434
+fse_1500,timed_endpoints,118191
+fse_1500,wire_length_um,1.42522e+06
 fse_eco,bench_active_end_ns,15844
 fse_eco,bench_active_start_ns,4952
 fse_eco,bench_blank_end_ns,20844
