@@ -26,6 +26,9 @@ $(REV_DESIGN): $(STAMPS)/rev_copy.sum
 	for patch in $(REV_PATCHES); do patch -s -p1 -d $(REV_DIR) < $$patch || exit 1; done
 	python3 scripts/copy_design.py $(REV_DIR) $(GRADE_PERIOD_NS)
 
+# At the 1.5 GHz grade the synthesized RTL is this copy, which must exist before its content is summed.
+$(STAMPS)/synth.sum: $(if $(GRADE_PERIOD_NS),$(REV_DESIGN))
+
 # Revision of the release 1.1 routed database
 # It reruns when the patches or the start database change.
 REVISION_DIR := $(FLOW_DIR)/revision
