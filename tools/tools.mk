@@ -4,7 +4,7 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
 # Synthesis
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(filter $(REV_DESIGN),$(DESIGN_FILE))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(if $(GRADE_PERIOD_NS),$(REV_DESIGN))
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(SYNTH_RTL_FILES) \
