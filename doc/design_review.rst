@@ -197,3 +197,43 @@ Release 1.0 was run again from a clean checkout as a new user would run it, and 
      - Measured again alone. The equivalence job, which ran to its 11-minute search limit at release 1.0, now decides in under a minute, and nothing else needed shortening.
      - ``.ci/run`` on a clean clone with an empty HOME and nothing else running
      - passed: 17 minutes 25 seconds, stage times in the README
+
+Review of the 1.5 GHz grade plan
+================================
+
+The plan of the 1.5 GHz grade (release 2.0) was reviewed before its first run against the budgets and the limits of the grade, with the release 1.2 figures. Each finding has its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 24 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - G1
+     - high
+     - The floorplan sizes the die from the synthesized area. A resynthesis at 666.67 ps that grows the cells by 0.55% moves the die to 345.87 x 230.58 um, so pins and the LEF abstract move, and at 1.84% more the die is 80,125 um2 and misses the area goal. Held at the released die, the routed cells may grow only from 19,256 to 20,172 um2 within 62%.
+     - The grade's floorplan takes the released die (flow/settings.tcl, ``fixed_die``) and the same macro and pin scripts, and stops before placement when the expected routed cells exceed 62% of its core less the macros. signoff/fse_1500.toml keeps ports, pins, pin order and outline against the 1.35 GHz layout in a frozen table.
+     - Sign-off ``frozen`` on ``fse_1500``, the floorplan's area check, ``make check-floorplan GRADE=1500``, the LEF comparison in the integration notes
+     - passed: frozen 4 of 4 in the release 2.0 run, 20,080.9 um2 expected before placement, 19,251 um2 routed (runs: speed_grade_1500)
+   * - G2
+     - medium
+     - The plan scaled the half and quarter groups by one core period, which holds only for crossings. A quarter-to-quarter path under 287.4 ps today, or a half-to-half path under 143.8 ps, fails at 1.5 GHz, and each group's worst figure is a crossing that hides them.
+     - Release 1.2's sign-off timing rescaled per launch and capture pair before the first run, every endpoint under its threshold listed (``make grade-rescale``), and the grade's first placement read by path group.
+     - The grade's first placement record (runs: speed_grade_1500)
+     - passed: 15 core endpoints under their threshold, none of half or quarter, all met at the grade's first placement (runs: speed_grade_1500)
+   * - G3
+     - medium
+     - The grade's configuration named no design description, so sign-off would run the bench, coverage, mutants and the power workload at 0.74074 ns and fail its power check. The shared sign-off settings fixed the 1.35 GHz SDCs, workload and bumps, and an included file cannot override them. No limit bound the underflow count.
+     - The grade has its own patched copy whose design description gives ``clk_core`` at 0.66667 ns (scripts/copy_design.py). The shared settings are split into signoff/fse_common.toml, free of the grade, and fse_grade_1350.toml and fse_grade_1500.toml. The grade's limits add the goal ``bench_underflow_count`` at most 0.
+     - Sign-off ``bench``, ``power`` and ``goals`` on ``fse_1500``
+     - passed: bench 16 of 16 at 0.66667 ns, power and goals (underflow count 0) in the release 2.0 run
+   * - G4
+     - medium
+     - An identical 1.35 GHz final DEF does not show that a refactor of shared files is harmless: a ``set_max_delay`` of the period gives 740.74 ps, over the locked 0.7407 ns, with no change in the layout. The DEF misses the SDCs as read, the settings split, the release 1.2 revision, the GDS, the hand-off views and the power script's constants.
+     - After the refactor, the SDCs as sign-off reads them, the 1.35 GHz synthesized netlists of both releases and their layout netlists and DEFs are compared byte for byte with those before it, and ``make signoff`` of releases 1.1 and 1.2 is run again.
+     - Those comparisons and runs (runs: speed_grade_1500)
+     - STATUS_G4

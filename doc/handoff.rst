@@ -2,7 +2,41 @@
 Hand-off figures
 ================
 
-These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views). They come from the layout of release 1.2, which is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure below was measured on both layouts, and none moved by more than one unit of the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
+These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades). Release 1.2 runs ``clk_core`` at 1.35 GHz and release 2.0 at 1.5 GHz.
+
+Release 1.2 is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure in the sections Timing, Clocks and Power was measured on both layouts, and none moved by more than one unit of the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
+
+Release 2.0 is the release 1.2 RTL laid out again from synthesis at 1.5 GHz, on the die and pin positions of release 1.2. It has a layout of its own, so its figures stand in a section of their own (Release 2.0 at 1.5 GHz), measured in the same way with ``signoff/fse_1500.toml`` and the grade's own checks.
+
+Release 2.0 against release 1.2
+===============================
+
+Release 1.2 figures are from its release run (runs: release_1_2, and the next section). Release 2.0 figures are from its release run, ``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 7b4d752 (runs: speed_grade_1500): timing, sign-off power and IR drop from the sign-off command (SIGNOFF PASS), clocks and the idle ratio from the project's checks in the same run. The run that recorded release 2.0's figures beforehand, on the same layout at commit ba90425, gave the same sign-off figures.
+
+=============================================== ======================== ========================
+figure                                          release 1.2              release 2.0
+=============================================== ======================== ========================
+core clock period (ps)                          740.74                   666.67
+setup WNS, func SS / TT / FF (ps)               49.2 / 201.1 / 233.7     38.4 / 144.2 / 174.6
+setup WNS, shift SS / TT / FF (ps)              4445.7 / 4509.0 / 4543.2 4429.9 / 4492.0 / 4524.7
+hold WNS, func SS / TT / FF (ps)                22.5 / 13.4 / 8.2        21.9 / 13.1 / 7.7
+hold WNS, shift SS / TT / FF (ps)               8.9 / 7.9 / 6.9          4.5 / 6.5 / 7.7
+insertion, core whole / half / quarter, SS (ps) 341.2 / 319.5 / 325.1    339.0 / 316.3 / 312.6
+skew, core whole / half / quarter, SS (ps)      37.5 / 11.1 / 17.4       35.8 / 13.5 / 16.6
+worst path skew, core and half, SS (ps)         51.7                     53.1
+worst path skew, core and quarter, SS (ps)      44.8                     37.2
+worst path skew, core trees, SS (ps)            59.1                     53.8
+full-load standard-cell power, TT (mW)          57.4633                  64.9516
+idle standard-cell power, TT (mW)               1.3571                   1.4416
+idle over full load                             2.36%                    2.22%
+standard-cell power, sign-off, full load (mW)   57.79                    65.30
+SLVT share of cells                             3.43%                    5.35%
+routed standard-cell area (um2)                 19,256                   19,251
+macro budget, ring bank / output macro (mW)     4.0 / 3.0                4.45 / 3.34
+static IR drop, VDD / VSS (estimate)            1.499% / 1.392%          1.252% / 1.272%
+=============================================== ======================== ========================
+
+The standard-cell power of sign-off's power check is the sum of its sequential, combinational and clock groups over the full-load window, a little above the project's figure at both grades. Full-load power grew by 13%, a little more than the clock, and the idle share fell slightly. Setup slack is positive at every mode and corner, and the least hold slack of release 2.0, 4.5 ps in shift at SS, is on an APB port. The static IR drop fell although every power figure rose, and its worst VDD point moved from (301.4, 172.5) um at release 1.2 to (301.4, 86.1) um. We have not looked into why.
 
 Release 1.2 against release 1.1
 ===============================
@@ -138,3 +172,127 @@ idle: blanking, root gates shut  16,845 to 20,844   1.36         0.84           
 ================================ ================== ============ ================ =================
 
 Idle power is 2.36% of full-load power, against the limit of 15%. The macro figures come from the SRAMs' typical Liberty and are left out of the ratio. For the power grid the macros are budgeted at 4.0 mW for each of the 18 ring banks and 3.0 mW for each of the two output macros, 78.0 mW in all.
+
+Release 2.0 at 1.5 GHz
+======================
+
+Every figure of this section comes from the release run of release 2.0, ``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 7b4d752 (runs: speed_grade_1500). The clocks, periods and uncertainties are those of the specification (Speed grades), and the limits are those of release 1.2. As at release 1.2, slack on paths through the SRAM macros and every figure that includes their power rest on typical-only Liberty and are estimates.
+
+Timing
+------
+
+Sign-off timed both modes at SS, TT and FF as for release 1.2. The tables are written by scripts/timing_summary.py from the release run's timing folder. Every slack is in ps, and no check fails, so every total negative slack is 0.
+
+===== ====== ========= ========= ======== ======== ============
+mode  corner setup WNS setup TNS hold WNS hold TNS timed checks
+===== ====== ========= ========= ======== ======== ============
+func  SS     38.4      0.0       21.9     0.0      61123
+func  TT     144.2     0.0       13.1     0.0      61123
+func  FF     174.6     0.0       7.7      0.0      61123
+shift SS     4429.9    0.0       4.5      0.0      59091
+shift TT     4492.0    0.0       6.5      0.0      59091
+shift FF     4524.7    0.0       7.7      0.0      59091
+===== ====== ========= ========= ======== ======== ============
+
+The worst slack of each port group against its budget follows, setup and hold. The budgets are those of release 1.2 in absolute terms, so the part of each period left inside the block is smaller (integration notes, Release 2.0).
+
+========================== ============= ============= ============== =============
+ports                      func SS       func FF       shift SS       shift FF
+========================== ============= ============= ============== =============
+AXI4 (clk_half)            161.3 / 68.3  497.5 / 26.0  6096.2 / 57.8  6367.6 / 16.6
+pixel stream (clk_quarter) 818.6 / 109.2 1023.1 / 53.9 6214.1 / 99.0  6421.5 / 47.7
+APB (clk_apb)              3856.7 / 40.9 4243.5 / 13.4 5890.2 / 4.5   6238.9 / 12.5
+div_sync (clk_core)        66.6 / 84.7   194.3 / 28.8  6418.4 / 85.8  6547.8 / 28.5
+scan data                  125.9 / 50.6  283.8 / 21.7  6281.9 / 51.7  6492.1 / 21.4
+asynchronous inputs        148.1 / none  379.3 / none  6432.5 / 123.6 6559.4 / 46.4
+========================== ============= ============= ============== =============
+
+The worst path of each clock group, setup at SS and hold at FF:
+
+===== ====== ===== =========== ====== ==================================== ======================================
+mode  corner check path group  slack  start                                end
+===== ====== ===== =========== ====== ==================================== ======================================
+func  SS     setup clk_apb     3856.7 apb_paddr[4]                         u_apb_regs.shadow[364]$_DFFE_PP_
+func  SS     setup clk_core    38.4   u_level_sel.band_scale[10]$_DFFE_PP_ u_level_sel.product_high[26]$_DFFE_PP_
+func  SS     setup clk_half    85.8   scan_lockup_1                        u_fill.product_valid$_DFF_P_
+func  SS     setup clk_quarter 119.3  u_clock_ctrl.rst$_DFFE_PP_           u_packer.count[8]$_DFFE_PP_
+func  SS     setup path delay  132.9  u_cfg_cdc.held[99]$_DFFE_PP_         scan_out[15]
+func  FF     hold  clk_apb     9.9    u_cfg_cdc.held[57]$_DFFE_PP_         u_cfg_cdc.held[59]$_DFFE_PP_
+func  FF     hold  clk_core    7.7    u_level_sel.band_scale[5]$_DFFE_PP_  u_level_sel.band_scale[6]$_DFFE_PP_
+func  FF     hold  clk_half    10.5   u_fill.half_wr[137]$_DFFE_PP_        u_fill.half_wr[140]$_DFFE_PP_
+func  FF     hold  clk_quarter 10.8   u_packer.skid_entry[91]$_DFFE_PP_    u_packer.out_entry[100]$_DFFE_PP_
+shift SS     setup clk_scan    4429.9 scan_lockup_3                        u_cfg_cdc.held[555]$_DFFE_PP_
+shift FF     hold  clk_scan    7.7    u_level_sel.band_scale[5]$_DFFE_PP_  u_level_sel.band_scale[6]$_DFFE_PP_
+===== ====== ===== =========== ====== ==================================== ======================================
+
+The setup margin of the core clock now lies in the level selector's band products, where release 1.2 had it in the distance arithmetic. The worst half-clock path starts at a scan lockup latch, which carries nothing in func.
+
+Clocks
+------
+
+The trees have the structure of release 1.2: the same trunk of three BUFx24, the three root gates side by side at the die centre with the always-on root beside them, and the APB root delay of ten BUFx4. No root needed a delay stage in this layout: by the tree's estimate the always-on tree, now aimed at the gated tree's middle arrival with no offset, arrived within 0.5 ps of it (runs: speed_grade_1500). ``make own-clocks`` in the release run, in ps:
+
+================ ======================= ========= ======================= ========= =========
+domain           SS min / mean / max     SS skew   FF min / mean / max     FF skew   limit
+================ ======================= ========= ======================= ========= =========
+core, whole      303.2 / 319.8 / 339.0   35.8      199.0 / 210.4 / 223.6   24.6      380, 60
+core, gated      304.6 / 320.0 / 339.0   34.4      199.0 / 210.5 / 223.6   24.6      380, 60
+core, always-on  303.2 / 310.8 / 319.2   15.9      203.4 / 208.4 / 218.8   15.4      380, 60
+half             302.8 / 309.7 / 316.3   13.5      202.2 / 206.1 / 212.4   10.3      450, 60
+quarter          296.0 / 306.7 / 312.6   16.6      195.5 / 202.0 / 207.6   12.1      450, 60
+APB              360.4 / 362.3 / 364.0   3.5       211.5 / 213.8 / 216.1   4.6       none
+================ ======================= ========= ======================= ========= =========
+
+=============================== ================ ================ =========
+paths                           SS setup / hold  FF setup / hold  limit
+=============================== ================ ================ =========
+core to half                    43.1 / 30.5      27.2 / 18.9      60
+half to core                    29.7 / 53.1      19.1 / 31.9      60
+core to quarter                 36.4 / 32.9      27.2 / 20.6      60
+quarter to core                 33.3 / 37.2      21.9 / 30.8      60
+core always-on to core gated    43.8 / 53.8      37.5 / 32.2      60
+core gated to core always-on    37.9 / 35.7      22.1 / 26.6      60
+APB to core (asynchronous)      -97.3 / -13.2    -35.8 / 24.0     none
+core to APB (asynchronous)      11.1 / 94.7      -25.2 / 34.8     none
+=============================== ================ ================ =========
+
+The core whole means are weighted by the sinks of the two parts. Paths from a scan lockup latch or into a scan input carry nothing in func and are counted apart: the worst, gated to always-on setup, has 52.7 ps at SS. The clock-pin slew is at most 64.2 ps at SS and 61.1 ps at FF over 31,731 tree pins; the SDC sets no clock-path transition limit, and sign-off's clock check (60 ps at TT) passed.
+
+Power and IR drop
+-----------------
+
+Sign-off's power check takes the activity of the bench's ``workload`` run at the grade's period (``clk_core`` at 0.666 ns, signed off at 0.66667 ns), simulated without cell delays, at TT with the extracted wires. The workload is that of release 1.2 (see Power). Its full-load window, from the first to the last quad, runs from 4,593 to 14,395 ns (14,703 core cycles), and 1,000 pixels went out for every 1,000 core cycles with no underflow. The standard-cell power over that window, in mW:
+
+============== =========== ===========
+group          release 1.2 release 2.0
+============== =========== ===========
+sequential     32.66       36.08
+combinational  6.30        7.03
+clock          18.83       22.19
+standard cells 57.79       65.30
+============== =========== ===========
+
+The project's power check (``make own-power``) in the release run takes the same workload on the routed netlist at TT:
+
+================================ ================== ============ ================ =================
+window                           time (ns)          cells (mW)   of which clock   macros (mW)
+================================ ================== ============ ================ =================
+full load: first to last quad    4,593 to 14,395    64.95        22.00            77.33 (estimate)
+idle: blanking, root gates shut  15,396 to 19,395   1.44         0.86             2.58 (estimate)
+================================ ================== ============ ================ =================
+
+Idle power is 2.22% of full-load power, against the limit of 15%. The full window is 14,703 core cycles and the idle window 5,998.
+
+Sign-off's ``ir`` check feeds each rail at the bumps of the grade's list (315 feed points for VDD, 252 for VSS) with the power of the same window. It adds the grade's macro budgets to each macro's typical Liberty power, 4.45 mW to each of the 18 ring banks and 3.34 mW to each of the two output macros (86.78 mW in all, against 78.0 at release 1.2). Each ring bank then draws 8.63 mW and each output macro 4.48 mW (7.77 and 4.04 at release 1.2). These are estimates.
+
+==== ================ ================ =====
+rail release 1.2      release 2.0      limit
+==== ================ ================ =====
+VDD  1.499% (10.5 mV) 1.252% (8.77 mV) 2%
+VSS  1.392% (9.74 mV) 1.272% (8.90 mV) 2%
+==== ================ ================ =====
+
+Vt mix
+------
+
+The release run's own check counted 6,013 SLVT cells among the 112,433 cells of the final layout, 5.35% against the limit of 28%, with taps, fill and the 20 macros left out (VT MIX PASS). Release 1.2 has 3,897 of 113,455, 3.43%. The other cells are LVT.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Starthroat-FSE (``fse``, top module ``fse_top``) is a hard block that sits between the fabric and the display compressor of one eye. It takes one clock from the chip PLL and divides it on the block into the half-rate clock of its AXI4 read port and the quarter-rate clock of its pixel stream. In vertical blanking it stops all three of its trees itself. The chip supplies the clocks, a divider phase, two resets, a frame sync, one supply and the scan controls. These notes give what the chip must provide and what it may assume. Ports and registers are specified in the interface specification (doc/interface.rst), and the function, clocking and start latency in the block specification (doc/spec.rst).
+Starthroat-FSE (``fse``, top module ``fse_top``) is a hard block that sits between the fabric and the display compressor of one eye. It takes one clock from the chip PLL and divides it on the block into the half-rate clock of its AXI4 read port and the quarter-rate clock of its pixel stream. In vertical blanking it stops all three of its trees itself. The chip supplies the clocks, a divider phase, two resets, a frame sync, one supply and the scan controls. These notes give what the chip must provide and what it may assume. Ports and registers are specified in the interface specification (doc/interface.rst), and the function, clocking and start latency in the block specification (doc/spec.rst). The block comes in two speed grades, release 1.2 with ``clk_core`` at 1.35 GHz and release 2.0 at 1.5 GHz. These notes describe release 1.2, and the section Release 2.0 gives what differs at 1.5 GHz.
 
 Clocks and divider phase
 ========================
@@ -202,3 +202,34 @@ Release 1.2
 ===========
 
 Release 1.2 adds one gate to the routed layout of release 1.1 (runs: release_1_2), and nothing changes for chip integration. The ports, pins and outline are those of release 1.1 (sign-off's ``frozen`` check: ports, pins, pin order and outline unchanged), and the clock tree is untouched. We compared the views of the release 1.1 run with those that ``make handoff`` wrote from the release 1.2 layout, file by file. The LEF and the four SDC files are identical. The two Liberty models differ only in the block's area (47,057.902 against 47,057.989 um2, the new cell's 0.087 um2) and in one clock-to-output table of ``pix_valid``, where six entries moved by 0.01 ps. ``make handoff-check`` passed on the release 1.2 views, with the same worst slacks as the table above and every model arc within 8 ps of the flat timing. The netlist, SPEF, DEF, GDS and database change by the one cell and its three rerouted nets, so chip LVS, flat timing and the chip's layout merge must take the release 1.2 files.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.5 GHz grade of the block: the release 1.2 RTL laid out again from synthesis for a 666.67 ps core clock, on the die and pin positions of release 1.2 (block specification, Speed grades). The ports, registers, resets, scan, supply and bumps are those of release 1.2, and so is every port budget in absolute terms, since the neighbours keep theirs. What changes for the chip:
+
+=============================================== ========================= =========================
+item                                            release 1.2               release 2.0
+=============================================== ========================= =========================
+``clk_core`` from the PLL                       1.35 GHz (740.74 ps)      1.5 GHz (666.67 ps)
+``clk_half``, ``clk_quarter``                   675, 337.5 MHz            750, 375 MHz
+setup uncertainty, core / half / quarter        22.2 / 44.4 / 88.9 ps     20.0 / 40.0 / 80.0 ps
+AXI4 read, left inside of 590 ps                891 ps                    743 ps
+pixel stream, left inside of 1,330 ps           1,633 ps                  1,337 ps
+``div_sync``, left inside of 300 ps             441 ps                    367 ps
+scan data in func, left inside of 150 ps        591 ps                    517 ps
+resets and ``disp_vsync`` to the first register at most 740 ps            at most 666 ps
+panel refresh                                   90 Hz                     100 Hz
+frame at one pixel per core cycle               10.03 of 11.11 ms         9.03 of 10.00 ms
+start latency after ``disp_vsync``              3.6 us + 2 DRAM latencies 3.2 us + 2 DRAM latencies
+macro budget, ring bank / output macro          4.0 / 3.0 mW              4.45 / 3.34 mW
+hand-off views                                  build/handoff/            build/g1500/handoff/
+=============================================== ========================= =========================
+
+Each "left inside" figure is the port's clock period less its budget, so the block's own share of the AXI4 period shrinks by 148 ps and that of ``div_sync`` by 74 ps. Hold uncertainty stays 8 ps, ``clk_apb`` and ``clk_scan`` stay at 100 MHz, and in shift every timed port still takes 3.0 ns each way. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes 2.97 us, which sets the shorter start latency. The display's vertical back porch must still cover it.
+
+The chip's IR budget must take the scaled macro budgets, 86.78 mW for the 20 macros in all (78.0 mW at release 1.2). Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.252% on VDD and 1.272% on VSS, within its 2% (hand-off figures, Release 2.0 at 1.5 GHz).
+
+``make handoff GRADE=1500`` writes the release 2.0 views into build/g1500/handoff/ from the grade's final routed database (build/g1500/flow/final, since the grade has no revision stage), and ``make handoff-check GRADE=1500`` reads them back. The chip must take every view of the grade together. The netlist, SPEF, DEF, GDS, database, Liberty models and SDCs all differ from release 1.2's, because the layout was made again and the clocks are faster. Only the LEF abstract is meant to stay the same, so that the grade drops into the chip floorplan unchanged.
+
+The release run of release 2.0 (``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 7b4d752) wrote the views and read each back (handoff-check: PASS, models against flat timing within 8 ps). We then compared its ``fse.lef`` with release 1.2's: the two files are byte-identical (``diff``), and a comparison of the outline, every pin with its shapes (458 pins, 583 shapes) and the obstructions (15 shapes) found them equal. The pin lists of the two grades' Liberty models at SS and at FF are identical too (23 scalar pins, 18 buses, 456 signal bits and the two supply pins). Sign-off's ``frozen`` check of the same run agrees (ports, pins, pin order and outline unchanged). On an earlier 1.5 GHz layout, made before the floorplan took the pin positions of release 1.2, the same LEF comparison found 411 of the 456 signal pins moved, which is why the floorplan now places them from the pin table (runs: speed_grade_1500).

@@ -184,3 +184,58 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - release_1_2.rst
+   * - 1.5 GHz grade, first placement and route
+     - 4bde7a1
+     - GDS
+     - 93,454
+     - +28.6 (flow, SS)
+     - 0
+     - +7.5 (func FF, flow)
+     - 0
+     - 0
+     - 19,751 cells
+     - speed_grade_1500.rst
+   * - 1.5 GHz grade, always-on root delay aimed at the gated tree's middle
+     - 9b6e323
+     - GDS
+     - 93,454
+     - +33.6 (flow, SS)
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 19,665 cells
+     - speed_grade_1500.rst
+   * - 1.5 GHz grade, pins of release 1.2 from the pin table (release 2.0 layout), flow timing
+     - ba90425
+     - GDS
+     - 93,454
+     - +34.6 (flow, SS)
+     - 0
+     - +7.8 (func and shift FF, flow)
+     - 0
+     - 0
+     - 19,538 (flow's design area less macros)
+     - speed_grade_1500.rst
+   * - release 2.0, sign-off of signoff/fse_1500.toml with --record
+     - ba90425
+     - GDS
+     - 93,434 (sign-off's count)
+     - +38.4
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,251 cells
+     - speed_grade_1500.rst
+   * - release 2.0, make signoff GRADE=1500 --release from a clean checkout
+     - 7b4d752
+     - GDS and views
+     - 93,434 (sign-off's count)
+     - +38.4
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,251 cells
+     - speed_grade_1500.rst

@@ -15,7 +15,9 @@ mutant proof 104 added, 7bfc1ec               1,443      alone, the proofs took 
 release 1.2, clean clone of e8f7e2f           1,688      the release 1.2 run's sign-off shared the machine
 release 1.2, clean clone of d149622           1,453      the release run's last project checks shared the
                                                          machine
-release 1.2, clean clone of a2ff703           1,624      alone (README, Building and testing)
+release 1.2, clean clone of a2ff703           1,624      alone
+both grades side by side, clean clone 31de2b5 1,355      the release 2.0 record run's sign-off shared the
+                                                         machine
 ============================================= ========== ======================================================
 
 The stages of the check at 09eaf95, with the mutant proofs measured at 7bfc1ec:
@@ -36,3 +38,40 @@ hold ECO at every mode and corner, route checks          205
 equivalence proof of the routed netlist                  39
 scan shift through every chain                           5
 ======================================================== ========
+
+The stages of the check on a2ff703, run alone, from the times of the files they wrote:
+
+======================================================== ========
+stage                                                    time (s)
+======================================================== ========
+packages, reference model tests, generated cases check,  393
+sign-off lock, design, bench, coverage and mutants
+mutant proofs on the release 1.2 RTL                     392
+four-state reset simulation and synthesis                13
+floorplan, power grid, scan swap and placement           20
+floorplan, scan and bump checks, release 1.2 synthesis,  306
+sign-off early check
+clock trees and repair                                   72
+detailed routing                                         64
+hold ECO at every mode and corner, route checks          217
+fill, release 1.2 revision and its route checks          100
+equivalence proof of the revised netlist                 44
+scan shift through every chain                           3
+======================================================== ========
+
+The stages of the check on 31de2b5, from the times of the files they wrote. The two grades ran side by side from 10:13:30, after the bench, coverage and mutants (350 s) and the mutant proofs (about 230 s):
+
+=================================================== ======== ========
+stage, time (s)                                     1.35 GHz 1.5 GHz
+=================================================== ======== ========
+bench at 666.67 ps                                  none     47
+four-state reset simulation and synthesis           25       16
+floorplan, power grid, scan swap and placement      24       38
+floorplan, pin, scan and bump checks, early check   266      254
+clock trees and repair                              96       114
+detailed routing                                    61       44
+hold ECO at every mode and corner, route checks     175      180
+fill, release 1.2 revision and its route checks     81       none
+equivalence proof of the last netlist               39       40
+scan shift through every chain                      5        7
+=================================================== ======== ========
