@@ -150,4 +150,9 @@ OLD_RELEASES
 What was not checked
 ====================
 
-RELEASE_OPEN
+- The grade's design description is a copy of design.json whose ``flow.sdc`` still names the 1.35 GHz functional SDC. Sign-off notes it and times the modes of signoff/fse_grade_1500.toml. The copy script does not rewrite that entry.
+- The rescale was run on release 1.2 only. The 15 endpoints it listed were not timed one by one on the grade's layout, where the core group's worst setup slack is +38.4 ps at sign-off.
+- Why the IR drop fell at the higher clock was not traced.
+- The always-on offset of 0 ps was chosen from one routed layout, and the routed shift against the estimate moved by 5 to 10 ps between the three layouts of this record. The core path skew between the trees is measured on every layout by the clock report, and any new layout must pass it again.
+- The least hold slack of the grade is 4.5 ps, in shift at SS on an APB port, against 6.9 ps at release 1.2.
+- Three release attempts ended early: two were stopped by hand, for the clock report's 63.5 ps and for the moved pins, and the third passed ``--release`` with ``--record`` and stopped at the sign-off command's refusal.
