@@ -236,4 +236,4 @@ The plan of the 1.5 GHz grade (release 2.0) was reviewed before its first run ag
      - An identical 1.35 GHz final DEF does not show that a refactor of shared files is harmless: a ``set_max_delay`` of the period gives 740.74 ps, over the locked 0.7407 ns, with no change in the layout. The DEF misses the SDCs as read, the settings split, the release 1.2 revision, the GDS, the hand-off views and the power script's constants.
      - After the refactor, the SDCs as sign-off reads them, the 1.35 GHz synthesized netlists of both releases and their layout netlists and DEFs are compared byte for byte with those before it, and ``make signoff`` of releases 1.1 and 1.2 is run again.
      - Those comparisons and runs (runs: speed_grade_1500)
-     - STATUS_G4
+     - passed: the netlists, DEFs and SDCs as read identical, ``make signoff --release`` of release 1.1 (29 passed) and 1.2 (30 passed) with ``record`` 21 of 21 and every project check passed (runs: speed_grade_1500)

@@ -239,3 +239,25 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,251 cells
      - speed_grade_1500.rst
+   * - release 1.2 after the grade refactor, make signoff --release
+     - 7b4d752 to 6b67a33
+     - GDS and views
+     - 93,766 (93,981 in the patched synthesis)
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - speed_grade_1500.rst
+   * - release 1.1 after the grade refactor, make signoff RELEASE=1.1 --release
+     - 7b4d752 to 6b67a33
+     - GDS and views
+     - 93,765
+     - +49.2
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0
+     - 19,256 cells
+     - speed_grade_1500.rst

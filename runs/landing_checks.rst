@@ -18,6 +18,8 @@ release 1.2, clean clone of d149622           1,453      the release run's last 
 release 1.2, clean clone of a2ff703           1,624      alone
 both grades side by side, clean clone 31de2b5 1,355      the release 2.0 record run's sign-off shared the
                                                          machine
+both grades side by side, clean clone f5dd405 1,650      the sign-off runs of releases 1.1 and 1.2 shared
+                                                         the machine
 ============================================= ========== ======================================================
 
 The stages of the check at 09eaf95, with the mutant proofs measured at 7bfc1ec:

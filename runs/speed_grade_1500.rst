@@ -24,7 +24,7 @@ final netlist and DEF, release 1.1            identical            identical
 revised netlist and DEF, release 1.2          identical            identical
 ============================================= ==================== ====================
 
-The synthesis inputs did not change in 9b6e323, so its stamp held and the netlists were not made again. The constraints as sign-off reads them came from ``signoff run signoff/fse_eco.toml --only sdc`` on the refactored SDCs: the ``effective.sdc`` of both modes at SS, TT and FF and the ``audit.sdc`` of both modes at SS are identical to those of the release 1.2 record run. The sign-off runs of releases 1.1 and 1.2 on the final commit are given under "Release runs" below.
+The synthesis inputs did not change in 9b6e323, so its stamp held and the netlists were not made again. The constraints as sign-off reads them came from ``signoff run signoff/fse_eco.toml --only sdc`` on the refactored SDCs: the ``effective.sdc`` of both modes at SS, TT and FF and the ``audit.sdc`` of both modes at SS are identical to those of the release 1.2 record run. The sign-off runs of releases 1.1 and 1.2 after the refactor are given under "Releases 1.1 and 1.2 after the refactor" below.
 
 Release 1.2 timing rescaled
 ===========================
@@ -145,7 +145,19 @@ The project's checks in the same run all passed: the Vt mix (5.35% SLVT), the cl
 Releases 1.1 and 1.2 after the refactor
 ---------------------------------------
 
-OLD_RELEASES
+Both ran in the project folder, between commits 7b4d752 and 6b67a33, on the 1.35 GHz layout as the stage inputs of commit ba90425 build it, which is byte-identical to release 1.2's, with the release bars (``SIGNOFF_ARGS=--release``) and without ``--record``, so ``record`` compared each run with the rows of its release:
+
+=================================================== ========================================== ==========================================
+run                                                 sign-off                                   project checks
+=================================================== ========================================== ==========================================
+``make signoff SIGNOFF_ARGS=--release`` (1.2)       SIGNOFF PASS fse_eco: 30 passed, record 21 every one passed: Vt 3.43%, clocks (core
+                                                    of 21, frozen 6 of 6, goals 7 of 7         trees 59.1 ps), idle 2.36%, scan shift,
+                                                                                               reset, bumps, hand-off read-back
+``make signoff RELEASE=1.1 SIGNOFF_ARGS=--release`` SIGNOFF PASS fse: 29 passed, record 21 of  every one passed, with the same figures
+                                                    21, goals 2 of 2                           as release 1.2's
+=================================================== ========================================== ==========================================
+
+The figures of both runs equal those of their releases (setup +49.2 ps, hold +6.9 ps, 19,256 um2 of cells, 205.8 mW). The release 1.1 run kept its project checks' outputs apart (``OWN_DIR``, ``HANDOFF_OUT`` and ``SCAN_CHECK_DIR`` under build/), because the release 1.2 run shared the project folder and its layout netlist. Release 1.2's hand-off ``fse.lef`` from this run is byte-identical to the one written before the refactor and to release 2.0's.
 
 What was not checked
 ====================
