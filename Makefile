@@ -11,8 +11,8 @@ THREADS ?= 8
 NUM_LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds release 2.0 in a folder
-# of its own, from the release 1.2 RTL with a 1.5 GHz core clock
+# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds releases 2.0 and 2.1 in a
+# folder of its own, from the release 1.2 RTL with a 1.5 GHz core clock
 GRADE ?= 1350
 ifeq ($(GRADE),1350)
 GRADE_DIR := build
@@ -32,7 +32,7 @@ GRADE_SETTINGS := signoff/fse_grade_1500.toml
 LIMITS := signoff/fse_1500.limits.toml
 PIN_TABLE := flow/pins_release_1_2.txt
 GRADE_PERIOD_NS := 0.66667
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 else
 $(error GRADE is 1350 or 1500)
 endif
@@ -41,8 +41,8 @@ STAMPS := $(FLOW_DIR)/stamps
 SYNTH_RTL_FILES = $(RTL_FILES)
 
 # Release to build and judge: at 1.35 GHz 1.2 (the revised layout, the default) or 1.1 (the frozen
-# layout); at 1.5 GHz 2.0
-ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0,$(GRADE):$(RELEASE)),)
+# layout); at 1.5 GHz 2.1 (with spare cells, the default) or 2.0
+ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0 1500:2.1,$(GRADE):$(RELEASE)),)
 $(error release $(RELEASE) is not built at grade $(GRADE))
 endif
 ifeq ($(RELEASE),1.1)
@@ -57,6 +57,21 @@ DESIGN_FILE ?= $(REV_DESIGN)
 SYNTH_RTL_FILES = $(REV_RTL_FILES)
 RELEASE_LAYOUT := layout start-layout
 RELEASE_CHECKS := route rev-equivalence
+RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
+REV_HINT_NETLIST = $(SYNTH_NETLIST)
+else ifeq ($(RELEASE),2.1)
+SIGNOFF_CONFIG ?= signoff/fse_1500_spare.toml
+DESIGN_FILE ?= $(REV_DESIGN)
+SYNTH_RTL_FILES = $(REV_RTL_FILES)
+LAST_DB = $(SPARE_DB)
+LAST_DB_TARGET = $(SPARE_DEF)
+OWN_DEF = $(SPARE_DEF)
+OWN_SPARES = $(SPARE_LIST)
+HANDOFF_DB = $(SPARE_DB)
+HANDOFF_GDS = $(SPARE_GDS)
+HANDOFF_SPARES = $(SPARE_LIST)
+RELEASE_LAYOUT := layout spare
+RELEASE_CHECKS := route spare-route rev-equivalence spare-check spare-check-selftest
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 REV_HINT_NETLIST = $(SYNTH_NETLIST)
 else
@@ -149,6 +164,8 @@ $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 
 include mk/rev12.mk
 include mk/rev12_tests.mk
+include mk/spare.mk
+include mk/spare_check.mk
 include tools/tools.mk
 include tools/rev12_equivalence.mk
 include mk/signoff_own.mk

@@ -16,7 +16,7 @@ rev-copy: $(REV_DESIGN)
 rev-synth: $(REV_SYNTH_NETLIST)
 
 $(STAMPS)/rev_copy.sum: FORCE
-	$(call stamp,rev_copy,$(GRADE_PERIOD_NS),$(REV_SOURCES) scripts/copy_design.py)
+	$(call stamp,rev_copy,$(GRADE_PERIOD_NS)$(if $(GRADE_PERIOD_NS), $(FUNC_SDC)),$(REV_SOURCES) scripts/copy_design.py)
 $(STAMPS)/rev_synth.sum: $(STAMPS)/rev_copy.sum FORCE
 	$(call stamp,rev_synth,lanes=$(NUM_LANES),$(STAMPS)/rev_copy.sum $(SYNTH_INPUTS))
 
@@ -24,7 +24,7 @@ $(REV_DESIGN): $(STAMPS)/rev_copy.sum
 	rm -rf $(REV_DIR)/rtl $(REV_DIR)/tb $@ && mkdir -p $(REV_DIR)
 	cp -r rtl tb design.json $(REV_DIR)/
 	for patch in $(REV_PATCHES); do patch -s -p1 -d $(REV_DIR) < $$patch || exit 1; done
-	python3 scripts/copy_design.py $(REV_DIR) $(GRADE_PERIOD_NS)
+	python3 scripts/copy_design.py $(REV_DIR) $(GRADE_PERIOD_NS) $(if $(GRADE_PERIOD_NS),$(FUNC_SDC))
 
 # At the 1.5 GHz grade the synthesized RTL is this copy, which must exist before its content is summed.
 $(STAMPS)/synth.sum: $(if $(GRADE_PERIOD_NS),$(REV_DESIGN))

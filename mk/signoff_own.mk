@@ -2,18 +2,20 @@
 
 OWN_DEF ?= $(FLOW_DIR)/final/fse_final.def
 OWN_DIR ?= $(GRADE_DIR)/own
+# Spare list of a layout with spares: its flops are the only clock pins that may be tied.
+OWN_SPARES ?=
 OWN_THREADS ?= 4
 # Sessions of the clock report that run side by side, each with OWN_THREADS / OWN_JOBS threads
 OWN_JOBS ?= 2
 
-.PHONY: own-check own-clocks own-power own-vt own-check-selftest
+.PHONY: own-check own-clocks own-power own-vt own-check-selftest clocks-floating-spare
 
 # Every check runs even when one before it fails.
 own-check:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own-vt own-clocks own-power
 
 own-clocks:
-	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks \
+	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks $(if $(OWN_SPARES),--spares $(OWN_SPARES)) \
 	    --jobs $(OWN_JOBS) --threads $$(( $(OWN_THREADS) / $(OWN_JOBS) ))
 
 own-power:
@@ -52,3 +54,18 @@ own-check-selftest:
 	@$(call expect_failure,python3 scripts/clock_report.py --reports --out $(SELFTEST)/clocks --corners ss --modes func,clocks_core_path_over,"path_skew core_always_on->core_gated setup")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(SELFTEST)/absent.def --out $(SELFTEST)/power,power_missing,"missing input")
 	@$(call expect_failure,python3 scripts/power_idle.py --def $(OWN_DEF) --out $(SELFTEST)/power_swapped --reuse $(OWN_POWER_RUN) --swap-windows --threads $(OWN_THREADS) --design $(DESIGN_FILE) --limits $(LIMITS) --sdc $(FUNC_SDC),power_swapped,"idle power over the limit")
+
+# The clock check on a copy of a layout with spares in which one spare flop's clock pin is left
+# floating must fail for that pin, in one session at SS in functional mode.
+FLOATING_DIR := $(OWN_DIR)/floating
+clocks-floating-spare:
+	@test -n "$(OWN_SPARES)" || { echo "clocks-floating-spare: this release has no spares"; exit 1; }
+	@rm -rf $(FLOATING_DIR) && mkdir -p $(FLOATING_DIR) $(SELFTEST)
+	@flop=$$(awk -F'\t' '$$2 ~ /^SDF/ {print $$1; exit}' $(OWN_SPARES)); \
+	    test -n "$$flop" || { echo "clocks-floating-spare: no spare flop in $(OWN_SPARES)"; exit 1; }; \
+	    sed "s/ ( $$flop CLK )//" $(OWN_DEF) > $(FLOATING_DIR)/layout.def; \
+	    if cmp -s $(OWN_DEF) $(FLOATING_DIR)/layout.def; then echo "clocks-floating-spare: $$flop CLK not found"; exit 1; fi; \
+	    echo "clock pin of $$flop left floating"
+	@$(call expect_failure,python3 scripts/clock_report.py --def $(FLOATING_DIR)/layout.def --out $(FLOATING_DIR)/clocks \
+	    --spares $(OWN_SPARES) --corners ss --modes func --jobs 1 --threads $(OWN_THREADS),clocks_floating_spare,\
+	    "1 register clock pins are not reached from a clock port")

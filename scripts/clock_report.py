@@ -80,7 +80,7 @@ def parse_report(path):
         if section not in lines:
             raise ValueError(f"no {section} section")
     figures = {"domains": {}, "crossings": {}, "slew": None, "session": lines[0] if lines else "",
-               "tree": {"roots": {}, "trunk": [], "root_delay": {}, "levels": {}, "cells": {}}, "gates": {}}
+               "tree": {"roots": {}, "trunk": [], "root_delay": {}, "levels": {}, "cells": {}}, "gates": {}, "tied": {}}
     tree = figures["tree"]
     for line in lines:
         words = line.split()
@@ -91,6 +91,12 @@ def parse_report(path):
         if words[0] == "sinks":
             if int(words[5]) != 0:
                 raise ValueError(f"{words[5]} register clock pins are not reached from a clock port")
+            fields = dict(zip(words[0::2], words[1::2]))
+            if "tied" not in fields:
+                raise ValueError("no count of tied clock pins")
+            figures["tied_count"] = int(fields["tied"])
+        elif words[0] == "tied":
+            figures["tied"][words[1].rsplit("/", 1)[0]] = words[2]
         elif words[0] == "domain":
             fields = dict(zip(words[2::2], words[3::2]))
             figures["domains"][words[1]] = fields
@@ -142,6 +148,8 @@ def parse_report(path):
         if (launch, capture) not in figures["crossings"]:
             missing.append(f"core paths {launch}->{capture}")
     missing += [domain for domain in DOMAINS + [WHOLE_CORE] if domain not in figures["domains"]]
+    if figures.get("tied_count") != len(figures["tied"]):
+        missing.append("every tied clock pin")
     if missing:
         raise ValueError("no figures for " + ", ".join(missing))
     return figures
@@ -259,6 +267,37 @@ def describe_tree(tree, lines):
         lines.append(f"tree cells {group}: {sum(cells.values())} ({counts})")
 
 
+def read_spare_flops(path):
+    """Instance names of the spare flops in a spare list (instance, cell, island, x, y, orientation, tie net)."""
+    flops = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            if len(fields) != 7:
+                raise ValueError(f"unread line: {line.rstrip()}")
+            if fields[1].startswith("SDF") or fields[1].startswith("DFF"):
+                flops.add(fields[0])
+    if not flops:
+        raise ValueError("no spare flops")
+    return flops
+
+
+def judge_tied(corner, mode, tied, spare_flops, verdicts, lines):
+    """Tied clock pins must be exactly the spare flops of the list."""
+    extra = sorted(set(tied) - spare_flops)
+    absent = sorted(spare_flops - set(tied))
+    lines.append(f"clock {corner} {mode} tied: {len(tied)} clock pins held by tie cells,"
+                 f" {len(spare_flops)} spare flops listed")
+    if extra:
+        verdicts.append(f"{corner} {mode} tied clock pins not on the spare list: {', '.join(extra[:5])}"
+                        + (f" and {len(extra) - 5} more" if len(extra) > 5 else ""))
+    if absent:
+        verdicts.append(f"{corner} {mode} spare flops whose clock pin is not tied: {', '.join(absent[:5])}"
+                        + (f" and {len(absent) - 5} more" if len(absent) > 5 else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/flow/final/fse_final.def")
@@ -274,6 +313,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--spares", help="spare list of the layout; its flops are the only clock pins that may be tied")
     args = parser.parse_args()
     os.chdir(ROOT)
 
@@ -284,6 +324,8 @@ def main():
     sdc = {"func": "constraints/fse_func.sdc" if grade == "1350" else f"constraints/fse_{grade}_func.sdc",
            "shift": "constraints/fse_shift.sdc"}
     inputs = [SCRIPT, "flow/settings.tcl"] + [sdc[mode] for mode in args.modes]
+    if args.spares:
+        inputs.append(args.spares)
     if not args.reports:
         inputs.append(args.def_path)
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -294,6 +336,14 @@ def main():
         print("CLOCKS FAIL")
         return 1
     os.makedirs(args.out, exist_ok=True)
+    spare_flops = set()
+    if args.spares:
+        try:
+            spare_flops = read_spare_flops(args.spares)
+        except ValueError as error:
+            print(f"spare list {args.spares}: {error}")
+            print("CLOCKS FAIL")
+            return 1
 
     sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
     if not args.reports:
@@ -319,6 +369,7 @@ def main():
             continue
         lines.append(f"clock {corner} {mode}: {figures['session']}")
         judge(corner, mode, figures, failures, lines)
+        judge_tied(corner, mode, figures["tied"], spare_flops, failures, lines)
         if "clocks ideal" in figures["session"]:
             failures.append(f"{corner} {mode} clocks are ideal")
         # The structure is the same in every session; only the arrivals at the gates move.

@@ -126,9 +126,31 @@ walk [get_nets clk_apb] apb 0 0 {}
 # Insertion delay and skew by domain
 # Insertion is the late arrival of the rising clock at each sink, from the clock port.
 # Skew within a domain is the spread of those arrivals.
+# Tied sinks
+# A clock pin that no tree reaches but a tie cell holds is counted apart (the spare flops).
+proc tie_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    set cell [[lindex $drivers 0] instance]
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        set port [get_lib_pins -quiet -of_objects $out]
+        if {$port eq "" || [get_property $port function] ni {0 1}} { return "" }
+    }
+    return [get_full_name $cell]
+}
+set tied {}
+dict for {name value} $sinks {
+    if {[dict exists $domain_of $name]} continue
+    set driver [tie_driver [get_pins $name]]
+    if {$driver ne ""} { dict set tied $name $driver }
+}
+
 puts $report "\[insertion\]"
-set unreached [expr {[dict size $sinks] - [dict size $domain_of]}]
-puts $report "sinks [dict size $sinks] reached [dict size $domain_of] unreached $unreached other_loads $other_loads"
+set unreached [expr {[dict size $sinks] - [dict size $domain_of] - [dict size $tied]}]
+puts $report "sinks [dict size $sinks] reached [dict size $domain_of] unreached $unreached other_loads $other_loads tied [dict size $tied]"
+dict for {name driver} $tied { puts $report "tied $name $driver" }
 set cells_of {}
 # The core domain is also taken whole, over its always-on and gated parts together.
 foreach {domain parts} {core_always_on core_always_on core_gated core_gated core {core_always_on core_gated}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Point the design description of a patched copy at the copy's RTL and bench files, and set a grade's core period."""
+"""Point the design description of a patched copy at the copy's RTL and bench files, and set a grade's core period and constraints."""
 import json
 import sys
 from pathlib import Path
@@ -29,4 +29,10 @@ if len(sys.argv) > 2:
         sys.exit("copy_design: no single clk_core entry")
     core[0]["period_ns"] = period
     core[0]["target_ns"] = period
+
+# The grade's own functional constraints
+if len(sys.argv) > 3:
+    if not Path(sys.argv[3]).is_file():
+        sys.exit(f"copy_design: {sys.argv[3]} is missing")
+    design["flow"]["sdc"] = [sys.argv[3]]
 description.write_text(json.dumps(design, indent=2) + "\n")
