@@ -4,7 +4,7 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
 # Synthesis
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(if $(GRADE_PERIOD_NS),$(REV_DESIGN))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum | $(if $(GRADE_PERIOD_NS),$(REV_DESIGN))
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(SYNTH_RTL_FILES) \
@@ -148,7 +148,7 @@ $(FINAL_DEF): $(STAMPS)/final.sum $(ROUTE_CHECKS)
 	$(LAYOUT_RUN) -log $(@D)/final.log flow/final.tcl > /dev/null
 
 # Synthesis of the release 1.2 copy, with the same script
-$(REV_SYNTH_NETLIST): $(STAMPS)/rev_synth.sum $(REV_DESIGN)
+$(REV_SYNTH_NETLIST): $(STAMPS)/rev_synth.sum | $(REV_DESIGN)
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(REV_RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -170,3 +170,38 @@ $(REVISION_CHECKS): $(STAMPS)/revision_checks.sum $(REVISION_DEF)
 	done
 	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
 	  echo "route_unmatched_constraints $$(cat $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
+
+# Spare cells on the grade's routed database (release 2.1), then the route checks and sign-off
+# timing of every mode and corner on it, one corner a session
+$(SPARE_DEF): $(STAMPS)/spare.sum $(FINAL_DEF)
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/spare.log flow/spare.tcl > /dev/null || { tail -5 $(@D)/spare.log; exit 1; }
+	@grep -h '^SPARE [a-z]' $(@D)/spare.log | grep -v '^SPARE spare_i\|^SPARE rerouted'
+
+$(SPARE_CHECKS): $(STAMPS)/spare_checks.sum $(SPARE_DEF)
+	printf 'source flow/settings.tcl\nsource flow/read_kit.tcl\nread_db %s\nset report_dir %s\nsource flow/route_checks.tcl\n' \
+	    $(SPARE_DB) $(@D) | $(LAYOUT_RUN) -log $(@D)/route_checks.log /dev/stdin > /dev/null
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} FSE_STAGE=spare $(LAYOUT_RUN) \
+	        -log $(@D)/timing_$${run%:*}_$${run#*:}.log flow/corner_timing.tcl > /dev/null || exit 1; \
+	done
+	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
+	  echo "route_unmatched_constraints $$(cat $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
+
+# A second run of the stage, in a folder of its own, must write the same DEF.
+spare-repeat: $(SPARE_DEF)
+	rm -rf $(SPARE_REPEAT_DIR) && mkdir -p $(SPARE_REPEAT_DIR)/spare
+	ln -s $(abspath $(FLOW_DIR)/final) $(SPARE_REPEAT_DIR)/final
+	FSE_BUILD=$(SPARE_REPEAT_DIR) $(LAYOUT_RUN) -log $(SPARE_REPEAT_DIR)/spare/spare.log flow/spare.tcl > /dev/null \
+	    || { tail -5 $(SPARE_REPEAT_DIR)/spare/spare.log; exit 1; }
+	cmp $(SPARE_DEF) $(SPARE_REPEAT_DIR)/spare/fse_spare.def && echo "spare-repeat: the same DEF from both runs"
+
+# Trial: the first island alone, in a folder of its own that also holds the synthesis and the
+# release 2.0 layout, for partial sign-off runs with -D flow=$(SPARE_TRIAL_DIR)
+spare-trial: $(FINAL_DEF)
+	rm -rf $(SPARE_TRIAL_DIR) && mkdir -p $(SPARE_TRIAL_DIR)/spare
+	ln -s $(abspath $(FLOW_DIR)/final) $(SPARE_TRIAL_DIR)/final
+	ln -s $(abspath $(FLOW_DIR)/synth) $(SPARE_TRIAL_DIR)/synth
+	FSE_SPARE_TRIAL=1 FSE_BUILD=$(SPARE_TRIAL_DIR) $(LAYOUT_RUN) -log $(SPARE_TRIAL_DIR)/spare/spare.log flow/spare.tcl \
+	    > /dev/null || { tail -5 $(SPARE_TRIAL_DIR)/spare/spare.log; exit 1; }
+	$(call gds_merge,$(SPARE_TRIAL_DIR)/spare/fse_spare.def,$(SPARE_TRIAL_DIR)/spare/fse_spare.gds,$(SPARE_TRIAL_DIR)/spare/gds.log)
