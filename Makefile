@@ -71,7 +71,7 @@ HANDOFF_DB = $(SPARE_DB)
 HANDOFF_GDS = $(SPARE_GDS)
 HANDOFF_SPARES = $(SPARE_LIST)
 RELEASE_LAYOUT := layout spare
-RELEASE_CHECKS := route spare-route rev-equivalence spare-check spare-check-selftest
+RELEASE_CHECKS := route spare-route rev-equivalence spare-check spare-check-selftest clocks-floating-spare
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 REV_HINT_NETLIST = $(SYNTH_NETLIST)
 else
@@ -287,7 +287,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call gds_merge,$(FINAL_DEF),$@,$(FLOW_DIR)/final/gds.log)
 
 # The README's picture of the final layout, reduced to 900 pixels and 256 colours
-README_PICTURE = $(if $(filter 1.1,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE))
+README_PICTURE = $(if $(filter 2.1,$(RELEASE)),$(SPARE_PICTURE),$(if $(filter 1.1 2.0,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE)))
 readme-picture: $(README_PICTURE)
 	convert $(README_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
 

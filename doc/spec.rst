@@ -264,3 +264,33 @@ Scan
 ====
 
 Every register except the asynchronous flops of the reset synchronizers is a scan flop. There are 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by location after global placement, balanced to within one flop, ordered within each clock tree, with a lockup latch wherever a chain crosses trees. No chain ends on a synchronizer's first stage. ``scan_mode`` forces every root gate open and bypasses the reset synchronizers, and ``scan_en`` selects the shift path.
+
+Spare cells
+===========
+
+Release 2.1 is release 2.0 with islands of unused standard cells, tied off, so that a logic fix found after the base layers are made can be built by changing metal and vias only. The islands are added to the routed release 2.0 database by a scripted stage (flow/spare.tcl). Every release 2.0 cell keeps its place, and every release 2.0 net keeps its wires, so the timing, clock trees and power of release 2.0 carry over and only the spares are new. The 1.35 GHz releases have no spare cells.
+
+An island holds the cells that a fix of a few gates and a flop or two in this design needs:
+
+=================== ========== ========================================
+cell                per island used for
+=================== ========== ========================================
+``INVx1``           2          polarity
+``BUFx2``           1          drive, hold delay
+``NAND2xp5``        2          enables, qualifying a signal
+``NOR2xp33``        2          enables, qualifying a signal
+``AOI22xp5``        1          a two-way select, gating a term
+``OAI22xp5``        1          a two-way select, gating a term
+``XOR2xp5``         1          a compare bit, an inverted condition
+``SDFHx1``          2          a status bit, one stage of delay
+``TIELOx1``         1          the island's low tie
+``TIEHIx1``         1          the island's high tie
+=================== ========== ========================================
+
+All are LVT (``_ASAP7_75t_L``). The flow reads only the LVT and SLVT libraries and keeps RVT out, so an RVT spare would have no timing, simulation or equivalence model. The flops are scan flops because every functional register of the design is on a chain. An island is 5.62 um of row and 1.52 um2.
+
+Every logic cell must have a spare of each kind within 30 um, Manhattan, centre to centre. The stage bins the logic of the release 2.0 database in 2.7 um squares and places islands by a greedy cover: each island goes to the middle of the bin that brings the most logic area within reach, until every bin is covered. The reach from a bin's middle to the island's centre is 24 um, which leaves 2.7 um for a cell anywhere in its bin and 3.3 um for the spread of the island's cells. Where a bin is at least 60% full of cells, the reach is 18 um, so that dense logic gets more islands. That is where a fix is most likely, and where one island may not hold enough gates. On the release 2.0 database the cover gives 124 islands: 54 in the centre band (mostly over the lanes and the level selector), 32 in the upper bank channels and by the fill unit and the frame sequencer, and 38 in the lower channels and around the packer. That is 1,488 spares and 248 ties, 1.3% of the cells, and 188 um2. The routed standard cells come to about 19,440 um2, within the 20,170 um2 that 62% of the core leaves beside the macros. The worst reach found by the spare check is given in the run record.
+
+The cells of an island go on the free sites nearest its centre, one by one, widest first. A site is free if only fill or decaps stand on it and no release 2.0 wire or via crosses it on M1, V1 or M2, with one M2 pitch (36 nm) to spare for the 31 nm end-of-line keep-out of M2. The scan flop has M2 in its own pins and obstructions, and a gate's pins need a clear M2 track above them to be reached. Every input of a spare is tied to a tie cell of its own island, never to a rail: the flops' clock, data, scan enable and scan input and the inputs of the inverters, buffer, NOR2, AOI22 and XOR2 to the low tie, and those of the NAND2 and OAI22 to the high tie. Outputs are left open. The clock pins of the spare flops are therefore held low, and no clock tree drives them.
+
+A later fix that uses a spare flop connects its clock pin to a leaf net of the right clock domain in metal, and measures the clock figures again. The core trees have about 6 ps to their 60 ps limit in release 2.0, and one 30 um leaf connection adds about 2 ps. The flop goes into the nearest scan chain in metal: the fix cuts the link between two neighbouring flops of one chain and routes the first one's output to the spare's scan input and the spare's output to the second one's scan input. The chain is then one flop longer, and since ``SDFHx1`` has only an inverted output it also changes the chain's polarity, which the scan patterns must follow. Scan enable comes from the chain's own enable net. Sign-off of such a fix keeps the base layers, ports, pins, pin order and outline, with no exceptions, because a metal-only change moves and replaces no cell.

@@ -13,6 +13,35 @@ write_abstract_lef -bloat_occupied_layers $out/fse.lef
 # Taps, fill and decaps have no function and stay out of the netlist.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/fse.v
 
+# Spare list of a layout with spare cells: instance, cell, island, place (um), orientation and
+# tie net, the net of the inputs or, for a tie cell, of its output
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_i[0-9]+)_} $name -> island]} continue
+    set tie_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { set tie_net [$net getName]; break }
+        }
+    }
+    lassign [$inst getLocation] x y
+    lappend spares [list $name [[$inst getMaster] getName] $island [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] [$inst getOrient] $tie_net]
+}
+if {[llength $spares]} {
+    set file [open $out/fse_spares.tsv w]
+    puts $file "# instance\tcell\tisland\tx\ty\torientation\ttie_net"
+    foreach spare $spares {
+        lassign $spare name master island x y orient tie_net
+        puts $file [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s" $name $master $island $x $y $orient $tie_net]
+    }
+    close $file
+}
+
 # Extraction
 # The technology LEF has no via resistance, so the cut layers take the platform's values.
 source $platform/setRC.tcl

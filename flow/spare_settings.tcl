@@ -20,4 +20,5 @@ set spare_reach 24.0
 set spare_reach_dense 18.0
 set spare_islands 124
 set spare_window 15.0
-set spare_wire_margin 0.018
+# Sites keep one M2 pitch from release 2.0 wires, for the 31 nm end-of-line keep-out of M2.
+set spare_wire_margin 0.036

@@ -2,6 +2,8 @@
 
 HANDOFF_DB ?= $(FLOW_DIR)/final/fse_final.odb
 HANDOFF_GDS ?= $(FINAL_GDS)
+# The stage's spare list of a layout with spares, which the delivered list must equal
+HANDOFF_SPARES ?=
 HANDOFF_OUT ?= $(GRADE_DIR)/handoff
 HANDOFF_CHECK_DIR = $(HANDOFF_OUT)/check
 HANDOFF_THREADS ?= 2
@@ -57,6 +59,13 @@ handoff-check:
 	    done; \
 	done; done
 	$(HANDOFF_CHECK) | tee $(HANDOFF_CHECK_DIR)/summary.txt; exit $${PIPESTATUS[0]}
+ifneq ($(HANDOFF_SPARES),)
+	@cmp $(HANDOFF_SPARES) $(HANDOFF_OUT)/fse_spares.tsv || { echo "handoff-check: the spare list differs from the stage's"; exit 1; }
+	python3 scripts/spare_check.py --settings flow/spare_settings.tcl --def $(HANDOFF_OUT)/fse.def \
+	    --netlist $(HANDOFF_OUT)/fse.v --list $(HANDOFF_OUT)/fse_spares.tsv --report $(HANDOFF_CHECK_DIR)/spares.txt
+else
+	@test ! -e $(HANDOFF_OUT)/fse_spares.tsv || { echo "handoff-check: a spare list for a layout without spares"; exit 1; }
+endif
 
 # The comparison must fail on a model with one altered arc, and on a missing view, for that reason.
 HANDOFF_SELFTEST = $(HANDOFF_OUT)/selftest

@@ -28,3 +28,14 @@ spare-route: $(SPARE_CHECKS)
 
 $(SPARE_GDS): $(SPARE_DEF)
 	$(call gds_merge,$(SPARE_DEF),$@,$(SPARE_DIR)/gds.log)
+
+# Picture of the layout with spares, each island marked by a box, for the README
+SPARE_PLAIN_PICTURE := $(SPARE_DIR)/fse_spare_small.png
+SPARE_PICTURE := $(SPARE_DIR)/fse_spare_marked.png
+
+$(SPARE_PLAIN_PICTURE): $(SPARE_DEF) flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spare_picture.tcl \
+	    > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+$(SPARE_PICTURE): $(SPARE_PLAIN_PICTURE) $(SPARE_LIST) scripts/mark_islands.py
+	python3 scripts/mark_islands.py $(SPARE_DEF) $(SPARE_LIST) $(SPARE_PLAIN_PICTURE) $@
