@@ -240,7 +240,7 @@ ci-flow: $(if $(GRADE_PERIOD_NS),bench) reset-x flow bumps-check $(if $(GRADE_PE
 
 # The grade's frozen check starts from the 1.35 GHz layout.
 start-layout:
-	$(MAKE) --no-print-directory GRADE=1350 build/flow/final/fse_final.def
+	$(MAKE) --no-print-directory GRADE=1350 RELEASE=1.2 build/flow/final/fse_final.def
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with
