@@ -71,7 +71,7 @@ proc drives_clock {inst} {
 
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-    if {![drives_clock [$pin instance]]} { dict set sinks [get_full_name $pin] 1 }
+    if {![drives_clock [$pin instance]]} { dict set sinks [get_full_name $pin] $pin }
 }
 
 # Walk each tree from its port
@@ -135,15 +135,15 @@ proc tie_driver {pin} {
     if {[llength $drivers] != 1} { return "" }
     set cell [[lindex $drivers 0] instance]
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-        set port [get_lib_pins -quiet -of_objects $out]
-        if {$port eq "" || [get_property $port function] ni {0 1}} { return "" }
+        set port [$out liberty_port]
+        if {$port eq "NULL" || [$port function] ni {0 1}} { return "" }
     }
     return [get_full_name $cell]
 }
 set tied {}
-dict for {name value} $sinks {
+dict for {name pin} $sinks {
     if {[dict exists $domain_of $name]} continue
-    set driver [tie_driver [get_pins $name]]
+    set driver [tie_driver $pin]
     if {$driver ne ""} { dict set tied $name $driver }
 }
 
