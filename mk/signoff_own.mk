@@ -58,7 +58,7 @@ own-check-selftest:
 # The clock check on a copy of a layout with spares in which one spare flop's clock pin is left
 # floating must fail for that pin, in one session at SS in functional mode.
 FLOATING_DIR := $(OWN_DIR)/floating
-clocks-floating-spare:
+clocks-floating-spare: $(OWN_DEF)
 	@test -n "$(OWN_SPARES)" || { echo "clocks-floating-spare: this release has no spares"; exit 1; }
 	@rm -rf $(FLOATING_DIR) && mkdir -p $(FLOATING_DIR) $(SELFTEST)
 	@flop=$$(awk -F'\t' '$$2 ~ /^SDF/ {print $$1; exit}' $(OWN_SPARES)); \

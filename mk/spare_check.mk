@@ -8,7 +8,7 @@ SPARE_CHECK_SCRIPT = python3 scripts/spare_check.py --settings flow/spare_settin
 
 .PHONY: spare-check spare-check-selftest
 
-spare-check:
+spare-check: $(SPARE_DEF)
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(SPARE_CHECK_SCRIPT) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --list $(SPARE_LIST) \
 	    --report $(SPARE_CHECK_DIR)/spare_check.txt
@@ -27,7 +27,7 @@ SPARE_FLOP = $(shell awk -F'\t' '$$2 ~ /^SDFH/ {print $$1; exit}' $(SPARE_LIST) 
 SPARE_GATE = $(shell awk -F'\t' '$$2 ~ /^NAND2/ {name = $$1} END {print name}' $(SPARE_LIST) 2>/dev/null)
 SPARE_GATE_ISLAND = $(shell awk -F'\t' '$$1 == "$(SPARE_GATE)" {print $$3}' $(SPARE_LIST) 2>/dev/null)
 
-spare-check-selftest:
+spare-check-selftest: $(SPARE_DEF)
 	@test -n "$(SPARE_FLOP)" -a -n "$(SPARE_GATE)" || { echo "no spare flop or NAND2 in $(SPARE_LIST)"; exit 1; }
 	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)/clock $(SPARE_SELFTEST)/island
 
