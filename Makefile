@@ -71,7 +71,7 @@ HANDOFF_DB = $(SPARE_DB)
 HANDOFF_GDS = $(SPARE_GDS)
 HANDOFF_SPARES = $(SPARE_LIST)
 RELEASE_LAYOUT := layout spare
-RELEASE_CHECKS := route spare-route rev-equivalence spare-check spare-check-selftest clocks-floating-spare
+RELEASE_CHECKS := route spare-route ci-spare
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 REV_HINT_NETLIST = $(SYNTH_NETLIST)
 else

@@ -39,3 +39,9 @@ $(SPARE_PLAIN_PICTURE): $(SPARE_DEF) flow/spare_picture.tcl
 
 $(SPARE_PICTURE): $(SPARE_PLAIN_PICTURE) $(SPARE_LIST) scripts/mark_islands.py
 	python3 scripts/mark_islands.py $(SPARE_DEF) $(SPARE_LIST) $(SPARE_PLAIN_PICTURE) $@
+
+# The checks of the layout with spares in CI, side by side: the equivalence proof of its netlist,
+# the spare check and its bad inputs, and the clock check on a floating spare clock pin
+.PHONY: ci-spare
+ci-spare: $(SPARE_DEF)
+	$(MAKE) --no-print-directory -j3 --output-sync=target clocks-floating-spare rev-equivalence spare-check spare-check-selftest
