@@ -20,6 +20,13 @@ proc is_logic {master} {
     return [expr {[$master getType] ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
+# Place and status of every start cell but fill, to be compared at the end
+set start_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
 set bin_dbu [expr {round($spare_bin * $dbu)}]
 array set bin_area {}
 set logic_cells 0
@@ -297,9 +304,12 @@ puts "SPARE cells [llength $spare_list], fill and decaps removed $removed_fill"
 # Placement check with every start cell locked
 set spare_names {}
 foreach entry $spare_list { dict set spare_names [lindex $entry 0] 1 }
+# Taps and end caps are already locked and stay so.
+set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $spare_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -389,10 +399,16 @@ foreach vt {L SL R} {
 }
 filler_placement $fill_cells
 global_connect
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+set changed 0
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $place} {
+        incr changed
+    }
+}
+if {$changed} { error "spare: $changed start cells changed place, orientation or status" }
 
 write_db $report_dir/fse_spare.odb
 write_def $report_dir/fse_spare.def
