@@ -237,3 +237,49 @@ The plan of the 1.5 GHz grade (release 2.0) was reviewed before its first run ag
      - After the refactor, the SDCs as sign-off reads them, the 1.35 GHz synthesized netlists of both releases and their layout netlists and DEFs are compared byte for byte with those before it, and ``make signoff`` of releases 1.1 and 1.2 is run again.
      - Those comparisons and runs (runs: speed_grade_1500)
      - passed: the netlists, DEFs and SDCs as read identical, ``make signoff --release`` of release 1.1 (29 passed) and 1.2 (30 passed) with ``record`` 21 of 21 and every project check passed (runs: speed_grade_1500)
+
+Review of the spare-cell plan
+=============================
+
+The plan of the spare-cell base (release 2.1) was reviewed before its first run against the budgets and the checks that judge the release, at limits and mode changes. Each finding has its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 24 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - high
+     - The project's clock check takes every register clock pin as a sink and walks the trees from the clock ports. The spare flops' clock pins are tied low, so it would find them unreached, judge no figure and fail at every corner and mode.
+     - The clock check counts a clock pin that no tree reaches but a tie cell holds as tied, reports each one, and fails unless the tied pins are exactly the spare flops of the spare list (scripts/clock_report.py ``--spares``). Any other unreached pin still fails.
+     - The clock check on the release 2.1 layout, and ``make clocks-floating-spare GRADE=1500``, in which one spare flop's clock pin is left floating
+     - passed: 248 tied clock pins, exactly the spare flops, and CLOCKS PASS at SS and FF in both modes with release 2.0's figures; the floating pin failed the check as it must (runs: spare_cells)
+   * - P2
+     - high
+     - Sign-off's frozen check fails on an ``except`` name that matches no change it prints. Only the spare flops print (as added registers under ``logic`` and added sinks under ``clock_tree``), so an except list of every spare and tie would fail on the gates and ties. A metal-only fix prints nothing under ``base_layers``, so any except list would fail there.
+     - signoff/fse_1500_spare.toml excepts the spare flops by the one pattern ``spare_i*_dff*``, with its reason. A later metal-only fix keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` with no except list (specification, Spare cells).
+     - Sign-off ``frozen`` on ``fse_1500_spare``
+     - passed: frozen 8 of 8 in the record and release runs of ``fse_1500_spare``, the pattern allowing 248 changes under ``logic`` and under ``clock_tree`` (runs: spare_cells)
+   * - P3
+     - medium
+     - The flow reads only the LVT and SLVT libraries and keeps RVT cells out, so an RVT spare in the layout netlist would stop the scan shift simulation for want of a model, and the equivalence libraries would miss it.
+     - Every spare is LVT (flow/spare_settings.tcl), and the spare check fails on any spare that is not.
+     - The spare check, the scan shift and the equivalence proof of the release 2.1 netlist in CI
+     - passed: every spare LVT in the spare check, the scan shift through all 16 chains of the release 2.1 netlist, EQUIVALENT in the proof (runs: spare_cells)
+   * - P4
+     - medium
+     - A plain flop used by a later fix as a status bit could never be put on a scan chain by a metal change, while every functional register of the design is scanned.
+     - The spare flops are ``SDFHx1`` (LVT) with scan enable and scan input tied low like their other inputs, and the specification says how a fix threads a used spare into the nearest chain.
+     - The spare check (flop type and ties), ``make spare-check-selftest``
+     - passed: 248 spare flops, all ``SDFHx1`` with every input tied, and both bad inputs caught (runs: spare_cells)
+   * - P5
+     - medium
+     - Sign-off's ``clock_tree`` compares cells, places and sinks but not wires, and a goal of "nets rerouted at most what the stage reports" cannot fail. If the router ripped up a gated core leaf net beside an island, frozen and goals would pass while routing alone moved the always-on to gated hold skew (53.8 of 60 ps) by 5 to 10 ps.
+     - Spares go on sites that no release 2.0 wire crosses on M1, V1 or M2. The stage holds every start net as a special net while it routes the tie nets, and counts the start nets whose wires changed. The goal on nets rerouted was fixed before the first full run at the number of tie nets, two per island (248).
+     - Sign-off ``goals`` on ``fse_1500_spare``, the stage's count of rerouted start nets, and the clock check on the release 2.1 layout
+     - passed: 0 start nets rerouted by the stage's count and by a net-by-net comparison of the DEFs, goals 9 of 9 with 248 nets rerouted (the tie nets) against at most 248, core tree path skew 53.8 ps as at release 2.0 (runs: spare_cells)

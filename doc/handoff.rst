@@ -2,11 +2,38 @@
 Hand-off figures
 ================
 
-These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades). Release 1.2 runs ``clk_core`` at 1.35 GHz and release 2.0 at 1.5 GHz.
+These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades). Release 1.2 runs ``clk_core`` at 1.35 GHz, and releases 2.0 and 2.1 at 1.5 GHz.
 
 Release 1.2 is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure in the sections Timing, Clocks and Power was measured on both layouts, and none moved by more than one unit of the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
 
 Release 2.0 is the release 1.2 RTL laid out again from synthesis at 1.5 GHz, on the die and pin positions of release 1.2. It has a layout of its own, so its figures stand in a section of their own (Release 2.0 at 1.5 GHz), measured in the same way with ``signoff/fse_1500.toml`` and the grade's own checks.
+
+Release 2.1 against release 2.0
+===============================
+
+Release 2.1 is the release 2.0 layout with 124 islands of tied-off spare cells (block specification, Spare cells). Its figures are from its release run, ``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit f98380e (runs: spare_cells): timing, sign-off power and IR drop from the sign-off command, clocks, the idle ratio and the Vt mix from the project's checks in the same run. The release 2.0 column repeats the table below.
+
+=============================================== ======================== ========================
+figure                                          release 2.0              release 2.1
+=============================================== ======================== ========================
+setup WNS, func SS / TT / FF (ps)               38.4 / 144.2 / 174.6     38.3 / 144.2 / 174.6
+setup WNS, shift SS / TT / FF (ps)              4429.9 / 4492.0 / 4524.7 4429.9 / 4491.9 / 4524.7
+hold WNS, func SS / TT / FF (ps)                21.9 / 13.1 / 7.7        21.9 / 13.1 / 7.7
+hold WNS, shift SS / TT / FF (ps)               4.5 / 6.5 / 7.7          4.5 / 7.7 / 7.7
+insertion, core whole / half / quarter, SS (ps) 339.0 / 316.3 / 312.6    339.0 / 316.3 / 312.6
+skew, core whole / half / quarter, SS (ps)      35.8 / 13.5 / 16.6       35.8 / 13.5 / 16.6
+worst path skew, core and half, SS (ps)         53.1                     53.1
+worst path skew, core trees, SS (ps)            53.8                     53.8
+full-load standard-cell power, TT (mW)          64.9516                  64.9556
+idle standard-cell power, TT (mW)               1.4416                   1.4431
+idle over full load                             2.22%                    2.22%
+SLVT share of cells                             5.35%                    5.27%
+placed cells                                    112,433                  114,169
+routed standard-cell area (um2)                 19,251                   19,439
+static IR drop, VDD / VSS (estimate)            1.252% / 1.272%          1.252% / 1.203%
+=============================================== ======================== ========================
+
+Timing moved by at most 1.2 ps (shift hold at TT, on an APB port), since no release 2.0 net was rerouted and the tie nets load nothing of the design. The clock figures are those of release 2.0 to the last digit, and the 248 spare flops count as tied clock pins, not as sinks. The spares add 0.004 mW of leakage at full load and lower the SLVT share, being LVT. The VSS drop moved its worst point from the south-west corner of the die to the north-west one, at another channel row end of the kind described in the run record, and fell at the old place from 8.90 to 8.27 mV, where island 118 now stands. We have not traced why the island lowers it there.
 
 Release 2.0 against release 1.2
 ===============================
@@ -36,7 +63,7 @@ macro budget, ring bank / output macro (mW)     4.0 / 3.0                4.45 / 
 static IR drop, VDD / VSS (estimate)            1.499% / 1.392%          1.252% / 1.272%
 =============================================== ======================== ========================
 
-The standard-cell power of sign-off's power check is the sum of its sequential, combinational and clock groups over the full-load window, a little above the project's figure at both grades. Full-load power grew by 13%, a little more than the clock, and the idle share fell slightly. Setup slack is positive at every mode and corner, and the least hold slack of release 2.0, 4.5 ps in shift at SS, is on an APB port. The static IR drop fell although every power figure rose, and its worst VDD point moved from (301.4, 172.5) um at release 1.2 to (301.4, 86.1) um. We have not looked into why.
+The standard-cell power of sign-off's power check is the sum of its sequential, combinational and clock groups over the full-load window, a little above the project's figure at both grades. Full-load power grew by 13%, a little more than the clock, and the idle share fell slightly. Setup slack is positive at every mode and corner, and the least hold slack of release 2.0, 4.5 ps in shift at SS, is on an APB port. The static IR drop fell although every power figure rose, and its worst VDD point moved from (301.4, 172.5) um at release 1.2 to (301.4, 86.1) um. The worst node of each release is a clock leaf buffer at the end of a bank-channel row that is fed from one side only, and release 2.0's lighter leaf buffer there explains the lower peak, which is not margin (runs: spare_cells, IR drop of release 2.0).
 
 Release 1.2 against release 1.1
 ===============================

@@ -233,3 +233,12 @@ The chip's IR budget must take the scaled macro budgets, 86.78 mW for the 20 mac
 ``make handoff GRADE=1500`` writes the release 2.0 views into build/g1500/handoff/ from the grade's final routed database (build/g1500/flow/final, since the grade has no revision stage), and ``make handoff-check GRADE=1500`` reads them back. The chip must take every view of the grade together. The netlist, SPEF, DEF, GDS, database, Liberty models and SDCs all differ from release 1.2's, because the layout was made again and the clocks are faster. Only the LEF abstract is meant to stay the same, so that the grade drops into the chip floorplan unchanged.
 
 The release run of release 2.0 (``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 7b4d752) wrote the views and read each back (handoff-check: PASS, models against flat timing within 8 ps). We then compared its ``fse.lef`` with release 1.2's: the two files are byte-identical (``diff``), and a comparison of the outline, every pin with its shapes (458 pins, 583 shapes) and the obstructions (15 shapes) found them equal. The pin lists of the two grades' Liberty models at SS and at FF are identical too (23 scalar pins, 18 buses, 456 signal bits and the two supply pins). Sign-off's ``frozen`` check of the same run agrees (ports, pins, pin order and outline unchanged). On an earlier 1.5 GHz layout, made before the floorplan took the pin positions of release 1.2, the same LEF comparison found 411 of the 456 signal pins moved, which is why the floorplan now places them from the pin table (runs: speed_grade_1500).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with 124 islands of tied-off spare cells (block specification, Spare cells). Every release 2.0 cell stands where it stood and every release 2.0 net keeps its wires, so the ports, budgets, clocks, power budgets and timing of release 2.0 hold for release 2.1, and the chip takes the release 2.1 views together in its place. The netlist, SPEF, DEF, GDS and database gain the 1,736 spare and tie cells and their 248 tie nets, so chip LVS, flat timing and the layout merge must take the release 2.1 files.
+
+``make handoff GRADE=1500`` writes the views from the database of the spare stage (build/g1500/flow/spare) into build/g1500/handoff/, and adds ``fse_spares.tsv``, the spare list: one line per spare or tie cell with its instance, cell, island, place (lower left, um), orientation and tie net. ``make handoff-check GRADE=1500`` reads the views back as for release 2.0, compares the spare list with the one the stage wrote, and runs the spare check on the delivered DEF, netlist and list. A later fix that uses a spare takes its name and place from this list.
+
+We compared the ``fse.lef`` of the release 2.1 release run (commit f98380e) with the one of the release 2.0 release run: the two files are byte-identical (``cmp``), as they must be, since the spares sit inside the outline and below the closed layers of the abstract.

@@ -289,7 +289,7 @@ cell                per island used for
 
 All are LVT (``_ASAP7_75t_L``). The flow reads only the LVT and SLVT libraries and keeps RVT out, so an RVT spare would have no timing, simulation or equivalence model. The flops are scan flops because every functional register of the design is on a chain. An island is 5.62 um of row and 1.52 um2.
 
-Every logic cell must have a spare of each kind within 30 um, Manhattan, centre to centre. The stage bins the logic of the release 2.0 database in 2.7 um squares and places islands by a greedy cover: each island goes to the middle of the bin that brings the most logic area within reach, until every bin is covered. The reach from a bin's middle to the island's centre is 24 um, which leaves 2.7 um for a cell anywhere in its bin and 3.3 um for the spread of the island's cells. Where a bin is at least 60% full of cells, the reach is 18 um, so that dense logic gets more islands. That is where a fix is most likely, and where one island may not hold enough gates. On the release 2.0 database the cover gives 124 islands: 54 in the centre band (mostly over the lanes and the level selector), 32 in the upper bank channels and by the fill unit and the frame sequencer, and 38 in the lower channels and around the packer. That is 1,488 spares and 248 ties, 1.3% of the cells, and 188 um2. The routed standard cells come to about 19,440 um2, within the 20,170 um2 that 62% of the core leaves beside the macros. The worst reach found by the spare check is given in the run record.
+Every logic cell must have a spare of each kind within 30 um, Manhattan, centre to centre. The stage bins the logic of the release 2.0 database in 2.7 um squares and places islands by a greedy cover: each island goes to the middle of the bin that brings the most logic area within reach, until every bin is covered. The reach from a bin's middle to the island's centre is 24 um, which leaves 2.7 um for a cell anywhere in its bin and 3.3 um for the spread of the island's cells. Where a bin is at least 60% full of cells, the reach is 18 um, so that dense logic gets more islands. That is where a fix is most likely, and where one island may not hold enough gates. On the release 2.0 database the cover gives 124 islands: 54 in the centre band (mostly over the lanes and the level selector), 32 in the upper bank channels and by the fill unit and the frame sequencer, and 38 in the lower channels and around the packer. That is 1,488 spares and 248 ties, 1,736 cells (1.5% of the placed cells) and 188 um2. The routed standard cells come to 19,439 um2, within the 20,170 um2 that 62% of the core leaves beside the macros, and the worst reach found by the spare check is 25.2 um.
 
 The cells of an island go on the free sites nearest its centre, one by one, widest first. A site is free if only fill or decaps stand on it and no release 2.0 wire or via crosses it on M1, V1 or M2, with one M2 pitch (36 nm) to spare for the 31 nm end-of-line keep-out of M2. The scan flop has M2 in its own pins and obstructions, and a gate's pins need a clear M2 track above them to be reached. Every input of a spare is tied to a tie cell of its own island, never to a rail: the flops' clock, data, scan enable and scan input and the inputs of the inverters, buffer, NOR2, AOI22 and XOR2 to the low tie, and those of the NAND2 and OAI22 to the high tie. Outputs are left open. The clock pins of the spare flops are therefore held low, and no clock tree drives them.
 

@@ -261,3 +261,47 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,256 cells
      - speed_grade_1500.rst
+   * - release 2.1, first spare stage: 86 islands, tie nets routed among the start nets
+     - 04fe806 (working copy)
+     - spare stage
+     - 1,204 spares and ties added
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router); 127 start nets rerouted
+     - n/a
+     - spare_cells.rst
+   * - release 2.1, 124 islands, start nets held, 18 nm from old wires
+     - 04fe806
+     - spare stage and route checks
+     - 1,736 added
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 2 (end-of-line keep-out)
+     - n/a
+     - spare_cells.rst
+   * - release 2.1, sign-off of signoff/fse_1500_spare.toml with --record
+     - e9eaaf4
+     - GDS
+     - 93,434 (sign-off's count), 114,169 placed
+     - +38.3
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - spare_cells.rst
+   * - release 2.1, make signoff GRADE=1500 --release from a clean checkout
+     - f98380e
+     - GDS and views
+     - 93,434 (sign-off's count), 114,169 placed
+     - +38.3
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - spare_cells.rst

@@ -20,6 +20,8 @@ both grades side by side, clean clone 31de2b5 1,355      the release 2.0 record 
                                                          machine
 both grades side by side, clean clone f5dd405 1,650      the sign-off runs of releases 1.1 and 1.2 shared
                                                          the machine
+spare stage and checks, clean clone f98380e   1,632      the release 2.1 run's project checks and hand-off
+                                                         shared the machine
 ============================================= ========== ======================================================
 
 The stages of the check at 09eaf95, with the mutant proofs measured at 7bfc1ec:
@@ -77,3 +79,5 @@ fill, release 1.2 revision and its route checks     81       none
 equivalence proof of the last netlist               39       40
 scan shift through every chain                      5        7
 =================================================== ======== ========
+
+The release 2.1 check at f98380e adds the spare stage and its checks to the 1.5 GHz grade, after the route checks of release 2.0. By the times of the files they wrote, the spare stage took 62 s, its route checks and sign-off timing 68 s, and then side by side the equivalence proof of the 2.1 netlist 35 s, the spare check and its bad inputs 3 s, and the clock check on a floating spare clock pin 475 s. The clock check's one session at SS is the longest step, and the scan shift followed it. The 1.35 GHz grade ended 9 minutes before the 1.5 GHz one.
