@@ -305,3 +305,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,439 cells
      - spare_cells.rst
+   * - release 2.0 again, make signoff GRADE=1500 RELEASE=2.0 --release
+     - f98380e
+     - GDS and views
+     - 93,434 (sign-off's count)
+     - +38.4
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,251 cells
+     - spare_cells.rst

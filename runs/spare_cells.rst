@@ -112,6 +112,11 @@ worst reach of a spare of each kind (um)     no spares          25.2 (nand)
 
 The VSS worst point moved from the south-west corner of the die (20.682, 1.620) um to the north-west one (20.844, 228.960) um, both at the end of a bank-channel row fed from one side (below). At the old point the drop fell from 8.90 to 8.27 mV, and island 118 now stands on those rows. We have not traced why the island lowers the drop there. The spares draw only leakage, and the solver scripts, sources and grid are the same in both runs (scripts/ir_compare.py on the two sign-off folders).
 
+Release 2.0 again
+=================
+
+Release 2.0 shares the grade's build up to the final database, and its patched copy's design description now names the grade's functional SDC. ``make signoff GRADE=1500 RELEASE=2.0 SIGNOFF_ARGS=--release`` at commit f98380e, on a checkout built from empty at commit 2144cf0 and then updated (no release 2.0 stage input changed between the two), gave SIGNOFF PASS on ``fse_1500`` with 30 checks passed, ``record`` 21 of 21 against release 2.0's figures, and every project check passed (SLVT 5.35%, idle 2.22%, clocks, scan shift, reset, bumps, hand-off read-back). An earlier attempt stopped before sign-off because the 1.35 GHz start layout, built by a sub-make, took ``RELEASE=2.0`` from the command line; that sub-make now names release 1.2 itself (commit 2d6c45e).
+
 IR drop of release 2.0
 ======================
 
