@@ -22,6 +22,7 @@ both grades side by side, clean clone f5dd405 1,650      the sign-off runs of re
                                                          the machine
 spare stage and checks, clean clone f98380e   1,632      the release 2.1 run's project checks and hand-off
                                                          shared the machine
+release 2.1 documents, clean clone 024569e    1,599      alone
 ============================================= ========== ======================================================
 
 The stages of the check at 09eaf95, with the mutant proofs measured at 7bfc1ec:
