@@ -85,8 +85,8 @@ offset  name                 type  fields
 0x004   ``CTRL``             RW S  0 ``ENABLE``: run frames on ``disp_vsync``
 0x008   ``COMMIT``           RW    write 1 to bit 0 to commit. Read: 0 ``PENDING`` (held set waits for a frame start), 1 ``QUEUED`` (a second commit waits for the first)
 0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED`` (falls when ``div_sync`` misses a phase-0 edge, rises at the next pulse), 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY``
-0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``
-0x014   ``IRQ_ENABLE``       RW    5:0, one bit per ``IRQ_STATUS`` bit
+0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``, 6 ``APB_ERROR`` (release 2.2)
+0x014   ``IRQ_ENABLE``       RW    5:0 (6:0 in release 2.2), one bit per ``IRQ_STATUS`` bit
 0x018   ``FRAME_COUNT``      RO    15:0 frames completed since the core reset, wrapping
 0x01C   ``UNDERFLOW_COUNT``  RO    15:0 stall cycles of the last completed frame, saturating
 0x020   ``FRAME_SIZE``       RW S  11:0 width in pixels (multiple of 16, 16 to 3680), 27:16 height (1 to 3680)
@@ -116,6 +116,13 @@ offset  name               fields
 
 All registers reset to 0 except ``ID``. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` are updated at the end of each frame.
 
+APB error interrupt (release 2.2)
+---------------------------------
+
+Release 2.2 records every APB access that ends in an error. ``IRQ_STATUS.APB_ERROR`` (bit 6) is set at the ``clk_apb`` edge at which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high) with ``apb_pslverr`` = 1. Reads and writes both set it, and so does an access to an unmapped address that the reset synchronizer held with wait states, since the access completes only once ``apb_pready`` is high. The bit is cleared by writing 1 to it with ``apb_pstrb[0]`` high, like the other bits. ``IRQ_ENABLE`` bit 6 enables it, and ``irq`` is high while ``IRQ_STATUS[6]`` and ``IRQ_ENABLE[6]`` are both 1, as for bits 5:0. ``rst_apb_n`` clears both bits and ``rst_core_n`` leaves them.
+
+An interconnect that drops ``PSLVERR`` on its way to the processor therefore still leaves a trace of the access. For example, a read of 0x030 returns 0 with ``apb_pslverr`` = 1 and sets ``APB_ERROR``. With ``IRQ_ENABLE`` = 0x40, ``irq`` rises after that edge, and a write of 0x40 to ``IRQ_STATUS`` clears the bit and drops ``irq``. Releases 1.1 to 2.1 read 0 in bit 6 of both registers.
+
 Frames
 ======
 
@@ -130,7 +137,7 @@ Each reset must be low for at least 80 ns with ``clk_core``, ``clk_apb`` and ``d
 reset               what it does alone
 =================== ==============================================================================================
 ``rst_core_n``      Stops the frame at once. ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` go low asynchronously and stay low until the reset ends. The active configuration is cleared, so ``ENABLE`` is 0 and no frame runs until a commit is taken. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 from a few ``clk_apb`` cycles after the core leaves reset. ``IRQ_STATUS`` keeps its bits, but an event that the core raised and had not yet passed to APB when the reset began may be lost. The APB registers, the shadow and held sets and a pending commit are kept, and the commit is taken at the first frame start after the reset. A commit that a frame start took within one ``clk_apb`` cycle before the assertion either stays pending and is taken again after the reset, or counts as taken and is lost with the active set (the order is free). APB accesses work throughout, with ``STATUS.CORE_RESET`` = 1. The fabric's ``ARESETn`` is ``rst_core_n`` too, so no read data is outstanding after it. The phase counter is not reset.
-``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS``. ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless a frame start takes it before the core sees the request fall, which is up to one ``clk_apb`` cycle plus two core cycles after the assertion. In that window either outcome can occur. Core events raised while the reset is low, or still on their way to APB when it falls, are set in ``IRQ_STATUS`` after the release. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 until the core next reports its status (at the next frame end, or earlier if a report was on its way). Frames keep running with the active set.
+``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS`` (``APB_ERROR`` too). ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless a frame start takes it before the core sees the request fall, which is up to one ``clk_apb`` cycle plus two core cycles after the assertion. In that window either outcome can occur. Core events raised while the reset is low, or still on their way to APB when it falls, are set in ``IRQ_STATUS`` after the release. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 until the core next reports its status (at the next frame end, or earlier if a report was on its way). Frames keep running with the active set.
 both                As ``rst_core_n`` and ``rst_apb_n`` together. After release the engine is idle with ``ENABLE`` = 0.
 =================== ==============================================================================================
 
@@ -171,6 +178,8 @@ Wherever two requests can meet on one resource, the outcome is as below, or the 
      - Allowed. The held set of the pending commit is unchanged. While ``QUEUED`` is 1, though, the queued commit copies the shadow set only when the first is acknowledged, so a shadow write made then may or may not be in it (the order is free). Software that needs the values of its own ``COMMIT`` write waits for ``QUEUED`` = 0 before writing the next set.
    * - Write of 1 to an ``IRQ_STATUS`` bit in the ``clk_apb`` cycle in which the same event arrives
      - The event wins and the bit stays set, so no event is lost.
+   * - Write of 1 to ``IRQ_STATUS[6]`` at the edge at which an access completes with ``apb_pslverr`` = 1 (release 2.2)
+     - The set wins and ``APB_ERROR`` stays set, as for the core events. Under APB4 one edge can't complete both, since the access that clears is itself mapped. A checker that drives any input sequence can reach it, though, with an unmapped setup phase (0x030, say) followed by an access phase at 0x010 with ``apb_pwdata[6]`` and ``apb_pstrb[0]`` high.
    * - Read of ``FRAME_COUNT`` or ``UNDERFLOW_COUNT`` while a frame end is being reported
      - The read returns the old or the new value. Both registers change in the same ``clk_apb`` cycle, but two separate reads may fall on either side of it.
    * - APB access during ``rst_core_n``
