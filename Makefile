@@ -11,7 +11,7 @@ THREADS ?= 8
 NUM_LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds releases 2.0 and 2.1 in a
+# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds releases 2.0 to 2.2 in a
 # folder of its own, from the release 1.2 RTL with a 1.5 GHz core clock
 GRADE ?= 1350
 ifeq ($(GRADE),1350)
@@ -32,7 +32,7 @@ GRADE_SETTINGS := signoff/fse_grade_1500.toml
 LIMITS := signoff/fse_1500.limits.toml
 PIN_TABLE := flow/pins_release_1_2.txt
 GRADE_PERIOD_NS := 0.66667
-RELEASE ?= 2.1
+RELEASE ?= 2.2
 else
 $(error GRADE is 1350 or 1500)
 endif
@@ -41,8 +41,9 @@ STAMPS := $(FLOW_DIR)/stamps
 SYNTH_RTL_FILES = $(RTL_FILES)
 
 # Release to build and judge: at 1.35 GHz 1.2 (the revised layout, the default) or 1.1 (the frozen
-# layout); at 1.5 GHz 2.1 (with spare cells, the default) or 2.0
-ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0 1500:2.1,$(GRADE):$(RELEASE)),)
+# layout); at 1.5 GHz 2.2 (the APB error interrupt built from spares, the default), 2.1 (with spare
+# cells) or 2.0
+ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0 1500:2.1 1500:2.2,$(GRADE):$(RELEASE)),)
 $(error release $(RELEASE) is not built at grade $(GRADE))
 endif
 ifeq ($(RELEASE),1.1)
@@ -74,6 +75,29 @@ RELEASE_LAYOUT := layout spare
 RELEASE_CHECKS := route spare-route ci-spare
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 REV_HINT_NETLIST = $(SYNTH_NETLIST)
+else ifeq ($(RELEASE),2.2)
+# The base layout is still synthesized from the grade's copy; the 2.2 copy is for sign-off, the
+# bench and the proof.
+SIGNOFF_CONFIG ?= signoff/fse_1500_fix.toml
+DESIGN_FILE ?= $(FIX_DESIGN)
+SYNTH_RTL_FILES = $(REV_RTL_FILES)
+LAST_DB = $(FIX_DB)
+LAST_DB_TARGET = $(FIX_DEF)
+OWN_DEF = $(FIX_DEF)
+OWN_SPARES = $(SPARE_LIST)
+OWN_USED_SPARES = $(FIX_USED_SPARES)
+HANDOFF_DB = $(FIX_DB)
+HANDOFF_GDS = $(FIX_GDS)
+HANDOFF_SPARES = $(SPARE_LIST)
+HANDOFF_USED_SPARES = $(FIX_USED_SPARES)
+SCAN_CHAINS = $(FIX_CHAINS)
+RELEASE_LAYOUT := layout spare fix
+RELEASE_CHECKS := route spare-route fix-route ci-fix
+RELEASE_SYNTH := $(FIX_SYNTH_NETLIST)
+EQ_RTL_FILES = $(FIX_RTL_FILES)
+EQ_DESIGN = $(FIX_DESIGN)
+REV_HINT_RTL_FILES = $(FIX_RTL_FILES)
+REV_HINT_NETLIST = $(FIX_SYNTH_NETLIST)
 else
 SIGNOFF_CONFIG ?= signoff/fse_eco.toml
 DESIGN_FILE ?= build/rev12/design.json
@@ -166,6 +190,7 @@ include mk/rev12.mk
 include mk/rev12_tests.mk
 include mk/spare.mk
 include mk/spare_check.mk
+include mk/fix.mk
 include tools/tools.mk
 include tools/rev12_equivalence.mk
 include mk/signoff_own.mk
@@ -216,7 +241,7 @@ reset-x: $(DESIGN_FILE)
 	RESET_X_SIM="$(RESET_X_SIM)" python3 scripts/reset_x.py --build-dir $(GRADE_DIR)/reset_x --design $(DESIGN_FILE)
 
 # Scan shift through every chain of the last layout netlist, and once through a broken copy
-SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
 SCAN_SHIFT = SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" python3 scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) \
     --chains $(SCAN_CHAINS) --models $(CELL_MODELS) $(wildcard sim/models/*.v) --build-dir $(SCAN_CHECK_DIR)
 
@@ -287,7 +312,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call gds_merge,$(FINAL_DEF),$@,$(FLOW_DIR)/final/gds.log)
 
 # The README's picture of the final layout, reduced to 900 pixels and 256 colours
-README_PICTURE = $(if $(filter 2.1,$(RELEASE)),$(SPARE_PICTURE),$(if $(filter 1.1 2.0,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE)))
+README_PICTURE = $(if $(filter 2.1 2.2,$(RELEASE)),$(SPARE_PICTURE),$(if $(filter 1.1 2.0,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE)))
 readme-picture: $(README_PICTURE)
 	convert $(README_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
 
