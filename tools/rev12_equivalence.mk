@@ -9,18 +9,21 @@ REV_EQCHECK_NETLIST ?= $(LAYOUT_NETLIST)
 # 1.1 netlist plus one gate. Those of the release 1.1 run start from the old gate read and left
 # the level selector's registers without partner. The run must still give the rev-synth netlist.
 REV_HINT_RTL_FILES ?= $(REV_RTL_FILES)
+# The RTL that the netlist is proved against: release 2.2 has a copy of its own.
+EQ_RTL_FILES ?= $(REV_RTL_FILES)
+EQ_DESIGN ?= $(REV_DESIGN)
 REV_HINT_NETLIST ?= $(REV_SYNTH_NETLIST)
 
 .PHONY: rev-equivalence rev-equivalence-broken
 
-rev-equivalence: $(REV_EQCHECK_NETLIST) $(REV_DESIGN) $(REV_HINT_NETLIST)
+rev-equivalence: $(REV_EQCHECK_NETLIST) $(EQ_DESIGN) $(REV_HINT_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@test -n "$(realpath build)" || { echo "no build folder"; exit 1; }
 	rm -rf $(REV_EQCHECK_DIR)/in $(REV_EQCHECK_DIR)/exit $(REV_EQCHECK_DIR)/run.log $(REV_EQCHECK_DIR)/report.json \
 	    && mkdir -p $(REV_EQCHECK_DIR)/in
 	$(SYNTH_TOOL) ref --top fse_top -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --findings $(REV_EQCHECK_DIR)/in/findings.txt -o $(REV_EQCHECK_DIR)/in/ref.v \
-	    $(REV_RTL_FILES) > $(REV_EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(REV_EQCHECK_DIR)/ref.log; exit 1; }
+	    $(EQ_RTL_FILES) > $(REV_EQCHECK_DIR)/ref.log 2>&1 || { tail -5 $(REV_EQCHECK_DIR)/ref.log; exit 1; }
 	$(SYNTH_TOOL) tools/eqcheck/stages.tcl $(REV_EQCHECK_DIR)/in/synth $(NUM_LANES) $(THREADS) $(FUNC_SDC) \
 	    $(REV_HINT_RTL_FILES) > $(REV_EQCHECK_DIR)/stages.log 2>&1 || { tail -5 $(REV_EQCHECK_DIR)/stages.log; exit 1; }
 	@cmp -s $(REV_EQCHECK_DIR)/in/synth/fse_synth.v $(REV_HINT_NETLIST) \

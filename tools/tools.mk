@@ -154,6 +154,13 @@ $(REV_SYNTH_NETLIST): $(STAMPS)/rev_synth.sum | $(REV_DESIGN)
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
 
+# Synthesis of the release 2.2 copy, for sign-off's reference netlist and the proof's hints
+$(FIX_SYNTH_NETLIST): $(STAMPS)/fix_synth.sum | $(FIX_DESIGN)
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_LANES) $(THREADS) $(FUNC_SDC) $(FIX_RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ $(@D)/cells_by_unit.txt
+
 # Revision of the routed database (release 1.2), then the route checks and sign-off timing of
 # every mode and corner on it, one corner a session
 $(REVISION_DEF): $(STAMPS)/revision.sum $(FINAL_DEF)
@@ -188,6 +195,28 @@ $(SPARE_CHECKS): $(STAMPS)/spare_checks.sum $(SPARE_DEF)
 	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
 	  echo "route_unmatched_constraints $$(cat $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
 
+# APB error interrupt from spares on the release 2.1 database (release 2.2): the nets by function,
+# the stage, then the route checks and sign-off timing of every mode and corner, one corner a session
+FIX_NETS_RUN = python3 scripts/fix_nets.py --netlist $(SPARE_NETLIST) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(FIX_DEF): $(STAMPS)/fix.sum $(SPARE_DEF)
+	@mkdir -p $(@D)
+	$(FIX_NETS_RUN) --out $(@D)/nets.tsv
+	$(LAYOUT_RUN) -log $(@D)/fix.log flow/fix.tcl > /dev/null || { tail -5 $(@D)/fix.log; exit 1; }
+	@grep -h '^FIX ' $(@D)/fix.log
+	@cmp -s $(@D)/used_spares.tsv $(FIX_USED_SPARES) \
+	    || { diff $(@D)/used_spares.tsv $(FIX_USED_SPARES); echo "fix: the used spares differ from $(FIX_USED_SPARES)"; exit 1; }
+
+$(FIX_CHECKS): $(STAMPS)/fix_checks.sum $(FIX_DEF)
+	printf 'source flow/settings.tcl\nsource flow/read_kit.tcl\nread_db %s\nset report_dir %s\nsource flow/route_checks.tcl\n' \
+	    $(FIX_DB) $(@D) | $(LAYOUT_RUN) -log $(@D)/route_checks.log /dev/stdin > /dev/null
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} FSE_STAGE=fix $(LAYOUT_RUN) \
+	        -log $(@D)/timing_$${run%:*}_$${run#*:}.log flow/corner_timing.tcl > /dev/null || exit 1; \
+	done
+	{ cat $(@D)/route_checks.txt $(@D)/*_s[s]/checks.txt $(@D)/*_t[t]/checks.txt $(@D)/*_f[f]/checks.txt; \
+	  echo "route_unmatched_constraints $$(cat $(@D)/timing_*.log | grep -cE 'STA-036[0-9]|STA-0471')"; } > $@
+
 # A second run of the stage, in a folder of its own, must write the same DEF.
 spare-repeat: $(SPARE_DEF)
 	rm -rf $(SPARE_REPEAT_DIR) && mkdir -p $(SPARE_REPEAT_DIR)/spare
@@ -205,3 +234,26 @@ spare-trial: $(FINAL_DEF)
 	FSE_SPARE_TRIAL=1 FSE_BUILD=$(SPARE_TRIAL_DIR) $(LAYOUT_RUN) -log $(SPARE_TRIAL_DIR)/spare/spare.log flow/spare.tcl \
 	    > /dev/null || { tail -5 $(SPARE_TRIAL_DIR)/spare/spare.log; exit 1; }
 	$(call gds_merge,$(SPARE_TRIAL_DIR)/spare/fse_spare.def,$(SPARE_TRIAL_DIR)/spare/fse_spare.gds,$(SPARE_TRIAL_DIR)/spare/gds.log)
+
+# Slack of the worst path through each changed net of the fix, in every mode and corner
+.PHONY: fix-paths
+fix-paths: $(FIX_DEF)
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	    FSE_MODE=$${run%:*} FSE_CORNER=$${run#*:} $(LAYOUT_RUN) \
+	        -log $(FIX_DIR)/paths_$${run%:*}_$${run#*:}.log flow/fix_paths.tcl > /dev/null || exit 1; \
+	done
+	@cat $(FIX_DIR)/paths_*.txt > $(FIX_DIR)/paths.txt
+	@sort -g -k5 $(FIX_DIR)/paths.txt | awk '$$5 != "none"' | head -3
+	@sort -g -k4 $(FIX_DIR)/paths.txt | awk '$$4 != "none"' | head -3
+
+# The fix stage's trial and its second run, each in a folder of its own beside links to the start
+fix-trial fix-repeat: $(SPARE_DEF)
+	rm -rf $(GRADE_DIR)/$@ && mkdir -p $(GRADE_DIR)/$@/fix
+	ln -s $(abspath $(SPARE_DIR)) $(GRADE_DIR)/$@/spare
+	ln -s $(abspath $(FLOW_DIR)/place) $(GRADE_DIR)/$@/place
+	$(FIX_NETS_RUN) --out $(GRADE_DIR)/$@/fix/nets.tsv
+	$(if $(filter fix-trial,$@),FSE_FIX_TRIAL=1) FSE_BUILD=$(GRADE_DIR)/$@ $(LAYOUT_RUN) -log $(GRADE_DIR)/$@/fix/fix.log \
+	    flow/fix.tcl > /dev/null || { tail -5 $(GRADE_DIR)/$@/fix/fix.log; exit 1; }
+	@grep -h '^FIX ' $(GRADE_DIR)/$@/fix/fix.log
+	$(if $(filter fix-repeat,$@),cmp $(FIX_DEF) $(GRADE_DIR)/$@/fix/fse_fix.def && echo "fix-repeat: the same DEF from both runs")
+	$(if $(filter fix-trial,$@),$(call gds_merge,$(GRADE_DIR)/$@/fix/fse_fix.def,$(GRADE_DIR)/$@/fix/fse_fix.gds,$(GRADE_DIR)/$@/fix/gds.log))
