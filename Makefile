@@ -191,6 +191,7 @@ include mk/rev12_tests.mk
 include mk/spare.mk
 include mk/spare_check.mk
 include mk/fix.mk
+include mk/fix_bench.mk
 include tools/tools.mk
 include tools/rev12_equivalence.mk
 include mk/signoff_own.mk
