@@ -348,30 +348,37 @@ if {!$trial} {
     if {[scan_source $scan_in_net] ne "scan_in\[$fix_chain_from\]"} { error "fix: [$first getName] SI is not fed by scan_in" }
     if {[scan_source [[$second findITerm SI] getNet]] ne [$first getName]} { error "fix: [$second getName] SI is not fed by [$first getName]" }
 
-    # The buffers and inverters from the last flop to scan_out stay in front of the port, driven by the
-    # moved flop, since its QN can't drive the wire to the port alone.
+    # The buffers and inverters that serve scan_out alone stay in front of the port, driven by the
+    # moved flop, since its QN can't drive the wire to the port. The walk back from the port stops
+    # at the first net that also feeds logic, or at the last flop's output, where the moved flop
+    # takes its scan input.
     set scan_out [$block findBTerm "scan_out\[$fix_chain_to\]"]
     set head ""
     foreach iterm [[$scan_out getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set head [$iterm getInst] }
     }
-    while {[[[$head findITerm A] getNet] getName] ne [[[$last findITerm QN] getNet] getName]} {
+    set last_output [[$last findITerm QN] getNet]
+    while 1 {
+        set branch_net [[$head findITerm A] getNet]
+        if {[$branch_net getName] eq [$last_output getName]} break
+        set sinks 0
         set driver ""
-        foreach iterm [[[$head findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        foreach iterm [$branch_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr sinks }
         }
+        if {$sinks > 1} break
         set master [[$driver getMaster] getName]
         if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
             error "fix: scan_out\[$fix_chain_to\] is not fed by [$last getName]"
         }
         set head $driver
     }
-    set last_output [[$last findITerm QN] getNet]
+    if {[scan_source $branch_net] ne [$last getName]} { error "fix: scan_out\[$fix_chain_to\] is not fed by [$last getName]" }
     set first_output [[$first findITerm QN] getNet]
     move_pin $second SI $scan_in_net
-    move_pin $first SI $last_output
+    move_pin $first SI $branch_net
     move_pin $head A $first_output
-    puts "FIX chain $fix_chain_to: [$last getName] -> [$first getName] -> scan_out\[$fix_chain_to\]"
+    puts "FIX chain $fix_chain_to: [$last getName] -> [$branch_net getName] -> [$first getName] -> [$head getName] -> scan_out\[$fix_chain_to\]"
     dict set chains $fix_chain_from [lrange $links 1 end]
     dict lappend chains $fix_chain_to $first_entry
 

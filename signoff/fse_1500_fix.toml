@@ -33,3 +33,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The nets that the stage changes: 20 new nets (18 gate outputs and the two flops' outputs) and 25
+# existing nets that gain or lose a pin, the tie nets of the three islands among them
+# (flow/fix.tcl writes them to change.txt; the run record lists them)
+[[goal]]
+figure = "nets_rerouted"
+max = 45
