@@ -94,6 +94,8 @@ SPARE_CHECK_DEF = $(FIX_DEF)
 SPARE_CHECK_NETLIST = $(FIX_NETLIST)
 SPARE_USED = $(FIX_USED_SPARES)
 SCAN_CHAINS = $(FIX_CHAINS)
+# The layout netlist of release 2.2 has a folder of its own, so that it never stands in for 2.1's.
+SCAN_CHECK_DIR = $(GRADE_DIR)/scan-check-22
 RELEASE_LAYOUT := layout spare fix
 RELEASE_CHECKS := route spare-route fix-route ci-fix
 RELEASE_SYNTH := $(FIX_SYNTH_NETLIST)

@@ -4,6 +4,8 @@ HANDOFF_DB ?= $(FLOW_DIR)/final/fse_final.odb
 HANDOFF_GDS ?= $(FINAL_GDS)
 # The stage's spare list of a layout with spares, which the delivered list must equal
 HANDOFF_SPARES ?=
+# The committed list of used spares of a release built from spares, which the hand-off's view must match
+HANDOFF_USED_SPARES ?=
 HANDOFF_OUT ?= $(GRADE_DIR)/handoff
 HANDOFF_CHECK_DIR = $(HANDOFF_OUT)/check
 HANDOFF_THREADS ?= 2
@@ -61,8 +63,16 @@ handoff-check:
 	$(HANDOFF_CHECK) | tee $(HANDOFF_CHECK_DIR)/summary.txt; exit $${PIPESTATUS[0]}
 ifneq ($(HANDOFF_SPARES),)
 	@cmp $(HANDOFF_SPARES) $(HANDOFF_OUT)/fse_spares.tsv || { echo "handoff-check: the spare list differs from the stage's"; exit 1; }
+ifneq ($(HANDOFF_USED_SPARES),)
+	python3 scripts/handoff_check.py used-spares --view $(HANDOFF_OUT)/fse_spares_used.tsv --list $(HANDOFF_USED_SPARES)
+	python3 scripts/spare_check.py --settings flow/spare_settings.tcl --def $(HANDOFF_OUT)/fse.def \
+	    --netlist $(HANDOFF_OUT)/fse.v --list $(HANDOFF_OUT)/fse_spares.tsv --report $(HANDOFF_CHECK_DIR)/spares.txt \
+	    --used $(HANDOFF_USED_SPARES)
+else
+	@test ! -e $(HANDOFF_OUT)/fse_spares_used.tsv || { echo "handoff-check: used spares in a release that lists none"; exit 1; }
 	python3 scripts/spare_check.py --settings flow/spare_settings.tcl --def $(HANDOFF_OUT)/fse.def \
 	    --netlist $(HANDOFF_OUT)/fse.v --list $(HANDOFF_OUT)/fse_spares.tsv --report $(HANDOFF_CHECK_DIR)/spares.txt
+endif
 else
 	@test ! -e $(HANDOFF_OUT)/fse_spares.tsv || { echo "handoff-check: a spare list for a layout without spares"; exit 1; }
 endif

@@ -4,18 +4,21 @@ OWN_DEF ?= $(FLOW_DIR)/final/fse_final.def
 OWN_DIR ?= $(GRADE_DIR)/own
 # Spare list of a layout with spares: its flops are the only clock pins that may be tied.
 OWN_SPARES ?=
+# Committed list of the spares that a release uses: their flops must be clocked on the APB tree, and
+# the other spare flops stay tied.
+OWN_USED_SPARES ?=
 OWN_THREADS ?= 4
 # Sessions of the clock report that run side by side, each with OWN_THREADS / OWN_JOBS threads
 OWN_JOBS ?= 2
 
-.PHONY: own-check own-clocks own-power own-vt own-check-selftest clocks-floating-spare
+.PHONY: own-check own-clocks own-power own-vt own-check-selftest clocks-floating-spare clocks-used-tied
 
 # Every check runs even when one before it fails.
 own-check:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own-vt own-clocks own-power
 
 own-clocks:
-	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks $(if $(OWN_SPARES),--spares $(OWN_SPARES)) \
+	python3 scripts/clock_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clocks $(if $(OWN_SPARES),--spares $(OWN_SPARES))$(if $(OWN_USED_SPARES), --used $(OWN_USED_SPARES)) \
 	    --jobs $(OWN_JOBS) --threads $$(( $(OWN_THREADS) / $(OWN_JOBS) ))
 
 own-power:
@@ -67,5 +70,24 @@ clocks-floating-spare: $(OWN_DEF)
 	    if cmp -s $(OWN_DEF) $(FLOATING_DIR)/layout.def; then echo "clocks-floating-spare: $$flop CLK not found"; exit 1; fi; \
 	    echo "clock pin of $$flop left floating"
 	@$(call expect_failure,python3 scripts/clock_report.py --def $(FLOATING_DIR)/layout.def --out $(FLOATING_DIR)/clocks \
-	    --spares $(OWN_SPARES) --corners ss --modes func --jobs 1 --threads $(OWN_THREADS),clocks_floating_spare,\
+	    --spares $(OWN_SPARES)$(if $(OWN_USED_SPARES), --used $(OWN_USED_SPARES)) --corners ss --modes func --jobs 1 --threads $(OWN_THREADS),clocks_floating_spare,\
 	    "1 register clock pins are not reached from a clock port")
+
+# The clock check on a copy of a layout that uses spares, in which the first used flop's clock pin is
+# moved back to its island's low tie net, must fail on that flop, in one session at SS in functional mode.
+USED_TIED_DIR := $(OWN_DIR)/used_tied
+USED_FLOP = $(shell awk -F'\t' '!/^\#/ && $$2 ~ /^SDF/ {print $$1; exit}' $(OWN_USED_SPARES) 2>/dev/null)
+USED_FLOP_ISLAND = $(shell awk -F'\t' '!/^\#/ && $$2 ~ /^SDF/ {print $$3; exit}' $(OWN_USED_SPARES) 2>/dev/null)
+clocks-used-tied: $(OWN_DEF)
+	@test -n "$(OWN_SPARES)" -a -n "$(OWN_USED_SPARES)" || { echo "clocks-used-tied: this release uses no spares"; exit 1; }
+	@test -n "$(USED_FLOP)" || { echo "clocks-used-tied: no used flop in $(OWN_USED_SPARES)"; exit 1; }
+	@rm -rf $(USED_TIED_DIR) && mkdir -p $(USED_TIED_DIR) $(SELFTEST)
+	@sed -e 's/ ( $(USED_FLOP) CLK )//' -e 's/^\(    - $(USED_FLOP_ISLAND)_low\) /\1 ( $(USED_FLOP) CLK ) /' \
+	    $(OWN_DEF) > $(USED_TIED_DIR)/layout.def
+	@test "$$(grep -c '( $(USED_FLOP) CLK )' $(USED_TIED_DIR)/layout.def)" = 1 && \
+	    grep -q '^    - $(USED_FLOP_ISLAND)_low ( $(USED_FLOP) CLK ) ' $(USED_TIED_DIR)/layout.def || \
+	    { echo "clocks-used-tied: $(USED_FLOP) CLK not moved to $(USED_FLOP_ISLAND)_low"; exit 1; }
+	@echo "clock pin of $(USED_FLOP) moved back to $(USED_FLOP_ISLAND)_low"
+	@$(call expect_failure,python3 scripts/clock_report.py --def $(USED_TIED_DIR)/layout.def --out $(USED_TIED_DIR)/clocks \
+	    --spares $(OWN_SPARES) --used $(OWN_USED_SPARES) --corners ss --modes func --jobs 1 \
+	    --threads $(OWN_THREADS),clocks_used_tied,"used spare flop $(USED_FLOP): clock pin still tied")

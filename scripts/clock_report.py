@@ -56,6 +56,8 @@ def run_session(corner, mode, args):
     env = dict(os.environ, CLOCK_DEF=args.def_path, CLOCK_CORNER=corner, CLOCK_MODE=mode,
                CLOCK_REPORT=stem + ".txt", CLOCK_PARASITICS=parasitics_for(corner, args),
                FSE_THREADS=str(args.threads), CLOCK_IDEAL="1" if args.ideal else "0")
+    if args.used:
+        env["CLOCK_USED"] = args.used_names
     if os.path.exists(stem + ".txt"):
         os.remove(stem + ".txt")
     command = [args.openroad, "-no_splash", "-threads", str(args.threads), "-exit", SCRIPT]
@@ -80,8 +82,10 @@ def parse_report(path):
         if section not in lines:
             raise ValueError(f"no {section} section")
     figures = {"domains": {}, "crossings": {}, "slew": None, "session": lines[0] if lines else "",
-               "tree": {"roots": {}, "trunk": [], "root_delay": {}, "levels": {}, "cells": {}}, "gates": {}, "tied": {}}
+               "tree": {"roots": {}, "trunk": [], "root_delay": {}, "levels": {}, "cells": {}}, "gates": {}, "tied": {},
+               "used": {}}
     tree = figures["tree"]
+    unreached_used = [line.split()[1] for line in lines if line.startswith("used ") and " state unreached " in line]
     for line in lines:
         words = line.split()
         if not words or line.startswith("[") or words[0] == "session":
@@ -90,13 +94,16 @@ def parse_report(path):
             raise ValueError(line)
         if words[0] == "sinks":
             if int(words[5]) != 0:
-                raise ValueError(f"{words[5]} register clock pins are not reached from a clock port")
+                raise ValueError(f"{words[5]} register clock pins are not reached from a clock port"
+                                 + (f", used spare flops among them: {', '.join(unreached_used)}" if unreached_used else ""))
             fields = dict(zip(words[0::2], words[1::2]))
             if "tied" not in fields:
                 raise ValueError("no count of tied clock pins")
             figures["tied_count"] = int(fields["tied"])
         elif words[0] == "tied":
             figures["tied"][words[1].rsplit("/", 1)[0]] = words[2]
+        elif words[0] == "used":
+            figures["used"][words[1]] = dict(zip(words[2::2], words[3::2]))
         elif words[0] == "domain":
             fields = dict(zip(words[2::2], words[3::2]))
             figures["domains"][words[1]] = fields
@@ -284,8 +291,58 @@ def read_spare_flops(path):
     return flops
 
 
-def judge_tied(corner, mode, tied, spare_flops, verdicts, lines):
-    """Tied clock pins must be exactly the spare flops of the list."""
+def read_used_flops(path, spares_path):
+    """Spare flops of a list of used spares (instance, cell and island, then columns of its own)."""
+    listed = {}
+    with open(spares_path) as handle:
+        for line in handle:
+            if not line.startswith("#") and line.strip():
+                fields = line.rstrip("\n").split("\t")
+                listed[fields[0]] = fields[1:3]
+    rows = set()
+    flops = set()
+    header = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                header = header or line.lstrip("#").split()[:3] == ["instance", "cell", "island"]
+                continue
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3:
+                raise ValueError(f"unread line: {line.rstrip()}")
+            if fields[0] in rows:
+                raise ValueError(f"{fields[0]} appears twice")
+            if listed.get(fields[0]) != fields[1:3]:
+                raise ValueError(f"{' '.join(fields[:3])} is not on the spare list {spares_path}")
+            rows.add(fields[0])
+            if fields[1].startswith("SDF") or fields[1].startswith("DFF"):
+                flops.add(fields[0])
+    if not header:
+        raise ValueError("no header '# instance cell island ...'")
+    if not rows:
+        raise ValueError("no used spares")
+    return flops
+
+
+def judge_tied(corner, mode, tied, spare_flops, verdicts, lines, used_flops=None):
+    """Tied clock pins must be exactly the spare flops of the list, less the used ones."""
+    if used_flops is not None:
+        expected = spare_flops - used_flops
+        extra = sorted(set(tied) - spare_flops)
+        absent = sorted(expected - set(tied))
+        lines.append(f"clock {corner} {mode} tied: {len(tied)} clock pins held by tie cells,"
+                     f" {len(spare_flops)} spare flops listed, {len(used_flops)} of them used, {len(expected)} to be tied")
+        for name in sorted(used_flops & set(tied)):
+            verdicts.append(f"{corner} {mode} used spare flop {name}: clock pin still tied by {tied[name]}")
+        if extra:
+            verdicts.append(f"{corner} {mode} tied clock pins not on the spare list: {', '.join(extra[:5])}"
+                            + (f" and {len(extra) - 5} more" if len(extra) > 5 else ""))
+        if absent:
+            verdicts.append(f"{corner} {mode} unused spare flops whose clock pin is not tied: {', '.join(absent[:5])}"
+                            + (f" and {len(absent) - 5} more" if len(absent) > 5 else ""))
+        return
     extra = sorted(set(tied) - spare_flops)
     absent = sorted(spare_flops - set(tied))
     lines.append(f"clock {corner} {mode} tied: {len(tied)} clock pins held by tie cells,"
@@ -296,6 +353,33 @@ def judge_tied(corner, mode, tied, spare_flops, verdicts, lines):
     if absent:
         verdicts.append(f"{corner} {mode} spare flops whose clock pin is not tied: {', '.join(absent[:5])}"
                         + (f" and {len(absent) - 5} more" if len(absent) > 5 else ""))
+
+
+def judge_used(corner, mode, used, used_flops, verdicts, lines):
+    """Every used spare flop is clocked from clk_apb through the APB tree."""
+    for name in sorted(used_flops):
+        fields = used.get(name)
+        if fields is None:
+            verdicts.append(f"{corner} {mode} no figures for used spare flop {name}")
+            continue
+        state = fields.get("state")
+        if state == "reached" and fields.get("domain") == "apb":
+            if "insertion_ps" not in fields:
+                verdicts.append(f"{corner} {mode} used spare flop {name}: no clock arrival")
+                continue
+            lines.append(f"clock {corner} {mode} used {fields['pin']} on the APB tree: net {fields['net']} from"
+                         f" {fields['driver']} {fields['cell']}, insertion {float(fields['insertion_ps']):.1f} ps"
+                         f" (early {float(fields['early_ps']):.1f} ps)")
+        elif state == "reached":
+            verdicts.append(f"{corner} {mode} used spare flop {name}: clock pin on the {fields['domain']} tree"
+                            f" (net {fields['net']}), not reached from clk_apb")
+        elif state == "tied":
+            # judge_tied names the tie cell
+            continue
+        elif state == "absent":
+            verdicts.append(f"{corner} {mode} used spare flop {name} is not in the layout")
+        else:
+            verdicts.append(f"{corner} {mode} used spare flop {name}: clock pin {state} (net {fields.get('net', 'none')})")
 
 
 def main():
@@ -314,6 +398,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--spares", help="spare list of the layout; its flops are the only clock pins that may be tied")
+    parser.add_argument("--used", help="list of the used spares; their flops must be clocked on the APB tree (needs --spares)")
     args = parser.parse_args()
     os.chdir(ROOT)
 
@@ -326,6 +411,8 @@ def main():
     inputs = [SCRIPT, "flow/settings.tcl"] + [sdc[mode] for mode in args.modes]
     if args.spares:
         inputs.append(args.spares)
+    if args.used:
+        inputs.append(args.used)
     if not args.reports:
         inputs.append(args.def_path)
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -344,6 +431,19 @@ def main():
             print(f"spare list {args.spares}: {error}")
             print("CLOCKS FAIL")
             return 1
+    used_flops = None
+    if args.used:
+        if not args.spares:
+            print("--used needs --spares")
+            print("CLOCKS FAIL")
+            return 1
+        try:
+            used_flops = read_used_flops(args.used, args.spares)
+        except (ValueError, IndexError) as error:
+            print(f"used spares {args.used}: {error}")
+            print("CLOCKS FAIL")
+            return 1
+        args.used_names = " ".join(sorted(used_flops))
 
     sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
     if not args.reports:
@@ -369,7 +469,9 @@ def main():
             continue
         lines.append(f"clock {corner} {mode}: {figures['session']}")
         judge(corner, mode, figures, failures, lines)
-        judge_tied(corner, mode, figures["tied"], spare_flops, failures, lines)
+        judge_tied(corner, mode, figures["tied"], spare_flops, failures, lines, used_flops)
+        if used_flops is not None:
+            judge_used(corner, mode, figures["used"], used_flops, failures, lines)
         if "clocks ideal" in figures["session"]:
             failures.append(f"{corner} {mode} clocks are ideal")
         # The structure is the same in every session; only the arrivals at the gates move.
@@ -385,6 +487,8 @@ def main():
             "session": figures["session"], "domains": figures["domains"], "slew": figures["slew"],
             "tree": figures["tree"], "gates": figures["gates"],
             "crossings": {f"{launch}->{capture}": sides for (launch, capture), sides in figures["crossings"].items()}}
+        if used_flops is not None:
+            results[f"{corner}_{mode}"]["used"] = figures["used"]
 
     for line in tree_lines + lines:
         print(line)

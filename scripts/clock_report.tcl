@@ -151,6 +151,61 @@ puts $report "\[insertion\]"
 set unreached [expr {[dict size $sinks] - [dict size $domain_of] - [dict size $tied]}]
 puts $report "sinks [dict size $sinks] reached [dict size $domain_of] unreached $unreached other_loads $other_loads tied [dict size $tied]"
 dict for {name driver} $tied { puts $report "tied $name $driver" }
+
+# Used spare flops
+# Each clock pin with its state, the net and driver that reach it, and its arrival when reached.
+if {[info exists ::env(CLOCK_USED)]} {
+    foreach inst_name $::env(CLOCK_USED) {
+        set inst [get_cells -quiet $inst_name]
+        set name ""
+        if {$inst ne ""} {
+            foreach pin [get_pins -of_objects $inst] {
+                if {[dict exists $sinks [get_full_name $pin]]} { set name [get_full_name $pin] }
+            }
+        }
+        if {$name eq ""} {
+            puts $report "used $inst_name pin none state [expr {$inst eq "" ? "absent" : "no_clock_pin"}]"
+            continue
+        }
+        set pin [dict get $sinks $name]
+        set net [get_nets -quiet -of_objects $pin]
+        set driver none
+        set master none
+        if {$net ne ""} {
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] == 1} {
+                set driver [get_full_name [[lindex $drivers 0] instance]]
+                set master [[[lindex $drivers 0] instance] liberty_cell]
+                set master [expr {$master eq "NULL" ? "none" : [$master name]}]
+            } elseif {[llength [get_ports -quiet -of_objects $net]]} {
+                set driver port
+            }
+            set net [get_full_name $net]
+        } else {
+            set net none
+        }
+        if {[dict exists $domain_of $name]} {
+            set state reached
+        } elseif {[dict exists $tied $name]} {
+            set state tied
+        } else {
+            set state unreached
+        }
+        set line "used $inst_name pin $name state $state net $net driver $driver cell $master"
+        if {$state eq "reached"} {
+            set vertex [lindex [$pin vertices] 0]
+            set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+            set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+            append line " domain [dict get $domain_of $name]"
+            if {$late ne "NULL" && $early ne "NULL"} {
+                append line [format " insertion_ps %.1f early_ps %.1f" \
+                    [expr {[$late arrival] * 1e12}] [expr {[$early arrival] * 1e12}]]
+            }
+        }
+        puts $report $line
+    }
+}
+
 set cells_of {}
 # The core domain is also taken whole, over its always-on and gated parts together.
 foreach {domain parts} {core_always_on core_always_on core_gated core_gated core {core_always_on core_gated}

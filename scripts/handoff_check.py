@@ -668,6 +668,50 @@ def run_alter(arguments):
     return 0 if changed else 1
 
 
+def read_used_spares(path):
+    """(instance, cell, island) of every row of a list of used spares; the later columns are free."""
+    rows = []
+    header = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            header = header or line.lstrip("#").split()[:3] == ["instance", "cell", "island"]
+            continue
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) < 3:
+            raise ValueError("%s:%d: unparsed line %r" % (path, number, line))
+        rows.append(tuple(fields[:3]))
+    if not header:
+        raise ValueError("%s has no header '# instance cell island ...'" % path)
+    return rows
+
+
+def run_used_spares(arguments):
+    """The used spares found in the database against the committed list, on instance, cell and island."""
+    if not Path(arguments.view).is_file():
+        print("handoff-check: FAIL, missing input %s: the layout has no used spare" % arguments.view)
+        return 1
+    view = read_used_spares(arguments.view)
+    listed = read_used_spares(arguments.list)
+    failures = 0
+    for name, rows in (("view", view), ("list", listed)):
+        for row in sorted(set(row for row in rows if rows.count(row) > 1)):
+            print("FAIL used spares: %s appears twice in the %s" % (row[0], name))
+            failures += 1
+    for row in sorted(set(listed) - set(view)):
+        print("FAIL used spares: %s %s %s is listed, but not used in the layout" % row)
+        failures += 1
+    for row in sorted(set(view) - set(listed)):
+        print("FAIL used spares: %s %s %s is used in the layout, but not listed" % row)
+        failures += 1
+    if failures or not view:
+        print("handoff-check: FAIL, used spares of %s differ from %s" % (arguments.view, arguments.list))
+        return 1
+    print("used spares: %d in %s, the same instances, cells and islands as %s" % (len(view), arguments.view, arguments.list))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -683,9 +727,13 @@ def main():
     alter.add_argument("--pin", required=True)
     alter.add_argument("--timing-type", required=True)
     alter.add_argument("--add", type=float, required=True)
+    used = commands.add_parser("used-spares")
+    used.add_argument("--view", required=True, help="used spares written by the hand-off")
+    used.add_argument("--list", required=True, help="committed list of the used spares")
     arguments = parser.parse_args()
+    run = {"check": run_check, "alter-arc": run_alter, "used-spares": run_used_spares}[arguments.command]
     try:
-        return run_check(arguments) if arguments.command == "check" else run_alter(arguments)
+        return run(arguments)
     except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         print("handoff-check: FAIL, %s: %s" % (type(error).__name__, error))
         return 1

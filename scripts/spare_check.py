@@ -160,6 +160,32 @@ def read_list(path):
     return rows
 
 
+def read_used(path):
+    """Used spares: instance, cell and island, then columns of the list's own (the use, or the nets)."""
+    need_file(path)
+    rows = {}
+    header = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, start=1):
+        if line.startswith("#"):
+            header = header or line.lstrip("#").split()[:3] == LIST_HEADER[:3]
+            continue
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) < 3 or not all(fields[:3]):
+            raise InputError(f"{path}: unparsed line {number}: {line}")
+        if fields[0] in rows:
+            raise InputError(f"{path}: {fields[0]} appears twice")
+        rows[fields[0]] = {"cell": fields[1], "island": fields[2]}
+    if not header:
+        raise InputError(f"{path}: no header '# {' '.join(LIST_HEADER[:3])} ...'")
+    if not rows:
+        raise InputError(f"{path}: no used spares")
+    return rows
+
+
 # Final DEF
 
 def parse_component(statement):
@@ -375,7 +401,37 @@ def check_cells(failures, spares, mix_entries, netlist_instances, views):
                     failures.add("flop", f"{name}: {cell} has no input pin {pin}")
 
 
-def check_ties(failures, spares, mix_entries, views, connections, view_name, special=frozenset()):
+def check_used_list(failures, used, spares, mix_entries):
+    for name, row in sorted(used.items()):
+        spare = spares.get(name)
+        if spare is None:
+            failures.add("used", f"{name} is listed as used, not on the spare list")
+        elif (spare["cell"], spare["island"]) != (row["cell"], row["island"]):
+            failures.add("used", f"{name} is listed as used as {row['cell']} of {row['island']}, the spare list "
+                                 f"gives {spare['cell']} of {spare['island']}")
+        elif mix_entries.get(name, {}).get("kind") in TIE_KINDS:
+            failures.add("used", f"{name} is listed as used, but a tie cell must keep its island's tie net")
+
+
+def check_used_pins(failures, name, pins, pin_nets, tie_nets, view_name):
+    """A used cell may have any net on a pin, but one net at most, no floating input, and some use."""
+    in_use = False
+    for pin, direction in sorted(pins.items()):
+        nets = pin_nets.get(pin, [])
+        if len(nets) > 1:
+            failures.add("used", f"used {name} {pin} on {len(nets)} nets in the {view_name}: {' '.join(nets)}")
+        elif direction == "INPUT" and not nets:
+            failures.add("used", f"used {name} {pin} floating in the {view_name}")
+        elif direction not in ("INPUT", "OUTPUT"):
+            failures.add("used", f"used {name} {pin}: pin direction {direction} is not handled")
+        if any(net not in tie_nets for net in nets):
+            in_use = True
+    if not in_use:
+        failures.add("used", f"{name} is listed as used but is fully tied in the {view_name} "
+                             f"(inputs on tie nets, outputs open)")
+
+
+def check_ties(failures, spares, mix_entries, views, connections, view_name, special=frozenset(), used=frozenset()):
     """Spare inputs on the island's tie nets, spare outputs open, each tie net with one driver."""
     pin_nets = defaultdict(lambda: defaultdict(list))
     for net, pins in connections.items():
@@ -383,6 +439,9 @@ def check_ties(failures, spares, mix_entries, views, connections, view_name, spe
             if instance in spares:
                 pin_nets[instance][pin].append(net)
 
+    islands = sorted(set(row["island"] for row in spares.values()))
+    tie_nets = {f"{island}_{level}": (island, kind)
+                for island in islands for kind, level in TIE_KINDS.items()}
     for name, row in sorted(spares.items()):
         view = views.get(row["cell"])
         entry = mix_entries.get(name)
@@ -392,6 +451,9 @@ def check_ties(failures, spares, mix_entries, views, connections, view_name, spe
         pins = signal_pins(view)
         for pin in sorted(set(pin_nets[name]) - set(pins)):
             failures.add("ties", f"{name} {pin} in the {view_name}: {row['cell']} has no signal pin {pin}")
+        if name in used and entry["kind"] not in TIE_KINDS:
+            check_used_pins(failures, name, pins, pin_nets[name], tie_nets, view_name)
+            continue
         for pin, direction in sorted(pins.items()):
             nets = pin_nets[name].get(pin, [])
             if entry["kind"] in TIE_KINDS:
@@ -413,11 +475,10 @@ def check_ties(failures, spares, mix_entries, views, connections, view_name, spe
             elif nets[0] != row["tie_net"]:
                 failures.add("ties", f"{name} {pin} on {nets[0]} in the {view_name}, the list gives {row['tie_net']}")
 
-    islands = sorted(set(row["island"] for row in spares.values()))
-    tie_nets = {f"{island}_{level}": (island, kind)
-                for island in islands for kind, level in TIE_KINDS.items()}
+    # A net added with used spares may take any name, so one that reaches a used cell is left to their rules.
     for net in sorted(net for net in connections if net.startswith("spare_") and net not in tie_nets):
-        failures.add("ties", f"net {net} in the {view_name} is not a tie net of a listed island")
+        if not any(instance in used for instance, pin in connections[net]):
+            failures.add("ties", f"net {net} in the {view_name} is not a tie net of a listed island")
     for net, (island, kind) in sorted(tie_nets.items()):
         driver = f"{island}_{kind}"
         pins = connections.get(net)
@@ -430,7 +491,7 @@ def check_ties(failures, spares, mix_entries, views, connections, view_name, spe
             direction = signal_pins(views[row["cell"]]).get(pin) if row and row["cell"] in views else None
             if instance == driver and direction == "OUTPUT":
                 drivers += 1
-            elif not row or row["island"] != island or direction != "INPUT":
+            elif not row or direction != "INPUT" or (row["island"] != island and instance not in used):
                 failures.add("ties", f"tie net {net} in the {view_name} reaches {unescape(instance)} {pin}, "
                                      f"not a spare input of {island}")
         if drivers != 1:
@@ -450,7 +511,9 @@ def centres(cells, views, units):
     return xs, ys
 
 
-def check_reach(failures, logic, def_spares, mix_entries, mix, views, units):
+def check_reach(failures, logic, def_spares, mix_entries, mix, views, units, used=frozenset(), judge=True):
+    """Worst distance from a logic cell to the nearest spare of each kind, leaving out the used ones.
+    Unjudged figures count the cells beyond the limit instead of failing on them."""
     figures = []
     unknown = sorted(set(cell[1] for cell in logic if views.get(cell[1], {}).get("size") is None))
     for master in unknown:
@@ -464,10 +527,10 @@ def check_reach(failures, logic, def_spares, mix_entries, mix, views, units):
         if entry["kind"] in TIE_KINDS:
             continue
         spare_names = sorted(name for name, (master, status, x, y, orientation) in def_spares.items()
-                             if mix_entries.get(name, {}).get("kind") == entry["kind"]
+                             if mix_entries.get(name, {}).get("kind") == entry["kind"] and name not in used
                              and status in ("PLACED", "FIXED") and views.get(master, {}).get("size"))
         if not spare_names:
-            failures.add("reach", f"no placed spare {entry['kind']} in the DEF")
+            failures.add("reach", f"no placed {'unused ' if used else ''}spare {entry['kind']} in the DEF")
             continue
         spare_x, spare_y = centres([(master, x, y, orientation) for master, status, x, y, orientation
                                     in (def_spares[name] for name in spare_names)], views, units)
@@ -486,9 +549,9 @@ def check_reach(failures, logic, def_spares, mix_entries, mix, views, units):
         worst_um = best[worst] / (2.0 * units)
         cell = logic[worst][0].replace("\\", "")
         spare = spare_names[nearest[worst]]
-        figures.append((entry["kind"], worst_um, cell, spare))
         beyond = int((best > limit).sum())
-        if beyond:
+        figures.append((entry["kind"], worst_um, cell, spare, beyond))
+        if beyond and judge:
             failures.add("reach", f"reach {entry['kind']}: {beyond} logic cells beyond {REACH_UM:.0f} um, "
                                   f"worst {worst_um:.2f} um from {cell} to {spare}")
     return figures
@@ -502,6 +565,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow/spare_settings.tcl"))
     parser.add_argument("--lef", action="append", help="cell LEF, repeated (default: the kit's three Vt flavours)")
     parser.add_argument("--report", help="file for the figures")
+    parser.add_argument("--used", dest="used_path",
+                        help="list of the used spares, which are exempt from the tie and open-output rules")
     args = parser.parse_args()
 
     try:
@@ -510,6 +575,7 @@ def main():
         spares = read_list(args.list_path)
         units, components, def_connections, special = read_def(args.def_path)
         netlist_instances, netlist_connections = read_netlist(args.netlist)
+        used = read_used(args.used_path) if args.used_path else {}
     except (InputError, ValueError, IndexError) as error:
         message = str(error) if isinstance(error, InputError) else f"unparsed input: {error}"
         print(message)
@@ -543,43 +609,64 @@ def main():
         failures.add("reach", "no placed logic cells in the DEF")
     check_placement(failures, spares, def_spares, units)
     check_cells(failures, spares, mix_entries, netlist_instances, views)
+    check_used_list(failures, used, spares, mix_entries)
 
     # Ties and outputs in both views
-    check_ties(failures, spares, mix_entries, views, def_connections, "DEF", special)
-    check_ties(failures, spares, mix_entries, views, netlist_connections, "netlist")
+    check_ties(failures, spares, mix_entries, views, def_connections, "DEF", special, used)
+    check_ties(failures, spares, mix_entries, views, netlist_connections, "netlist", used=used)
 
     # Reach from every logic cell
+    # The rule is one of island placement, so it counts every spare. A fix empties the islands that
+    # it uses, and what is left for the next fix is given as figures that are not judged.
     figures = []
+    unused_figures = []
     if logic:
         figures = check_reach(failures, logic, def_spares, mix_entries, mix, views, units)
+        if used:
+            unused_figures = check_reach(failures, logic, def_spares, mix_entries, mix, views, units, used,
+                                         judge=False)
 
     gates = sum(1 for name in spares if mix_entries.get(name, {}).get("kind") not in TIE_KINDS)
     counts = {"islands": len(expected), "spares": gates, "ties": len(spares) - gates, "logic_cells": len(logic),
               "reach_limit_um": f"{REACH_UM:.1f}"}
     print(f"spare islands {counts['islands']}, spares {gates}, ties {counts['ties']}")
-    for kind, worst_um, cell, spare in figures:
+    if args.used_path:
+        counts["used"] = len(used)
+        flops = sum(1 for row in used.values() if row["cell"].startswith("SDFH"))
+        print(f"used spares {len(used)} ({flops} flops, {len(used) - flops} gates) from {args.used_path}, "
+              f"left out of the tie and output rules")
+        for name in sorted(used):
+            pins = sorted((pin, net) for net, connected in def_connections.items()
+                          for instance, pin in connected if instance == name)
+            print(f"used {name} {used[name]['cell']}: " + (", ".join(f"{pin} {net}" for pin, net in pins) or "no nets"))
+    for kind, worst_um, cell, spare, beyond in figures:
         print(f"reach {kind:5s} worst {worst_um:6.2f} um from {cell} to {spare}")
     print(f"logic cells checked {len(logic)}, limit {REACH_UM:.1f} um")
+    for kind, worst_um, cell, spare, beyond in unused_figures:
+        print(f"reach of unused spares (not judged) {kind:5s} worst {worst_um:6.2f} um from {cell} to {spare}, "
+              f"{beyond} logic cells beyond {REACH_UM:.0f} um")
 
     lines = list(failures.lines())
     for line in lines:
         print(line)
     counts["failures"] = failures.count()
     counts["result"] = "FAIL" if lines else "PASS"
-    write_report(args.report, counts, figures, lines)
+    write_report(args.report, counts, figures, lines, unused_figures)
     print(f"SPARE CHECK {counts['result']}")
     return 1 if lines else 0
 
 
-def write_report(path, counts, figures, failures):
+def write_report(path, counts, figures, failures, unused_figures=()):
     if not path:
         return
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         for key, value in counts.items():
             handle.write(f"{key} {value}\n")
-        for kind, worst_um, cell, spare in figures:
+        for kind, worst_um, cell, spare, beyond in figures:
             handle.write(f"reach {kind} {worst_um:.3f} {cell} {spare}\n")
+        for kind, worst_um, cell, spare, beyond in unused_figures:
+            handle.write(f"reach_unused {kind} {worst_um:.3f} {cell} {spare} {beyond}\n")
         for line in failures:
             handle.write(f"failure {line}\n")
 
