@@ -46,7 +46,7 @@ RESET_X_SIM ?= poppy sim -f {files} --top {top}
 # The scan shift and the equivalence check read it. Taps and fill have no function and stay out.
 LAST_DB ?= $(FLOW_DIR)/final/fse_final.odb
 LAST_DB_TARGET ?= $(FINAL_DEF)
-SCAN_CHECK_DIR := $(GRADE_DIR)/scan-check
+SCAN_CHECK_DIR ?= $(GRADE_DIR)/scan-check
 LAYOUT_NETLIST := $(SCAN_CHECK_DIR)/fse_layout.v
 
 $(LAYOUT_NETLIST): $(LAST_DB_TARGET)
