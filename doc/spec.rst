@@ -294,3 +294,27 @@ Every logic cell must have a spare of each kind within 30 um, Manhattan, centre 
 The cells of an island go on the free sites nearest its centre, one by one, widest first. A site is free if only fill or decaps stand on it and no release 2.0 wire or via crosses it on M1, V1 or M2, with one M2 pitch (36 nm) to spare for the 31 nm end-of-line keep-out of M2. The scan flop has M2 in its own pins and obstructions, and a gate's pins need a clear M2 track above them to be reached. Every input of a spare is tied to a tie cell of its own island, never to a rail: the flops' clock, data, scan enable and scan input and the inputs of the inverters, buffer, NOR2, AOI22 and XOR2 to the low tie, and those of the NAND2 and OAI22 to the high tie. Outputs are left open. The clock pins of the spare flops are therefore held low, and no clock tree drives them.
 
 A later fix that uses a spare flop connects its clock pin to a leaf net of the right clock domain in metal, and measures the clock figures again. The core trees have about 6 ps to their 60 ps limit in release 2.0, and one 30 um leaf connection adds about 2 ps. The flop goes into the nearest scan chain in metal: the fix cuts the link between two neighbouring flops of one chain and routes the first one's output to the spare's scan input and the spare's output to the second one's scan input. The chain is then one flop longer, and since ``SDFHx1`` has only an inverted output it also changes the chain's polarity, which the scan patterns must follow. Scan enable comes from the chain's own enable net. Sign-off of such a fix keeps the base layers, ports, pins, pin order and outline, with no exceptions, because a metal-only change moves and replaces no cell.
+
+The APB error interrupt (release 2.2)
+=====================================
+
+Release 2.2 is the first fix built from the spares: ``IRQ_STATUS.APB_ERROR`` and its enable (interface specification, APB error interrupt). The RTL change is a patch (eco/apb_error.patch) that is applied to a copy of its own with the bench, model and cases patches, and synthesized at the grade's clock for sign-off and the equivalence proof. The layout is not rebuilt from it. A scripted stage (flow/fix.tcl) starts from the routed release 2.1 database, checks its DEF against the checksum that was signed off, and changes metal and vias only: no cell is added, removed, moved or resized, fill included.
+
+The stage finds the existing nets by their function, not by name. scripts/fix_nets.py reads the release 2.1 netlist and the Liberty functions of its cells, and computes the truth table of every net whose cone has at most 18 sources over the APB ports and the two response registers. A net is used where its table equals the wanted one: the buffered ``apb_psel``, ``apb_penable``, ``apb_pwdata[6]`` and ``apb_pstrb[0]`` (and its inverse), ``apb_pready`` (the synchronized APB reset), the registered ``apb_pslverr``, the inverted write strobe, the write strobe of ``IRQ_STATUS``, the inverted decodes of words 4 and 5, and the read enable of the response register. Where several nets qualify, the stage takes the one behind the most cells, so that an input taken after existing hold buffers keeps their margin, and then the nearest. The read data register of bit 6 is the flop behind ``apb_prdata[6]``, and the interrupt's driver is the output buffer of ``irq``.
+
+Both flops come from island 31, the one nearest the interrupt registers (7.9 um), and the 18 gates from islands 31, 44 and 66, each the nearest free spare of its kind. Spare flops have no reset pin and the block's registers reset synchronously, so the reset is a term of D. With ``s`` and ``e`` the stored bits, both flops hold the true value, so their ``QN`` gives the inverse:
+
+=================== ================================================================ ==========================
+flop input          function                                                         cells
+=================== ================================================================ ==========================
+``IRQ_STATUS[6]``   set (``psel & penable & pready & pslverr``) or ``s`` while not reset and not cleared  3 NAND2, 2 OAI22
+``IRQ_ENABLE[6]``   ``pwdata[6]`` on a strobed write of word 5, else ``e``, 0 in reset  NOR2, 2 NAND2, INV, OAI22
+read data bit 6     old input or (read enable and (word 4 and ``s`` or word 5 and ``e``))  2 NOR2, AOI22, INV, NAND2
+``irq``             old ``irq`` or (``pready`` and ``s`` and ``e``)                   NOR2, AOI22, INV
+=================== ================================================================ ==========================
+
+The status flop's input is one OAI22 whose first pair is the two NANDs of the set term and whose second pair is ``QN`` and "reset or clear", so a set and a clear at one edge leave the bit set. The enable flop's OAI22 selects between the inverted write data and ``QN``, with the reset folded into the select. The read data register's D and the ``irq`` output buffer's input move to the new logic's outputs, and the old nets feed the new gates.
+
+Both flops are clocked from ``clknet_leaf_6_clk_apb``, the leaf of the ``IRQ_STATUS`` flops, and take scan enable from the leaf of the nearest interrupt register. The scan stitcher orders flops by tree with the APB tree last, and the 1,246 APB scan flops all lie in chain 15. The two flops go into chain 15 at the APB link nearest them (``shadow[47]`` to ``shadow[562]``). To keep every chain within one flop of the others without a lockup latch, chain 15's first flop (``u_fill.product_low[8]``, half tree) moves to the end of chain 14, whose last flop is on the same tree and is no synchronizer. The buffers and inverters that drove ``scan_out[14]`` from the old last flop stay in front of the port, driven by the moved flop. Chains 14 and 15 then hold 1,734 flops each, and the stage writes the new chain description for the scan shift and the hand-off.
+
+Only the 45 nets that the stage changes are routed: the 20 new nets, the existing nets that gain or lose a pin (the clock leaf, the scan enable leaf and the scan links among them), and the tie nets of the three islands. Their old wires are removed, and every other net is held as a special net with its own shapes while the router runs, as in the spare stage. The stage fails if any other net's wires change or if any cell changes, and its list of used spares must equal the committed one (flow/fix_spares.tsv), which the clock, spare and hand-off checks read.
