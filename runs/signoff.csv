@@ -37,6 +37,25 @@ fse_1500,setup_slack_ns,0.038386
 fse_1500,synth_cells,93434
 fse_1500,timed_endpoints,118191
 fse_1500,wire_length_um,1.42522e+06
+fse_1500_fix,bench_active_end_ns,14395
+fse_1500_fix,bench_active_start_ns,4593
+fse_1500_fix,bench_blank_end_ns,19395
+fse_1500_fix,bench_blank_start_ns,15396
+fse_1500_fix,bench_pixels_per_kcycle,1000
+fse_1500_fix,bench_underflow_count,0
+fse_1500_fix,cell_area_um2,19438.6
+fse_1500_fix,core_area_um2,78331.2
+fse_1500_fix,die_area_um2,79570.3
+fse_1500_fix,excepted_endpoints,4158
+fse_1500_fix,exceptions,11
+fse_1500_fix,hold_slack_ns,0.003942
+fse_1500_fix,max_delays_ns,0.666
+fse_1500_fix,period_ns,0.66667
+fse_1500_fix,power_mw,229.582
+fse_1500_fix,setup_slack_ns,0.038321
+fse_1500_fix,synth_cells,93819
+fse_1500_fix,timed_endpoints,118199
+fse_1500_fix,wire_length_um,1.42765e+06
 fse_1500_spare,bench_active_end_ns,14395
 fse_1500_spare,bench_active_start_ns,4593
 fse_1500_spare,bench_blank_end_ns,19395
