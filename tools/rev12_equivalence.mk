@@ -12,6 +12,11 @@ REV_HINT_RTL_FILES ?= $(REV_RTL_FILES)
 # The RTL that the netlist is proved against: release 2.2 has a copy of its own.
 EQ_RTL_FILES ?= $(REV_RTL_FILES)
 EQ_DESIGN ?= $(REV_DESIGN)
+# A release built from spares names its used spares, and the proof's copy of the layout netlist gives
+# its flops the names of the hint synthesis: eqcheck pairs registers by name before behaviour, and
+# with the two used flops and the six IRQ_STATUS flops named otherwise it left 8,569 registers
+# without partner (inconclusive after 900 s); aligned, it proved release 2.2 in 41 s.
+EQ_USED_SPARES ?=
 REV_HINT_NETLIST ?= $(REV_SYNTH_NETLIST)
 
 .PHONY: rev-equivalence rev-equivalence-broken
@@ -30,7 +35,8 @@ rev-equivalence: $(REV_EQCHECK_NETLIST) $(EQ_DESIGN) $(REV_HINT_NETLIST)
 	    || { echo "eqcheck: the synthesis for the hints differs from $(REV_HINT_NETLIST)"; exit 1; }
 	python3 tools/eqcheck/prepare.py --netlist $(REV_EQCHECK_NETLIST) --out $(REV_EQCHECK_DIR)/in/net.v \
 	    --remove-port scan_out --template tools/eqcheck/fse_rev12.yaml --job $(REV_EQCHECK_DIR)/job.yaml \
-	    --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
+	    --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	    $(if $(EQ_USED_SPARES),--align-to $(REV_HINT_NETLIST) --used-spares $(EQ_USED_SPARES))
 	cd $(REV_EQCHECK_DIR) && $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    echo $$status > $(REV_EQCHECK_DIR)/exit; grep -h "Verdict" $(REV_EQCHECK_DIR)/run.log; \
 	    echo "eqcheck exit $$status"; exit $$status
