@@ -96,7 +96,7 @@ SPARE_USED = $(FIX_USED_SPARES)
 SCAN_CHAINS = $(FIX_CHAINS)
 # The layout netlist of release 2.2 has a folder of its own, so that it never stands in for 2.1's.
 SCAN_CHECK_DIR = $(GRADE_DIR)/scan-check-22
-RELEASE_LAYOUT := layout spare fix
+RELEASE_LAYOUT := layout spare fix fix-synth
 RELEASE_CHECKS := route spare-route fix-route ci-fix
 RELEASE_SYNTH := $(FIX_SYNTH_NETLIST)
 EQ_RTL_FILES = $(FIX_RTL_FILES)
