@@ -257,3 +257,17 @@ fix-trial fix-repeat: $(SPARE_DEF)
 	@grep -h '^FIX ' $(GRADE_DIR)/$@/fix/fix.log
 	$(if $(filter fix-repeat,$@),cmp $(FIX_DEF) $(GRADE_DIR)/$@/fix/fse_fix.def && echo "fix-repeat: the same DEF from both runs")
 	$(if $(filter fix-trial,$@),$(call gds_merge,$(GRADE_DIR)/$@/fix/fse_fix.def,$(GRADE_DIR)/$@/fix/fse_fix.gds,$(GRADE_DIR)/$@/fix/gds.log))
+
+# The stage must stop on a start DEF that differs from the release 2.1 layout that was signed off:
+# here a copy with one comment line more.
+FIX_BAD_START_DIR := $(GRADE_DIR)/fix-bad-start
+.PHONY: fix-bad-start
+fix-bad-start: $(SPARE_DEF)
+	@rm -rf $(FIX_BAD_START_DIR) && mkdir -p $(FIX_BAD_START_DIR)/spare $(FIX_BAD_START_DIR)/fix
+	@{ cat $(SPARE_DEF); echo "# changed"; } > $(FIX_BAD_START_DIR)/spare/fse_spare.def
+	@ln -s $(abspath $(SPARE_DB)) $(FIX_BAD_START_DIR)/spare/fse_spare.odb
+	@if FSE_BUILD=$(FIX_BAD_START_DIR) $(LAYOUT_RUN) -log $(FIX_BAD_START_DIR)/fix/fix.log flow/fix.tcl > /dev/null 2>&1; then \
+	    echo "fix-bad-start: the stage ran on a changed start"; exit 1; fi
+	@grep -q "is not the release 2.1 layout" $(FIX_BAD_START_DIR)/fix/fix.log \
+	    || { echo "fix-bad-start: the stage failed for another reason"; tail -3 $(FIX_BAD_START_DIR)/fix/fix.log; exit 1; }
+	@echo "fix-bad-start: the stage stopped on the changed start DEF, as it must"
