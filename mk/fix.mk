@@ -68,8 +68,9 @@ FIX_REPEAT_DIR := $(GRADE_DIR)/fix-repeat
 
 # The checks of release 2.2 in CI, side by side: the proof of its netlist against the 2.2 RTL with
 # every x strict, the spare check with the used spares and its bad inputs, the clock check on a used
-# flop left tied and on a floating spare clock pin, and the 2.2 bench on the release 2.1 RTL
+# flop left tied and on a floating spare clock pin, the 2.2 bench on the release 2.1 RTL, and the
+# stage on a changed start
 .PHONY: ci-fix
 ci-fix: $(FIX_DEF)
 	$(MAKE) --no-print-directory -j6 --output-sync=target rev-equivalence spare-check spare-check-selftest \
-	    clocks-used-tied clocks-floating-spare fix-bench-old-rtl
+	    clocks-used-tied clocks-floating-spare fix-bench-old-rtl fix-bad-start
