@@ -283,3 +283,33 @@ The plan of the spare-cell base (release 2.1) was reviewed before its first run 
      - Spares go on sites that no release 2.0 wire crosses on M1, V1 or M2. The stage holds every start net as a special net while it routes the tie nets, and counts the start nets whose wires changed. The goal on nets rerouted was fixed before the first full run at the number of tie nets, two per island (248).
      - Sign-off ``goals`` on ``fse_1500_spare``, the stage's count of rerouted start nets, and the clock check on the release 2.1 layout
      - passed: 0 start nets rerouted by the stage's count and by a net-by-net comparison of the DEFs, goals 9 of 9 with 248 nets rerouted (the tie nets) against at most 248, core tree path skew 53.8 ps as at release 2.0 (runs: spare_cells)
+   * - E1
+     - high
+     - The stitcher orders flops by tree with the APB tree last, and all 1,246 APB scan flops lie in chain 15. Both new flops in chain 15 would make it 1,735 flops against 1,733, and the scan shift fails on balance; one of them in another chain would sit beside another tree's flops with no lockup latch.
+     - Both flops go into chain 15 at the APB link nearest them, and chain 15's first flop (``u_fill.product_low[8]``, half tree) moves in metal to the end of chain 14, whose last flop is on the same tree and is no synchronizer. The stage writes a new chain description.
+     - The scan shift through all 16 chains of the release 2.2 netlist, with its balance and tree checks as they were
+     - passed: chains 14 and 15 hold 1,734 flops each, 16 chains shifted in 3,476 cycles (runs: apb_error_fix)
+   * - E2
+     - medium
+     - A set and a clear of bit 6 at one edge cannot happen under APB4, but equivalence explores any inputs: an unmapped setup phase followed by an access phase at 0x010 with ``apb_pwdata[6]`` and ``apb_pstrb[0]`` high makes both true. An RTL where the clear wins against gates where the set wins fails ``equiv``, ``rtl`` and the proof.
+     - The set wins, as for the core events, in the RTL patch and in the gates (the status flop's OAI22 puts the set term in its first pair), and the contention table of the interface specification has the row.
+     - Sign-off ``equiv`` and ``rtl`` on ``fse_1500_fix``, and the proof of the 2.2 netlist with every x strict
+     - passed: equiv 6 of 6 and rtl 7 of 7 in the record run; the proof EQUIVALENT once the proof's copy names the flops as synthesis does (runs: apb_error_fix)
+   * - E3
+     - medium
+     - The new flops' D pins and the read data register's new input are new endpoints of APB input ports. In shift at SS the APB registers are clocked about 40 ps after the scan clock's reference, and the existing port paths meet hold (+4.5 ps) only through hold buffers at their endpoints, so a tap ahead of those buffers through two spare gates can go negative.
+     - Every new and changed path timed in both modes at SS, TT and FF before the goals were committed, inputs taken behind existing hold buffers where there are any (``apb_pstrb[0]`` behind ``hold26555``) or from registers, and spare buffers where a path still misses.
+     - ``make fix-paths``, the trial's timing groups, and sign-off timing on ``fse_1500_fix``
+     - passed: the new flops' D pins keep at least +18.4 ps of hold (shift FF), every changed path at least +8.8 ps (shift TT, an existing ``apb_psel`` path that gained), so no spare buffer was needed; sign-off hold +3.9 ps on the release 2.1 path (runs: apb_error_fix)
+   * - E4
+     - low
+     - Run as on release 2.1, the clock check wants exactly 248 tied spare flops and fails on 246, and the spare check fails on the used spares' inputs and outputs, or on an incomplete island if they are dropped from the list.
+     - One committed list of used spares (flow/fix_spares.tsv), which the stage must reproduce, is read by the clock, spare and hand-off checks: tied clock pins are the spare flops less the used ones, each used flop must be on the APB tree, used cells are exempt from the tie and open-output rules, and the delivered spare list keeps its format with the used spares as a view of their own.
+     - The clock and spare checks on the 2.2 layout, ``make clocks-used-tied`` (a used flop left tied) and ``make spare-check-used-selftest`` (an unused spare driving a net, a listed spare that is fully tied)
+     - passed: 246 tied clock pins and both used flops on ``clknet_leaf_6_clk_apb``; spare check PASS; every bad input failed as it must (runs: apb_error_fix)
+   * - E5
+     - high
+     - Applying the 2.2 patch to the grade's own RTL copy re-synthesizes and re-places the whole grade, so the fix would start from a new layout that already holds the change, ``make signoff GRADE=1500 RELEASE=2.0`` would judge that layout, and a frozen start that make itself builds can't show that it moved.
+     - Release 2.2 has its own RTL copy (build/g1500/design22), synthesis, bench, cases and model, and the grade's copy and every input of releases 2.0 and 2.1 stay as they were. The stage stops unless the release 2.1 DEF has the committed sha256.
+     - ``make signoff GRADE=1500 RELEASE=2.1`` and ``RELEASE=2.0`` with ``record`` after the change, and ``make fix-bad-start``, the stage on a start DEF with one line more
+     - the stage stopped on the changed start as it must; the runs of releases 2.1 and 2.0 are in the run table (runs: apb_error_fix)

@@ -242,3 +242,12 @@ Release 2.1 is release 2.0 with 124 islands of tied-off spare cells (block speci
 ``make handoff GRADE=1500`` writes the views from the database of the spare stage (build/g1500/flow/spare) into build/g1500/handoff/, and adds ``fse_spares.tsv``, the spare list: one line per spare or tie cell with its instance, cell, island, place (lower left, um), orientation and tie net. ``make handoff-check GRADE=1500`` reads the views back as for release 2.0, compares the spare list with the one the stage wrote, and runs the spare check on the delivered DEF, netlist and list. A later fix that uses a spare takes its name and place from this list.
 
 We compared the ``fse.lef`` of the release 2.1 release run (commit f98380e) with the one of the release 2.0 release run: the two files are byte-identical (``cmp``), as they must be, since the spares sit inside the outline and below the closed layers of the abstract.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the APB error interrupt built from 20 of its spares in metal only (block specification, The APB error interrupt). No cell was added, removed, moved or resized, and the ports, pins and outline are those of release 2.1, so the chip takes the release 2.2 views in its place. The netlist, SPEF, DEF, GDS and database change in the 45 nets that the fix routed, so chip LVS, flat timing and the layout merge must take the release 2.2 files. ``irq`` is now driven through three spare gates, and its Liberty arcs in ``fse_func_ss.lib`` and ``fse_func_ff.lib`` are those of the new layout.
+
+``make handoff GRADE=1500`` writes the views from the fix stage's database (build/g1500/flow/fix). ``fse_spares.tsv`` lists all 1,736 spare and tie cells in the format of release 2.1, used ones included, and ``fse_spares_used.tsv`` lists the 20 used spares with the nets on their outputs. ``make handoff-check GRADE=1500`` reads the views back as before, compares the used view with the committed list flow/fix_spares.tsv, and runs the spare check with the used spares exempt from its tie and open-output rules. The scan chain description of the release is build/g1500/flow/fix/scan_chains.txt. Chains 14 and 15 changed: chain 15's first flop (``u_fill.product_low[8]``) is now the last flop of chain 14, and chain 15 holds the two new flops between ``u_apb_regs.shadow[47]`` and ``shadow[562]``. Both hold 1,734 flops, and a chain's shift polarity follows from its length, as ``SDFHx1`` inverts.
+
+For software, ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6, ``APB_ERROR``, in release 2.2 (interface specification, APB error interrupt). An access to an unmapped address still completes with ``apb_pslverr`` = 1, and now also sets the bit, which ``irq`` reports when bit 6 of ``IRQ_ENABLE`` is set. A driver that enables every interrupt by writing all ones to ``IRQ_ENABLE``, or that masks reads of ``IRQ_STATUS`` with 0x3F, sees the new bit and should handle or mask it. Releases 1.1 to 2.1 read 0 in bit 6.

@@ -316,3 +316,36 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,251 cells
      - spare_cells.rst
+   * - release 2.2, fix stage, first runs (scan-out driver, then a shared buffer moved)
+     - 563ebce (working copy)
+     - fix stage, route checks and sign-off equiv
+     - 20 spares used, none added
+     - -34.7 (flow timing, scan_out[14]), then +38.3
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 19,439 cells
+     - apb_error_fix.rst
+   * - release 2.2, trial: the status bit alone from spares chosen by hand
+     - 563ebce (working copy)
+     - fix stage; sign-off frozen, equiv, rtl and timing
+     - 6 spares used, none added
+     - +38.3
+     - 0
+     - +4.4 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - apb_error_fix.rst
+   * - release 2.2, sign-off of signoff/fse_1500_fix.toml with --record
+     - 8436246
+     - GDS
+     - 93,819 (sign-off's count of the 2.2 synthesis), 114,169 placed
+     - +38.3
+     - 0
+     - +3.9 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - apb_error_fix.rst
