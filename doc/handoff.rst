@@ -2,11 +2,42 @@
 Hand-off figures
 ================
 
-These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades). Release 1.2 runs ``clk_core`` at 1.35 GHz, and releases 2.0 and 2.1 at 1.5 GHz.
+These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades). Release 1.2 runs ``clk_core`` at 1.35 GHz, and releases 2.0 to 2.2 at 1.5 GHz.
 
 Release 1.2 is the final three-lane layout of release 1.1 (built by ``make layout`` at commit 74338c3, and again, identical, in the release 1.1 run) with one AND gate added by the revision stage (runs: release_1_2). Every figure in the sections Timing, Clocks and Power was measured on both layouts, and none moved by more than one unit of the last digit given, so one set of tables serves both. Timing is sign-off's own (``signoff run signoff/fse_eco.toml``, and ``signoff/fse.toml`` for release 1.1), and clocks and power come from the project's scripts (``make own-clocks own-power``). SRAM figures rest on typical-only Liberty views with a 10% derate and are estimates.
 
 Release 2.0 is the release 1.2 RTL laid out again from synthesis at 1.5 GHz, on the die and pin positions of release 1.2. It has a layout of its own, so its figures stand in a section of their own (Release 2.0 at 1.5 GHz), measured in the same way with ``signoff/fse_1500.toml`` and the grade's own checks.
+
+Release 2.2 against release 2.1
+===============================
+
+Release 2.2 is the release 2.1 layout with the APB error interrupt built from 20 of its spares in metal only (block specification, The APB error interrupt). Its figures are from its release run, ``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 45f3511 (runs: apb_error_fix), measured as for release 2.1. The release 2.1 column repeats the table below.
+
+=============================================== ======================== ========================
+figure                                          release 2.1              release 2.2
+=============================================== ======================== ========================
+setup WNS, func SS / TT / FF (ps)               38.3 / 144.2 / 174.6     38.3 / 144.2 / 174.6
+setup WNS, shift SS / TT / FF (ps)              4429.9 / 4491.9 / 4524.7 4430.2 / 4492.2 / 4524.9
+hold WNS, func SS / TT / FF (ps)                21.9 / 13.1 / 7.7        21.9 / 13.1 / 7.7
+hold WNS, shift SS / TT / FF (ps)               4.5 / 7.7 / 7.7          3.9 / 7.7 / 7.7
+insertion, core whole / half / quarter, SS (ps) 339.0 / 316.3 / 312.6    339.0 / 316.3 / 312.6
+skew, core whole / half / quarter, SS (ps)      35.8 / 13.5 / 16.6       35.8 / 13.5 / 16.6
+APB tree: sinks, insertion, skew, SS            1,248, 364.0 ps, 3.5 ps  1,250, 364.3 ps, 3.4 ps
+APB tree: insertion, skew, FF (ps)              not listed               216.2, 4.5
+worst path skew, core and half, SS (ps)         53.1                     53.1
+worst path skew, core trees, SS (ps)            53.8                     53.8
+tied spare clock pins                           248                      246
+full-load standard-cell power, TT (mW)          64.9556                  64.9563
+idle standard-cell power, TT (mW)               1.4431                   1.4438
+idle over full load                             2.22%                    2.22%
+SLVT share of cells                             5.27%                    5.27%
+placed cells                                    114,169                  114,169
+routed standard-cell area (um2)                 19,439                   19,439
+static IR drop, VDD / VSS (estimate)            1.252% / 1.203%          1.252% / 1.204%
+``irq`` clock to output, SS / FF (ps)           495.5 / 284.3            517.9 / 295.2
+=============================================== ======================== ========================
+
+The two used flops joined ``clknet_leaf_6_clk_apb`` and their clock arrives 363.6 and 363.7 ps after ``clk_apb`` at SS, inside the APB tree's range. The tree's latest arrival grew by 0.3 ps. The least shift hold moved 0.6 ps on release 2.1's own worst path, whose capture flop hangs on the leaf that the stage routed again. ``irq`` now passes three spare gates, so the first entry of its clock-to-output table grew by 22 ps at SS and 11 ps at FF, against an output budget of 5 ns. No core figure moved.
 
 Release 2.1 against release 2.0
 ===============================

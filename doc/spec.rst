@@ -304,14 +304,25 @@ The stage finds the existing nets by their function, not by name. scripts/fix_ne
 
 Both flops come from island 31, the one nearest the interrupt registers (7.9 um), and the 18 gates from islands 31, 44 and 66, each the nearest free spare of its kind. Spare flops have no reset pin and the block's registers reset synchronously, so the reset is a term of D. With ``s`` and ``e`` the stored bits, both flops hold the true value, so their ``QN`` gives the inverse:
 
-=================== ================================================================ ==========================
-flop input          function                                                         cells
-=================== ================================================================ ==========================
-``IRQ_STATUS[6]``   set (``psel & penable & pready & pslverr``) or ``s`` while not reset and not cleared  3 NAND2, 2 OAI22
-``IRQ_ENABLE[6]``   ``pwdata[6]`` on a strobed write of word 5, else ``e``, 0 in reset  NOR2, 2 NAND2, INV, OAI22
-read data bit 6     old input or (read enable and (word 4 and ``s`` or word 5 and ``e``))  2 NOR2, AOI22, INV, NAND2
-``irq``             old ``irq`` or (``pready`` and ``s`` and ``e``)                   NOR2, AOI22, INV
-=================== ================================================================ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - flop input
+     - function
+     - cells
+   * - ``IRQ_STATUS[6]``
+     - set (``psel & penable & pready & pslverr``), or ``s`` while not in reset and not cleared
+     - 3 NAND2, 2 OAI22
+   * - ``IRQ_ENABLE[6]``
+     - ``pwdata[6]`` on a strobed write of word 5, else ``e``, and 0 in reset
+     - NOR2, 2 NAND2, INV, OAI22
+   * - read data bit 6
+     - old input, or read enable and (word 4 and ``s``, or word 5 and ``e``)
+     - 2 NOR2, AOI22, INV, NAND2
+   * - ``irq``
+     - old ``irq``, or ``pready`` and ``s`` and ``e``
+     - NOR2, AOI22, INV
 
 The status flop's input is one OAI22 whose first pair is the two NANDs of the set term and whose second pair is ``QN`` and "reset or clear", so a set and a clear at one edge leave the bit set. The enable flop's OAI22 selects between the inverted write data and ``QN``, with the reset folded into the select. The read data register's D and the ``irq`` output buffer's input move to the new logic's outputs, and the old nets feed the new gates.
 

@@ -349,3 +349,14 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,439 cells
      - apb_error_fix.rst
+   * - release 2.2, make signoff GRADE=1500 --release from a clean checkout
+     - 45f3511
+     - GDS and views
+     - 93,819 (sign-off's count of the 2.2 synthesis), 114,169 placed
+     - +38.3
+     - 0
+     - +3.9 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - apb_error_fix.rst

@@ -78,16 +78,37 @@ Hold of the new and changed paths
 
 ``make fix-paths GRADE=1500`` times the worst path through each changed net in both modes at SS, TT and FF, on the stage's own extraction. Every path is met, and no spare buffer was needed for hold. The least margins:
 
-=========== ================================ ============================================= =========================
-mode, corner least hold of any changed path  least hold at the new flops' D                 least setup
-=========== ================================ ============================================= =========================
-func SS     +51.0 ps (``net15870``, psel)    +65.7 ps (status), +68.1 ps (enable)           +96.8 ps (``scan_out[14]``)
-func TT     +28.5 ps                         +39.1 ps, +41.9 ps                             +208.8 ps
-func FF     +17.4 ps                         +23.2 ps, +25.4 ps                             +270.5 ps
-shift SS    +10.1 ps (``net15870``)          +24.8 ps, +27.1 ps                             +5,968 ps
-shift TT    +8.8 ps (``net15870``)           +19.3 ps, +22.2 ps                             +6,191 ps
-shift FF    +12.7 ps (``net15870``)          +18.4 ps, +20.7 ps                             +6,315 ps
-=========== ================================ ============================================= =========================
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - least hold of any changed path
+     - least hold at the new flops' D
+     - least setup
+   * - func SS
+     - +51.0 ps (``net15870``, psel)
+     - +65.7 ps (status), +68.1 ps (enable)
+     - +96.8 ps (``scan_out[14]``)
+   * - func TT
+     - +28.5 ps
+     - +39.1 ps, +41.9 ps
+     - +208.8 ps
+   * - func FF
+     - +17.4 ps
+     - +23.2 ps, +25.4 ps
+     - +270.5 ps
+   * - shift SS
+     - +10.1 ps (``net15870``)
+     - +24.8 ps, +27.1 ps
+     - +5,968 ps
+   * - shift TT
+     - +8.8 ps (``net15870``)
+     - +19.3 ps, +22.2 ps
+     - +6,191 ps
+   * - shift FF
+     - +12.7 ps (``net15870``)
+     - +18.4 ps, +20.7 ps
+     - +6,315 ps
 
 The least hold through ``net15870`` is the existing path from ``apb_psel`` to the ``pslverr`` register, which had +5.3 ps at shift SS in release 2.1. Two more loads on the input buffer made it slower, so it gained. The new flops' D pins take ``psel`` and ``penable`` ahead of any hold buffer, through two spare gates, and keep 18 ps at least, because the spare gates and their wires are slow. The read data register's new input and ``irq`` gained delay, and so only hold margin.
 
@@ -110,6 +131,29 @@ nets rerouted (goal)            248 (at most 248)      45 (at most 45)
 =============================== ====================== ======================
 
 The least hold slack is on the same path as in release 2.1 (``apb_pstrb[1]`` to ``u_apb_regs.shadow[515]``, shift SS), 0.6 ps lower. ``shadow[515]`` is clocked from ``clknet_leaf_6_clk_apb``, whose wire the stage routed again for the two new sinks.
+
+The release run
+===============
+
+``make signoff GRADE=1500 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` on a clean checkout of commit 45f3511, with build/ empty and an empty HOME, took 88 minutes 52 seconds:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 336 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fse_1500_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   VT MIX PASS
+   clock ss func tied: 246 clock pins held by tie cells, 248 spare flops listed, 2 of them used, 246 to be tied
+   clock ss func used spare_i31_dff0/CLK on the APB tree: net clknet_leaf_6_clk_apb from clkbuf_leaf_6_clk_apb BUFx16f_ASAP7_75t_SL, insertion 363.6 ps (early 320.1 ps)
+   CLOCKS PASS
+   figure idle_pct 2.22 limit 15 pass (idle over full-load standard-cell power, 1.4438 / 64.9563 mW)
+   SCAN_SHIFT PASS 16 chains, 3476 cycles
+   RESET_X PASS
+   handoff-check: PASS (models against flat timing within 8 ps)
+   SPARE CHECK PASS
+
+The sign-off figures are those of the record run. The LEF abstract of the run's hand-off is byte-identical to release 2.1's (``cmp`` against the release 2.1 run's ``fse.lef``), and so is the spare list ``fse_spares.tsv``. The first release run, on commit bd2f4a4, built the layout and stopped at the sign-off command for want of the 2.2 copy (above).
 
 Not checked
 ===========
