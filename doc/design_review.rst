@@ -312,4 +312,4 @@ The plan of the spare-cell base (release 2.1) was reviewed before its first run 
      - Applying the 2.2 patch to the grade's own RTL copy re-synthesizes and re-places the whole grade, so the fix would start from a new layout that already holds the change, ``make signoff GRADE=1500 RELEASE=2.0`` would judge that layout, and a frozen start that make itself builds can't show that it moved.
      - Release 2.2 has its own RTL copy (build/g1500/design22), synthesis, bench, cases and model, and the grade's copy and every input of releases 2.0 and 2.1 stay as they were. The stage stops unless the release 2.1 DEF has the committed sha256.
      - ``make signoff GRADE=1500 RELEASE=2.1`` and ``RELEASE=2.0`` with ``record`` after the change, and ``make fix-bad-start``, the stage on a start DEF with one line more
-     - the stage stopped on the changed start as it must; the runs of releases 2.1 and 2.0 are in the run table (runs: apb_error_fix)
+     - the stage stopped on the changed start as it must; ``make signoff GRADE=1500 RELEASE=2.1 --release`` after the change gave SIGNOFF PASS with ``record`` 21 of 21 and every project check passing; the sign-off command of release 2.0 on the same build gave SIGNOFF PASS with ``record`` 21 of 21 (its project checks were not run again) (runs: apb_error_fix)

@@ -360,3 +360,25 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,439 cells
      - apb_error_fix.rst
+   * - release 2.1 again, make signoff GRADE=1500 RELEASE=2.1 --release after release 2.2
+     - f980e66 (the working build, no release 2.1 stage input changed)
+     - GDS and views
+     - 93,434 (sign-off's count)
+     - +38.3
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,439 cells
+     - apb_error_fix.rst
+   * - release 2.0 again, signoff run signoff/fse_1500.toml --release after release 2.2
+     - f980e66 (the working build, no release 2.0 stage input changed)
+     - sign-off command only
+     - 93,434 (sign-off's count)
+     - +38.4
+     - 0
+     - +4.5 (shift SS)
+     - 0
+     - 0
+     - 19,251 cells
+     - apb_error_fix.rst

@@ -155,6 +155,11 @@ The release run
 
 The sign-off figures are those of the record run. The LEF abstract of the run's hand-off is byte-identical to release 2.1's (``cmp`` against the release 2.1 run's ``fse.lef``), and so is the spare list ``fse_spares.tsv``. The first release run, on commit bd2f4a4, built the layout and stopped at the sign-off command for want of the 2.2 copy (above).
 
+Releases 2.1 and 2.0 after the change
+=====================================
+
+``make signoff GRADE=1500 RELEASE=2.1 SIGNOFF_ARGS=--release`` ran on the working build at commit f980e66, in which no stage input of releases 2.0 and 2.1 had changed, so no stage ran again. It gave SIGNOFF PASS on fse_1500_spare (30 passed, ``record`` 21 of 21), and every project check passed with the checks of this release: clocks with 248 tied spare clock pins and no used list, idle 2.22% (1.4431 / 64.9556 mW), the scan shift through the release 2.1 chains, reset X, bumps, and the hand-off read-back with the spare check (97 minutes, part of it beside the release 2.0 run). On the same build, the sign-off command of release 2.0 alone, ``signoff run signoff/fse_1500.toml -j 4 --release``, gave SIGNOFF PASS on fse_1500 (30 passed, ``record`` 21 of 21) in 79 minutes. The project checks of release 2.0 were not run again after the change: they read no spare list, and the scripts behave there as before.
+
 Not checked
 ===========
 
