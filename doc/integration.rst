@@ -116,7 +116,7 @@ The budgets are those of the constraints (constraints/fse_func.sdc and constrain
 Frames and DRAM images
 ======================
 
-A frame starts on a rising edge of ``disp_vsync``, whose pulse widths the interface specification gives. The first quad follows within 3.6 us plus twice the DRAM read latency (block specification, Start latency), and the display's vertical back porch must cover that time. At one pixel per core cycle a 3680 x 3680 frame takes 10.03 ms of the 11.11 ms period at 90 Hz. A display that accepts quads more slowly makes the frame longer, and a ``disp_vsync`` that arrives before the frame has ended is ignored and sets ``FRAME_OVERRUN``.
+A frame starts on a rising edge of ``disp_vsync``, whose pulse widths the interface specification gives. The first quad follows within 3.7 us plus twice the DRAM read latency (block specification, Start latency), and the display's vertical back porch must cover that time. At one pixel per core cycle a 3680 x 3680 frame takes 10.03 ms of the 11.11 ms period at 90 Hz. A display that accepts quads more slowly makes the frame longer, and a ``disp_vsync`` that arrives before the frame has ended is ignored and sets ``FRAME_OVERRUN``.
 
 The fabric must take up to six read bursts at a time, one for each ``arid`` from 0 to 5, and may interleave their data. ``axi_rready`` is high whenever the block is out of reset, blanking included. Each ring's base and coarse images must start on a 4 KB boundary with row pitches in whole 4 KB pages, so that no burst crosses a page.
 
@@ -221,12 +221,12 @@ scan data in func, left inside of 150 ps        591 ps                    517 ps
 resets and ``disp_vsync`` to the first register at most 740 ps            at most 666 ps
 panel refresh                                   90 Hz                     100 Hz
 frame at one pixel per core cycle               10.03 of 11.11 ms         9.03 of 10.00 ms
-start latency after ``disp_vsync``              3.6 us + 2 DRAM latencies 3.2 us + 2 DRAM latencies
+start latency after ``disp_vsync``              3.7 us + 2 DRAM latencies 3.3 us + 2 DRAM latencies
 macro budget, ring bank / output macro          4.0 / 3.0 mW              4.45 / 3.34 mW
 hand-off views                                  build/handoff/            build/g1500/handoff/
 =============================================== ========================= =========================
 
-Each "left inside" figure is the port's clock period less its budget, so the block's own share of the AXI4 period shrinks by 148 ps and that of ``div_sync`` by 74 ps. Hold uncertainty stays 8 ps, ``clk_apb`` and ``clk_scan`` stay at 100 MHz, and in shift every timed port still takes 3.0 ns each way. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes 2.97 us, which sets the shorter start latency. The display's vertical back porch must still cover it.
+Each "left inside" figure is the port's clock period less its budget, so the block's own share of the AXI4 period shrinks by 148 ps and that of ``div_sync`` by 74 ps. Hold uncertainty stays 8 ps, ``clk_apb`` and ``clk_scan`` stay at 100 MHz, and in shift every timed port still takes 3.0 ns each way. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), which sets the shorter start latency. The display's vertical back porch must still cover it.
 
 The chip's IR budget must take the scaled macro budgets, 86.78 mW for the 20 macros in all (78.0 mW at release 1.2). Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.252% on VDD and 1.272% on VSS, within its 2% (hand-off figures, Release 2.0 at 1.5 GHz).
 

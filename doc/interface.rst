@@ -84,7 +84,7 @@ offset  name                 type  fields
 0x000   ``ID``               RO    31:0 = 0x46534501
 0x004   ``CTRL``             RW S  0 ``ENABLE``: run frames on ``disp_vsync``
 0x008   ``COMMIT``           RW    write 1 to bit 0 to commit. Read: 0 ``PENDING`` (held set waits for a frame start), 1 ``QUEUED`` (a second commit waits for the first)
-0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED`` (falls when ``div_sync`` misses a phase-0 edge, rises at the next pulse), 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY``
+0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED`` (falls when ``div_sync`` misses a phase-0 edge, rises at the next pulse), 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY`` (1 from the ``disp_vsync`` rise that starts a frame until the frame ends)
 0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``, 6 ``APB_ERROR`` (release 2.2)
 0x014   ``IRQ_ENABLE``       RW    5:0 (6:0 in release 2.2), one bit per ``IRQ_STATUS`` bit
 0x018   ``FRAME_COUNT``      RO    15:0 frames completed since the core reset, wrapping
@@ -114,7 +114,9 @@ offset  name               fields
 +0x20   ``BAND_SCALE``     15:0 blend slope (see the block specification, Ring and blend)
 ======= ================== ==================================================================
 
-All registers reset to 0 except ``ID``. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` are updated at the end of each frame.
+All registers reset to 0 except ``ID`` and ``STATUS``, which shows live state (0x2 right after both resets with the phase locked). After ``rst_apb_n``, ``STATUS`` reads 0 in an access that completes within five ``clk_apb`` cycles of the release, while its bits cross again.
+
+Status from the core reaches the registers within 12 ``clk_apb`` cycles plus 30 core cycles. In that time a core event is set in ``IRQ_STATUS``, a change of ``STATUS`` can be read, and the end of a frame reaches ``FRAME_COUNT`` and ``UNDERFLOW_COUNT``.
 
 APB error interrupt (release 2.2)
 ---------------------------------
@@ -126,7 +128,7 @@ An interconnect that drops ``PSLVERR`` on its way to the processor therefore sti
 Frames
 ======
 
-A frame starts at a rising edge of ``disp_vsync`` while the engine is idle. The engine first takes a pending commit (setting ``COMMIT_TAKEN``), then runs the frame if the active ``ENABLE`` is 1 and otherwise stays idle. A rising edge of ``disp_vsync`` while a frame is still running is ignored and sets ``FRAME_OVERRUN``. At the end of a frame, once the last quad has been accepted, ``FRAME_DONE`` is set and, if the frame stalled, ``UNDERFLOW``. The first ``pix_valid`` follows ``disp_vsync`` within the start latency of the block specification.
+A frame starts at a rising edge of ``disp_vsync`` while the engine is idle. The engine first takes a pending commit (setting ``COMMIT_TAKEN``), then runs the frame if the active ``ENABLE`` is 1 and otherwise stays idle. A frame ends once its last quad has been accepted and no read burst is outstanding. It is reported then: ``FRAME_DONE`` is set, ``UNDERFLOW`` too if the frame stalled, and ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` take the frame's figures. A rising edge of ``disp_vsync`` before the frame has ended is ignored and sets ``FRAME_OVERRUN``. The first ``pix_valid`` follows ``disp_vsync`` within the start latency of the block specification.
 
 Resets
 ======
@@ -137,7 +139,7 @@ Each reset must be low for at least 80 ns with ``clk_core``, ``clk_apb`` and ``d
 reset               what it does alone
 =================== ==============================================================================================
 ``rst_core_n``      Stops the frame at once. ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` go low asynchronously and stay low until the reset ends. The active configuration is cleared, so ``ENABLE`` is 0 and no frame runs until a commit is taken. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 from a few ``clk_apb`` cycles after the core leaves reset. ``IRQ_STATUS`` keeps its bits, but an event that the core raised and had not yet passed to APB when the reset began may be lost. The APB registers, the shadow and held sets and a pending commit are kept, and the commit is taken at the first frame start after the reset. A commit that a frame start took within one ``clk_apb`` cycle before the assertion either stays pending and is taken again after the reset, or counts as taken and is lost with the active set (the order is free). APB accesses work throughout, with ``STATUS.CORE_RESET`` = 1. The fabric's ``ARESETn`` is ``rst_core_n`` too, so no read data is outstanding after it. The phase counter is not reset.
-``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS`` (``APB_ERROR`` too). ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless a frame start takes it before the core sees the request fall, which is up to one ``clk_apb`` cycle plus two core cycles after the assertion. In that window either outcome can occur. Core events raised while the reset is low, or still on their way to APB when it falls, are set in ``IRQ_STATUS`` after the release. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 until the core next reports its status (at the next frame end, or earlier if a report was on its way). Frames keep running with the active set.
+``rst_apb_n``       Clears every APB register, the shadow set and ``IRQ_STATUS`` (``APB_ERROR`` too). ``apb_pready`` and ``irq`` are 0 while it is low, so no access completes. The held set keeps its value. A pending commit is dropped, unless a frame start takes it before the core sees the request fall, which is up to one ``clk_apb`` cycle plus two core cycles after the assertion. In that window either outcome can occur. Core events raised while the reset is low, or still on their way to APB when it falls, are set in ``IRQ_STATUS`` after the release. ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` read 0 until the core next reports an event, because every report carries the counts (a ``COMMIT_TAKEN`` at the next frame start already restores them). Frames keep running with the active set.
 both                As ``rst_core_n`` and ``rst_apb_n`` together. After release the engine is idle with ``ENABLE`` = 0.
 =================== ==============================================================================================
 
@@ -167,7 +169,7 @@ Wherever two requests can meet on one resource, the outcome is as below, or the 
    * - Commit while a frame runs
      - The running frame keeps its active set. The commit stays ``PENDING`` and is taken at the next frame start, and a ``disp_vsync`` during the frame does not take it.
    * - Commit during a frame start load
-     - The commit is taken at this frame start if its request reached the core before the load, else at the next one. The order is free.
+     - A ``COMMIT`` write that completes at least one ``clk_apb`` cycle plus 6 core cycles before the rising edge of ``disp_vsync`` is taken at that frame start, and one that completes after the edge is taken at the next one. In between the order is free.
    * - Commit during vertical blanking
      - Taken at the next frame start.
    * - Commit while a commit is pending

@@ -141,7 +141,7 @@ Fill unit
 
 The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. Read data of different IDs may interleave. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
 
-The scheduler chooses among streams that have a free slot for their next target row. A stream's margin is the number of output rows from the selector's current row until the stream's first missing row is needed: for first missing row ``m`` and scale ``2**L`` it is ``max(0, ((m - v1(y)) << L) - 1)``. The stream with the smallest margin is served, with ties going to the lower stream number, except that a stream which has been passed over in W = 4 decisions is served first. A fovea row is needed every output row and a periphery coarse row every eighth, so this serves the ring nearest underflow first without starving the others.
+The scheduler chooses among streams that have a free slot for their next target row. A stream's margin is the number of output rows from the selector's current row until the stream's first missing row is needed: for first missing row ``m`` and scale ``2**L`` it is ``max(0, ((m - v1(y)) << L) - 1)``. The stream with the smallest margin is served, with ties going to the lower stream number, except that a stream which has been passed over in W = 4 decisions is served first. Among several such streams, the smaller margin and then the lower stream number go first. A stream's count returns to 0 at a decision that serves it or at which it cannot be chosen (no row to fetch, or its burst still outstanding), and otherwise only ``rst_core_n`` clears it, so the counts carry over from one frame to the next. A fovea row is needed every output row and a periphery coarse row every eighth, so this serves the ring nearest underflow first without starving the others.
 
 Every R beat becomes one bank write (bank, word address, 128 data bits and a last flag). The write is launched on ``clk_half`` and captured once by one core register beside the fill unit, which then feeds the bank slices. The capture register is enabled on the core edge that follows each ``clk_half`` edge, so the crossing is an ordinary single-cycle core path with no exception.
 
@@ -206,12 +206,12 @@ The counter loads from ``div_sync`` and is never reset by ``rst_core_n``. It loc
 Stopping and starting
 ---------------------
 
-In vertical blanking the three root gates are closed and only the always-on core runs: the phase counter, the reset and ``disp_vsync`` synchronizers, the wake logic and the core side of the configuration crossing. The gates close after the frame's last quad has been accepted, ``pix_valid`` has been clocked low by a ``clk_quarter`` edge, and no AXI read is outstanding. They open again on the next synchronized ``disp_vsync``. Because the phase counter never stops, the first edge through a reopened gate is in the same phase as before the stop. The half and quarter gates also run whenever their domain is in reset, so that synchronous resets take effect.
+In vertical blanking the three root gates are closed and only the always-on core runs: the phase counter, the reset and ``disp_vsync`` synchronizers, the wake logic and the core side of the configuration crossing. The frame ends once its last quad has been accepted, ``pix_valid`` has been clocked low by a ``clk_quarter`` edge and no AXI read burst is outstanding. Its status is reported then (interface specification, Frames), and the gates close. They open again on the next synchronized ``disp_vsync``. Because the phase counter never stops, the first edge through a reopened gate is in the same phase as before the stop. The half and quarter gates also run whenever their domain is in reset, so that synchronous resets take effect.
 
 Start latency
 -------------
 
-From the rising edge of ``disp_vsync`` to the first ``pix_valid`` the engine needs at most 3.6 us plus twice the DRAM read latency. That is 10 core cycles to synchronize and wake, at most 2,226 beats of prefetch (two rows of each of six streams, 3.30 us at one beat per half cycle, where each stream's second row waits for its first), about 40 cycles of pipeline and 256 cycles to fill the first output buffer. The display's vertical back porch must cover it.
+From the rising edge of ``disp_vsync`` to the first ``pix_valid`` the engine needs at most 3.7 us plus twice the DRAM read latency. That is 10 core cycles to synchronize and wake, at most 2,304 beats of prefetch (two rows of each of six streams, 3.41 us at one beat per half cycle, where each stream's second row waits for its first), about 40 cycles of pipeline and 256 cycles to fill the first output buffer, 3.64 us in all. The prefetch is largest when every image is 1,024 texels wide, with 3 x 2 x 256 beats of base rows and 3 x 2 x 128 beats of coarse rows. The typical frame (section Ring images) needs 2,226 beats, because its periphery rows are 920 and 460 texels wide. The display's vertical back porch must cover the whole start latency.
 
 Resets
 ======
@@ -258,7 +258,7 @@ clock           1.35 GHz     1.5 GHz      setup uncertainty
 
 The setup uncertainties are therefore 22.2, 44.4 and 88.9 ps at 1.35 GHz and 20.0, 40.0 and 80.0 ps at 1.5 GHz. Hold uncertainty stays 8 ps. Crossings and asynchronous inputs are bounded to one core period, 740 ps and 666 ps. The port budgets stay in absolute terms, since the neighbours keep theirs: the AXI4 port leaves 743 ps of a ``clk_half`` period inside the block at 1.5 GHz (891 ps at 1.35 GHz), and ``div_sync`` leaves 367 ps of a core period (441 ps).
 
-The 1.5 GHz grade keeps the die, core and pin positions of release 1.2, so that it drops into the chip floorplan with the same LEF abstract. Its floorplan takes that die instead of sizing one from the synthesized area, and fails before placement if the expected routed cell area (the floorplan's estimate with 16% growth) exceeds 62% of the core less the macros, which is 20,172 um2. The SRAMs are accessed more often per second, so their power budgets for IR drop scale with the clock: 4.45 mW per ring bank and 3.34 mW per output macro (4.0 and 3.0 mW times 1.5 / 1.35). At 1.5 GHz the prefetch at frame start takes 2.97 us, so the start latency is at most 3.2 us plus twice the DRAM read latency.
+The 1.5 GHz grade keeps the die, core and pin positions of release 1.2, so that it drops into the chip floorplan with the same LEF abstract. Its floorplan takes that die instead of sizing one from the synthesized area, and fails before placement if the expected routed cell area (the floorplan's estimate with 16% growth) exceeds 62% of the core less the macros, which is 20,172 um2. The SRAMs are accessed more often per second, so their power budgets for IR drop scale with the clock: 4.45 mW per ring bank and 3.34 mW per output macro (4.0 and 3.0 mW times 1.5 / 1.35). At 1.5 GHz the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), and the sum of section Start latency comes to 3.28 us, so the start latency is at most 3.3 us plus twice the DRAM read latency.
 
 Scan
 ====
