@@ -63,7 +63,7 @@ A quad is transferred at a ``clk_quarter`` edge where ``pix_valid`` and ``pix_re
 AXI4 read port
 --------------
 
-The engine issues one burst per source row and keeps at most one burst outstanding per ``arid`` (six in all). Every burst is INCR of 16-byte beats and lies within one 4 KB page. ``axi_rready`` is high whenever ``rst_core_n`` is high and the core is out of reset, so the fabric never sees backpressure on R. Beats of different IDs may interleave. A beat with ``axi_rresp`` other than OKAY is written to the ring bank as received and sets ``AXI_ERROR``. Read data for an ID with no burst outstanding also sets ``AXI_ERROR`` and is dropped.
+The engine issues one burst per source row and keeps at most one burst outstanding per ``arid`` (six in all). Every burst is INCR of 16-byte beats and lies within one 4 KB page. ``axi_rready`` is high whenever ``rst_core_n`` is high and the core is out of reset, so the fabric never sees backpressure on R. Beats of different IDs may interleave. A beat with ``axi_rresp`` other than OKAY is written to the ring bank as received and sets ``AXI_ERROR``. Read data for an ID with no burst outstanding also sets ``AXI_ERROR`` and is dropped. A burst is outstanding from its AR handshake until its last beat, so this holds for a beat that comes before or at the edge of its AR handshake, and for a beat taken while the engine is idle in vertical blanking.
 
 APB
 ---
@@ -85,8 +85,8 @@ offset  name                 type  fields
 0x004   ``CTRL``             RW S  0 ``ENABLE``: run frames on ``disp_vsync``
 0x008   ``COMMIT``           RW    write 1 to bit 0 to commit. Read: 0 ``PENDING`` (held set waits for a frame start), 1 ``QUEUED`` (a second commit waits for the first)
 0x00C   ``STATUS``           RO    0 ``CORE_RESET`` (core domain in reset), 1 ``PHASE_LOCKED`` (falls when ``div_sync`` misses a phase-0 edge, rises at the next pulse), 2 ``ACTIVE_ENABLE`` (``ENABLE`` of the active set), 3 ``FRAME_BUSY`` (1 from the ``disp_vsync`` rise that starts a frame until the frame ends)
-0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``, 6 ``APB_ERROR`` (release 2.2)
-0x014   ``IRQ_ENABLE``       RW    5:0 (6:0 in release 2.2), one bit per ``IRQ_STATUS`` bit
+0x010   ``IRQ_STATUS``       W1C   0 ``FRAME_DONE``, 1 ``AXI_ERROR``, 2 ``UNDERFLOW``, 3 ``PHASE_MISMATCH``, 4 ``COMMIT_TAKEN``, 5 ``FRAME_OVERRUN``, 6 ``APB_ERROR`` (1.5 GHz grade)
+0x014   ``IRQ_ENABLE``       RW    5:0 (6:0 at the 1.5 GHz grade), one bit per ``IRQ_STATUS`` bit
 0x018   ``FRAME_COUNT``      RO    15:0 frames completed since the core reset, wrapping
 0x01C   ``UNDERFLOW_COUNT``  RO    15:0 stall cycles of the last completed frame, saturating
 0x020   ``FRAME_SIZE``       RW S  11:0 width in pixels (multiple of 16, 16 to 3680), 27:16 height (1 to 3680)
@@ -118,8 +118,8 @@ All registers reset to 0 except ``ID`` and ``STATUS``, which shows live state (0
 
 Status from the core reaches the registers within 12 ``clk_apb`` cycles plus 30 core cycles. In that time a core event is set in ``IRQ_STATUS``, a change of ``STATUS`` can be read, and the end of a frame reaches ``FRAME_COUNT`` and ``UNDERFLOW_COUNT``.
 
-APB error interrupt (release 2.2)
----------------------------------
+APB error interrupt (1.5 GHz grade)
+-----------------------------------
 
 Release 2.2 records every APB access that ends in an error. ``IRQ_STATUS.APB_ERROR`` (bit 6) is set at the ``clk_apb`` edge at which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high) with ``apb_pslverr`` = 1. Reads and writes both set it, and so does an access to an unmapped address that the reset synchronizer held with wait states, since the access completes only once ``apb_pready`` is high. The bit is cleared by writing 1 to it with ``apb_pstrb[0]`` high, like the other bits. ``IRQ_ENABLE`` bit 6 enables it, and ``irq`` is high while ``IRQ_STATUS[6]`` and ``IRQ_ENABLE[6]`` are both 1, as for bits 5:0. ``rst_apb_n`` clears both bits and ``rst_core_n`` leaves them.
 
@@ -180,7 +180,7 @@ Wherever two requests can meet on one resource, the outcome is as below, or the 
      - Allowed. The held set of the pending commit is unchanged. While ``QUEUED`` is 1, though, the queued commit copies the shadow set only when the first is acknowledged, so a shadow write made then may or may not be in it (the order is free). Software that needs the values of its own ``COMMIT`` write waits for ``QUEUED`` = 0 before writing the next set.
    * - Write of 1 to an ``IRQ_STATUS`` bit in the ``clk_apb`` cycle in which the same event arrives
      - The event wins and the bit stays set, so no event is lost.
-   * - Write of 1 to ``IRQ_STATUS[6]`` at the edge at which an access completes with ``apb_pslverr`` = 1 (release 2.2)
+   * - Write of 1 to ``IRQ_STATUS[6]`` at the edge at which an access completes with ``apb_pslverr`` = 1 (1.5 GHz grade)
      - The set wins and ``APB_ERROR`` stays set, as for the core events. Under APB4 one edge can't complete both, since the access that clears is itself mapped. A checker that drives any input sequence can reach it, though, with an unmapped setup phase (0x030, say) followed by an access phase at 0x010 with ``apb_pwdata[6]`` and ``apb_pstrb[0]`` high.
    * - Read of ``FRAME_COUNT`` or ``UNDERFLOW_COUNT`` while a frame end is being reported
      - The read returns the old or the new value. Both registers change in the same ``clk_apb`` cycle, but two separate reads may fall on either side of it.

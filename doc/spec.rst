@@ -139,11 +139,13 @@ A row becomes valid only after its last SRAM write. These rules keep a slot from
 Fill unit
 ---------
 
-The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. Read data of different IDs may interleave. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
+The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. A burst is outstanding from its AR handshake until its last beat, and the scheduler passes over a stream from its decision until then. Read data of different IDs may interleave. A beat of an ID with no burst outstanding, one that comes before its AR handshake included, is dropped and sets ``AXI_ERROR``. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
 
 The scheduler chooses among streams that have a free slot for their next target row. A stream's margin is the number of output rows from the selector's current row until the stream's first missing row is needed: for first missing row ``m`` and scale ``2**L`` it is ``max(0, ((m - v1(y)) << L) - 1)``. The stream with the smallest margin is served, with ties going to the lower stream number, except that a stream which has been passed over in W = 4 decisions is served first. Among several such streams, the smaller margin and then the lower stream number go first. A stream's count returns to 0 at a decision that serves it or at which it cannot be chosen (no row to fetch, or its burst still outstanding), and otherwise only ``rst_core_n`` clears it, so the counts carry over from one frame to the next. A fovea row is needed every output row and a periphery coarse row every eighth, so this serves the ring nearest underflow first without starving the others.
 
-Every R beat becomes one bank write (bank, word address, 128 data bits and a last flag). The write is launched on ``clk_half`` and captured once by one core register beside the fill unit, which then feeds the bank slices. The capture register is enabled on the core edge that follows each ``clk_half`` edge, so the crossing is an ordinary single-cycle core path with no exception.
+Every R beat becomes one bank write (bank, word address, 128 data bits and a last flag). The write is launched on ``clk_half`` and captured once by one core register beside the fill unit, which then feeds the bank slices. The capture register is enabled on the core edge that follows each ``clk_half`` edge that the half gate passed, so the crossing is an ordinary single-cycle core path. The error flag of a taken beat is captured in the same cycle, but on the always-on core clock, because the core gate can close right after the last ``clk_half`` edge of a frame.
+
+In vertical blanking the half gate is closed and ``axi_rready`` stays high, so a beat that the fabric presents then completes its handshake at the port while no ``clk_half`` register runs. The always-on register ``idle_beat`` samples the R handshake at each core edge where the closed gate holds back a ``clk_half`` edge, and reports such a beat as ``AXI_ERROR``. Its enable ``half_closed`` is high only in the core cycle before such an edge (assertion ``idle_beat_phase``), and its inputs are launched at the ``clk_half`` edge before, so the constraints give its data input a two-core-cycle multicycle path from ``clk_half``, the same window that every ``clk_half`` register has. This is the block's one multicycle path.
 
 Fill bandwidth: per output row (3,680 core cycles) the engine needs at most one fovea base row (256 beats), half a fovea coarse row, half a middle base row, a quarter middle coarse row, a quarter periphery base row and an eighth periphery coarse row, about 553 beats. The port carries 1,840 beats in that time, so the fill uses 30% of it.
 
@@ -173,7 +175,11 @@ A lane takes the pixel at the head of its descriptor FIFO once every word it nee
 Output packer
 -------------
 
-The packer takes quads from the lanes in run order (lane ``r mod NUM_LANES`` for run ``r``), so the output stays in raster order however the lanes are delayed. It loads its 120-bit quad register on the core edge just before a ``clk_quarter`` edge and holds it for four core cycles, so the core-to-quarter crossing is an ordinary single-cycle path. The quarter side writes quads into one 64 x 256 macro while it streams the other. A buffer is streamed once it holds 64 quads or the frame's last quad. Streaming therefore starts 64 quads (256 core cycles) after the first quad is ready, and the engine can fall up to one buffer behind without a gap on the stream.
+The packer takes quads from the lanes in run order (lane ``r mod NUM_LANES`` for run ``r``), so the output stays in raster order however the lanes are delayed. In the two core cycles before each ``clk_quarter`` edge it can take one quad each into a two-entry quad register, which is held through that edge, so the core-to-quarter crossing is an ordinary single-cycle path from the last load.
+
+The quarter side pairs the quads into 256-bit words of two 123-bit entries (quad, ``sof``, ``eol`` and last flag) and writes at most one word per edge into a ring of 128 words over both 64 x 256 macros. Word ``w`` lies at address ``w[6:1]`` of macro ``w[0]``, so consecutive words alternate between the macros. An even quad waits in a register for its partner. A frame has an even number of quads, since its width is a multiple of 16, so its last quad always completes a word. The reader streams each word as soon as it has been written, once the frame has 64 quads buffered or its last quad written. Streaming therefore starts 64 quads (256 core cycles) after the first quad is ready.
+
+From then on the 64 buffered quads are slack. The writer can take two quads per ``clk_quarter`` cycle and the stream sends one, so a lane that falls behind is caught up afterwards, and the stream has no gap while ``pix_ready`` is high unless the engine falls a whole 64 quads behind. Each macro does one access per edge. When the writer and the reader want the same macro, the writer goes first and the reader waits one edge. A four-quad output FIFO, whose head is the port register, covers that wait and ``pix_ready`` going low, and a word is read only when the FIFO can take both its quads at the next edge, because the macro's read data is valid for one quarter cycle only. The ring holds 256 quads, and the core side takes quads only while a word of it is free.
 
 Clocks
 ======
