@@ -11,8 +11,8 @@ THREADS ?= 8
 NUM_LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Speed grade: 1350 builds releases 1.1 and 1.2 (the default), 1500 builds releases 2.0 to 2.2 in a
-# folder of its own, from the release 1.2 RTL with a 1.5 GHz core clock
+# Speed grade: 1350 builds release 1.3 (the default), 1500 builds release 2.3 in a folder of its own.
+# Both take the die and pins of release 1.2 and synthesize their own patched copy of the RTL.
 GRADE ?= 1350
 ifeq ($(GRADE),1350)
 GRADE_DIR := build
@@ -21,8 +21,7 @@ FLOW_SDC := constraints/fse_flow.sdc
 CLOCKS_SDC := constraints/fse_clocks_1350.sdc
 GRADE_SETTINGS := signoff/fse_grade_1350.toml
 LIMITS := signoff/fse.limits.toml
-PIN_TABLE :=
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 else ifeq ($(GRADE),1500)
 GRADE_DIR := build/g1500
 FUNC_SDC := constraints/fse_1500_func.sdc
@@ -30,40 +29,29 @@ FLOW_SDC := constraints/fse_1500_flow.sdc
 CLOCKS_SDC := constraints/fse_clocks_1500.sdc
 GRADE_SETTINGS := signoff/fse_grade_1500.toml
 LIMITS := signoff/fse_1500.limits.toml
-PIN_TABLE := flow/pins_release_1_2.txt
 GRADE_PERIOD_NS := 0.66667
-RELEASE ?= 2.2
+RELEASE ?= 2.3
 else
 $(error GRADE is 1350 or 1500)
 endif
+PIN_TABLE := flow/pins_release_1_2.txt
 FLOW_DIR := $(GRADE_DIR)/flow
 STAMPS := $(FLOW_DIR)/stamps
-SYNTH_RTL_FILES = $(RTL_FILES)
 
-# Release to build and judge: at 1.35 GHz 1.2 (the revised layout, the default) or 1.1 (the frozen
-# layout); at 1.5 GHz 2.2 (the APB error interrupt built from spares, the default), 2.1 (with spare
-# cells) or 2.0
-ifneq ($(filter-out 1350:1.1 1350:1.2 1500:2.0 1500:2.1 1500:2.2,$(GRADE):$(RELEASE)),)
-$(error release $(RELEASE) is not built at grade $(GRADE))
+# Release to build and judge. Releases 1.1 to 2.2 are built at the commits that the README names.
+ifneq ($(filter-out 1350:1.3 1500:2.3,$(GRADE):$(RELEASE)),)
+$(error release $(RELEASE) is not built at grade $(GRADE); the README names the commit that builds it)
 endif
-ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG ?= signoff/fse.toml
-DESIGN_FILE ?= design.json
-RELEASE_LAYOUT := layout
-RELEASE_CHECKS := route equivalence
-RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
-else ifeq ($(RELEASE),2.0)
-SIGNOFF_CONFIG ?= signoff/fse_1500.toml
 DESIGN_FILE ?= $(REV_DESIGN)
 SYNTH_RTL_FILES = $(REV_RTL_FILES)
-RELEASE_LAYOUT := layout start-layout
-RELEASE_CHECKS := route rev-equivalence
 RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
 REV_HINT_NETLIST = $(SYNTH_NETLIST)
-else ifeq ($(RELEASE),2.1)
+ifeq ($(RELEASE),1.3)
+SIGNOFF_CONFIG ?= signoff/fse.toml
+RELEASE_LAYOUT := layout
+RELEASE_CHECKS := route rev-equivalence
+else
 SIGNOFF_CONFIG ?= signoff/fse_1500_spare.toml
-DESIGN_FILE ?= $(REV_DESIGN)
-SYNTH_RTL_FILES = $(REV_RTL_FILES)
 LAST_DB = $(SPARE_DB)
 LAST_DB_TARGET = $(SPARE_DEF)
 OWN_DEF = $(SPARE_DEF)
@@ -73,48 +61,6 @@ HANDOFF_GDS = $(SPARE_GDS)
 HANDOFF_SPARES = $(SPARE_LIST)
 RELEASE_LAYOUT := layout spare
 RELEASE_CHECKS := route spare-route ci-spare
-RELEASE_SYNTH := $(FLOW_DIR)/synth/fse_synth.v
-REV_HINT_NETLIST = $(SYNTH_NETLIST)
-else ifeq ($(RELEASE),2.2)
-# The base layout is still synthesized from the grade's copy; the 2.2 copy is for sign-off, the
-# bench and the proof.
-SIGNOFF_CONFIG ?= signoff/fse_1500_fix.toml
-DESIGN_FILE ?= $(FIX_DESIGN)
-SYNTH_RTL_FILES = $(REV_RTL_FILES)
-LAST_DB = $(FIX_DB)
-LAST_DB_TARGET = $(FIX_DEF)
-OWN_DEF = $(FIX_DEF)
-OWN_SPARES = $(SPARE_LIST)
-OWN_USED_SPARES = $(FIX_USED_SPARES)
-HANDOFF_DB = $(FIX_DB)
-HANDOFF_GDS = $(FIX_GDS)
-HANDOFF_SPARES = $(SPARE_LIST)
-HANDOFF_USED_SPARES = $(FIX_USED_SPARES)
-SPARE_CHECK_DEF = $(FIX_DEF)
-SPARE_CHECK_NETLIST = $(FIX_NETLIST)
-SPARE_USED = $(FIX_USED_SPARES)
-SCAN_CHAINS = $(FIX_CHAINS)
-# The layout netlist of release 2.2 has a folder of its own, so that it never stands in for 2.1's.
-SCAN_CHECK_DIR = $(GRADE_DIR)/scan-check-22
-RELEASE_LAYOUT := layout spare fix fix-synth
-RELEASE_CHECKS := route spare-route fix-route ci-fix
-RELEASE_SYNTH := $(FIX_SYNTH_NETLIST)
-EQ_RTL_FILES = $(FIX_RTL_FILES)
-EQ_DESIGN = $(FIX_DESIGN)
-EQ_USED_SPARES = $(FIX_USED_SPARES)
-REV_HINT_RTL_FILES = $(FIX_RTL_FILES)
-REV_HINT_NETLIST = $(FIX_SYNTH_NETLIST)
-else
-SIGNOFF_CONFIG ?= signoff/fse_eco.toml
-DESIGN_FILE ?= build/rev12/design.json
-LAST_DB = $(REVISION_DB)
-LAST_DB_TARGET = $(REVISION_DEF)
-OWN_DEF = $(REVISION_DEF)
-HANDOFF_DB = $(REVISION_DB)
-HANDOFF_GDS = $(REVISION_GDS)
-RELEASE_LAYOUT := layout revision rev-synth
-RELEASE_CHECKS := route revision-route rev-equivalence
-RELEASE_SYNTH := build/rev12/synth/fse_synth.v
 endif
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/fse_synth.v
@@ -192,12 +138,11 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,,$(STAMPS)/eco.sum $(FINAL_INPUTS))
 
-include mk/rev12.mk
+include mk/design_copy.mk
+include mk/port_fixes_bench.mk
 include mk/rev12_tests.mk
 include mk/spare.mk
 include mk/spare_check.mk
-include mk/fix.mk
-include mk/fix_bench.mk
 include tools/tools.mk
 include tools/rev12_equivalence.mk
 include mk/signoff_own.mk
@@ -263,16 +208,12 @@ scan-shift-broken: $(LAYOUT_NETLIST) $(CELL_MODELS)
 ci: model-test cases-check mutants mutant-proofs
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-grade-1350 ci-grade-1500
 
-.PHONY: ci-grade-1350 ci-grade-1500 ci-flow start-layout
+.PHONY: ci-grade-1350 ci-grade-1500 ci-flow
 ci-grade-1350 ci-grade-1500:
 	$(MAKE) --no-print-directory -j1 GRADE=$(subst ci-grade-,,$@) ci-flow
 
-ci-flow: $(if $(GRADE_PERIOD_NS),bench) reset-x flow bumps-check $(if $(GRADE_PERIOD_NS),,pin-table-check) early \
-    $(RELEASE_CHECKS) scan-shift
-
-# The grade's frozen check starts from the 1.35 GHz layout.
-start-layout:
-	$(MAKE) --no-print-directory GRADE=1350 RELEASE=1.2 build/flow/final/fse_final.def
+ci-flow: $(if $(GRADE_PERIOD_NS),bench) port-fixes-bench-old port-fixes-bad-phase reset-x flow bumps-check $(if $(GRADE_PERIOD_NS),,pin-table-check) \
+    early $(RELEASE_CHECKS) scan-shift
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the project's own checks.
 # Each part runs even when one before it fails, and the target fails if any did. Equivalence with
@@ -319,7 +260,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call gds_merge,$(FINAL_DEF),$@,$(FLOW_DIR)/final/gds.log)
 
 # The README's picture of the final layout, reduced to 900 pixels and 256 colours
-README_PICTURE = $(if $(filter 2.1 2.2,$(RELEASE)),$(SPARE_PICTURE),$(if $(filter 1.1 2.0,$(RELEASE)),$(FINAL_PICTURE),$(REVISION_PICTURE)))
+README_PICTURE = $(if $(filter 2.3,$(RELEASE)),$(SPARE_PICTURE),$(FINAL_PICTURE))
 readme-picture: $(README_PICTURE)
 	convert $(README_PICTURE) -resize 900 -colors 256 runs/fse_layout.png
 

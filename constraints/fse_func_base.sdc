@@ -68,6 +68,18 @@ set_input_delay {*}[at_mean_arrival clk_half] -min 0 $axi_in
 set_output_delay {*}[at_mean_arrival clk_half] -max 590 $axi_out
 set_output_delay {*}[at_mean_arrival clk_half] -min 0 $axi_out
 
+# R beats while the half gate is closed
+# u_fill.idle_beat loads only at the core edges of a clk_half edge that the closed gate holds back
+# (u_clock_ctrl.half_closed, assertion idle_beat_phase), so its clk_half data has two core cycles,
+# as at any clk_half register. The register has this name only after synthesis.
+set idle_beat_d [get_pins -quiet {u_fill.idle_beat*/D}]
+if {[llength $idle_beat_d]} {
+    # Two core cycles of setup from a clk_half edge to the next one, where the register loads
+    set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to $idle_beat_d
+    # Hold stays at the clk_half edge that launched the data
+    set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to $idle_beat_d
+}
+
 # Display stream
 set pix_in [get_ports pix_ready]
 set pix_out [get_ports {pix_valid pix_data[*] pix_sof pix_eol}]

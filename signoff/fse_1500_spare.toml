@@ -1,9 +1,12 @@
-# Release 2.1: the release 2.0 layout with islands of tied-off spare cells (flow/spare.tcl)
+# Release 2.3: the release 2.2 RTL with the mends of the AXI4 read port and the pixel stream,
+# implemented again from synthesis at 1.5 GHz on release 1.2's die and pins, with islands of tied-off
+# spare cells added to its routed database (flow/spare.tcl)
 include = ["signoff/fse_1500.limits.toml", "signoff/fse_common.toml", "signoff/fse_grade_1500.toml"]
-design = "build/g1500/design/design.json"
+design = "$design/design.json"
 patience = 3
 
 [vars]
+design = "build/g1500/design"
 flow = "build/g1500/flow"
 
 [files]
@@ -17,14 +20,14 @@ gds = "$flow/spare/fse_spare.gds"
 start = "$flow/final/fse_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 except = ["spare_i*_dff*"]
-reason = "release 2.1 adds tied-off spares to the routed release 2.0 layout and moves no cell; its spare flops are new registers whose clock pins are tied low"
+reason = "the spare stage adds tied-off spares to the routed layout and moves no cell; its spare flops are new registers whose clock pins are tied low"
 
-# Targets of the insertion, from the plan of the islands (124 islands of 12 spares and 2 ties, two
+# Targets of the insertion, from the cover of the islands (122 islands of 12 spares and 2 ties, two
 # tie nets each), fixed before the first full run
 [[goal]]
 figure = "cells_added"
-min = 1736
-max = 1736
+min = 1708
+max = 1708
 
 [[goal]]
 figure = "cells_removed"
@@ -40,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 248
+max = 244

@@ -32,6 +32,7 @@ module mutant_18_miter
   logic       clk_half;
   logic       rst;
   logic       capture_enable;
+  logic       half_closed;
 
   // The units' own concurrent assertions are not read, so the checks below are plain wires that
   // the proof script turns into assumptions and assertions.
@@ -95,12 +96,14 @@ module mutant_18_miter
     .frame_overrun(),
     .frame_busy(),
     .capture_enable(capture_enable),
-    .quad_load_enable()
+    .quad_load_enable(),
+    .quad_early_enable(),
+    .half_closed(half_closed)
   );
 
   // Design and mutant
   fse_fill u_design (
-    .clk_half, .clk, .rst, .rst_core_n, .scan_mode, .capture_enable, .cfg,
+    .clk_half, .clk, .clk_core, .rst, .rst_core_n, .scan_mode, .capture_enable, .half_closed, .cfg,
     .fetch_valid, .fetch_row, .fetch_margin,
     .take_valid(), .take_stream(), .take_row(), .fill_busy(),
     .axi_arvalid(), .axi_arready, .axi_araddr(), .axi_arlen(), .axi_arsize(), .axi_arburst(),
@@ -110,7 +113,7 @@ module mutant_18_miter
   );
 
   fse_fill_mutant u_mutant (
-    .clk_half, .clk, .rst, .rst_core_n, .scan_mode, .capture_enable, .cfg,
+    .clk_half, .clk, .clk_core, .rst, .rst_core_n, .scan_mode, .capture_enable, .half_closed, .cfg,
     .fetch_valid, .fetch_row, .fetch_margin,
     .take_valid(), .take_stream(), .take_row(), .fill_busy(),
     .axi_arvalid(), .axi_arready, .axi_araddr(), .axi_arlen(), .axi_arsize(), .axi_arburst(),
@@ -131,7 +134,7 @@ module mutant_18_miter
       && `SAME(product_high) && `SAME(product_base) && `SAME(product_length)
       && `SAME(ar_valid) && `SAME(axi_araddr) && `SAME(axi_arlen) && `SAME(axi_arid)
       && `SAME(rready) && `SAME(outstanding) && `SAME(row_low) && `SAME(beat)
-      && `SAME(half_wr) && `SAME(half_error) && `SAME(wr) && `SAME(axi_error);
+      && `SAME(half_wr) && `SAME(half_error) && `SAME(wr) && `SAME(captured_error) && `SAME(idle_beat);
 
   assign design_sync = u_design.u_port_reset.stage_n;
   assign mutant_sync = u_mutant.u_port_reset.stage_n;
