@@ -117,7 +117,7 @@ Fixes of the AXI4 read port and the pixel stream: read IDs outstanding from the 
        if (capture_enable) begin
          wr.bank <= half_wr.bank;
          wr.addr <= half_wr.addr;
-@@ -335,6 +337,22 @@
+@@ -335,6 +337,24 @@
      end
    end
  
@@ -125,13 +125,15 @@ Fixes of the AXI4 read port and the pixel stream: read IDs outstanding from the 
 +  // Both are on the always-on clock, so an error reaches the status after the gates close too.
 +  // idle_beat samples the R handshake only at the half edges that the closed gate holds back,
 +  // where its clk_half inputs have held for two core cycles, so it takes a two-cycle multicycle path.
++  // It reads rready and not the port, so that no path runs from rst_core_n through the port
++  // enable: the fabric's port is in reset with ours and then holds axi_rvalid low.
 +  always_ff @(posedge clk_core) begin
 +    if (rst) begin
 +      captured_error <= 1'b0;
 +      idle_beat <= 1'b0;
 +    end else begin
 +      captured_error <= capture_enable && half_error;
-+      idle_beat <= half_closed && axi_rvalid && axi_rready;
++      idle_beat <= half_closed && axi_rvalid && rready;
 +    end
 +  end
 +
