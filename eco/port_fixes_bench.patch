@@ -1,8 +1,8 @@
-Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and from beats of an ID whose next AR is held off, core resets in each cycle of a quarter period with a quad waiting, and no gap on the stream in the typical frame with slow reads.
+Bench tests for the port fixes: AXI_ERROR from a read beat in vertical blanking, from beats of an ID whose next AR is held off and from beats at the first half edges after the core reset release, core resets in each cycle of a quarter period with a quad waiting, no gap on the stream in the typical frame with slow reads, and a frame end that waits for an AR held off past the last quad.
 
 --- a/tb/fse_tb.sv
 +++ b/tb/fse_tb.sv
-@@ -536,9 +536,83 @@
+@@ -536,9 +536,170 @@
      $display("FIGURE blank_end_ns %0d", longint'($floor(blank_end)));
    endtask
  
@@ -76,6 +76,93 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
 +    clear_irq(32'h1 << IRQ_AXI_ERROR);
 +  endtask
 +
++  // Handshakes of one watched AR
++  bit watch_on = 0;
++  logic [3:0] watch_id;
++  logic [39:0] watch_address;
++  int watch_handshakes = 0;
++
++  always @(posedge clk_core) begin
++    if (watch_on && half_edge && rst_core_n === 1'b1 && u_axi.sample_arvalid && axi_arready
++        && u_axi.sample_arid == watch_id && u_axi.sample_araddr == watch_address)
++      watch_handshakes++;
++  end
++
++  // Row of a stream's image that an AR reads
++  function automatic int ar_row(input int id, input logic [39:0] address);
++    return int'((longint'(address) - longint'(u_axi.streams[id].address)) / u_axi.streams[id].pitch_bytes);
++  endfunction
++
++  // The frame's last quads leave while an AR for a fovea base row that no output row reads
++  // waits for arready. Every other AR is granted one half cycle after it appears.
++  task automatic held_last_read(input int recorded, input int first_row);
++    bit held;
++    bit done_early;
++    logic [31:0] data;
++    u_axi.hold_arready = 1;
++    u_axi.grant_next = 0;
++    u_sink.expect_frame(recorded);
++    launch_frame(1, frame_seed[0]);
++    held = 0;
++    for (int i = 0; i < 100000 && !held; i++) begin
++      @(negedge clk_core);
++      #(0.001);
++      if (u_axi.sample_arvalid && !axi_arready && !u_axi.grant_next) begin
++        if (u_axi.sample_arid == 4'd0 && ar_row(0, u_axi.sample_araddr) >= first_row)
++          held = 1;
++        else
++          u_axi.grant_next = 1;
++      end
++    end
++    if (!held) begin
++      fail($sformatf("no AR for row %0d or later of stream 0", first_row));
++      u_axi.hold_arready = 0;
++      return;
++    end
++    watch_id = u_axi.sample_arid;
++    watch_address = u_axi.sample_araddr;
++    watch_handshakes = 0;
++    watch_on = 1;
++    $display("%0.3f ns: AR of ID %0d row %0d held, quad %0d", $realtime, watch_id, ar_row(0, watch_address), u_sink.quad);
++
++    // Last quad taken with the AR still waiting
++    wait_frame_done(20000);
++    #(3000.0);
++    if (axi_arvalid !== 1'b1 || axi_araddr !== watch_address || axi_arid !== watch_id)
++      fail($sformatf("held AR changed before arready: arvalid %b arid %0d araddr 0x%010x", axi_arvalid, axi_arid, axi_araddr));
++    expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE, 32'h0, "FRAME_DONE with an AR waiting for arready");
++    expect_bits(REG_STATUS, 32'h1 << STATUS_FRAME_BUSY, 32'h1 << STATUS_FRAME_BUSY, "FRAME_BUSY with an AR waiting for arready");
++
++    // Slow data after the release, so that the frame end can be seen to wait for the last beat
++    u_axi.latency_min = 1500;
++    u_axi.latency_max = 1500;
++    u_axi.hold_arready = 0;
++    done_early = 0;
++    for (int i = 0; i < 400; i++) begin
++      bit pending;
++      pending = u_axi.outstanding() != 0 || u_axi.sample_arvalid;
++      read_register(REG_IRQ_STATUS, data);
++      if (data[IRQ_FRAME_DONE]) begin
++        done_early = pending;
++        break;
++      end
++    end
++    if (done_early)
++      fail("FRAME_DONE while a read was still pending");
++    finish_frame();
++    watch_on = 0;
++    if (watch_handshakes != 1)
++      fail($sformatf("%0d AR handshakes for the held AR", watch_handshakes));
++    expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_AXI_ERROR, 32'h0, "AXI_ERROR after the held AR");
++    u_axi.latency_min = 2;
++    u_axi.latency_max = 2;
++
++    // The next frame, pixel for pixel
++    u_sink.expect_frame(recorded);
++    launch_frame(1, frame_seed[0]);
++    finish_frame();
++  endtask
++
    task automatic test_gaze();
      int unsigned rate;
      string what;
@@ -86,7 +173,7 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
      throughput_settings();
      power_on_reset(100.0);
      for (int f = 0; f < num_frames; f++) begin
-@@ -558,6 +632,38 @@
+@@ -558,6 +719,38 @@
          expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, 32'h0, "UNDERFLOW");
        end
      end
@@ -125,7 +212,7 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
    endtask
  
    task automatic test_frames();
-@@ -613,6 +719,10 @@
+@@ -613,6 +806,10 @@
  
    task automatic test_axi_error();
      int stream;
@@ -136,7 +223,7 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
      power_on_reset(100.0);
      u_apb.write(REG_IRQ_ENABLE, 32'h1 << IRQ_AXI_ERROR);
      program_group(0);
-@@ -648,6 +758,55 @@
+@@ -648,6 +845,60 @@
      if (u_axi.stray_beats_sent != 1)
        fail("stray beat not sent");
      expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_AXI_ERROR, 32'h1 << IRQ_AXI_ERROR, "AXI_ERROR after a stray beat");
@@ -189,10 +276,82 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
 +    end
 +    if (offset < 20)
 +      fail($sformatf("beats before the AR handshake sent up to %0d half cycles only", offset - 1));
++
++    // Frame end with an AR of the last rows held off
++    // The last output row, row 23, reads base rows 23 and 24, and the fill fetches up to row 26.
++    clear_irq(32'h1 << IRQ_AXI_ERROR);
++    held_last_read(recorded, 25);
    endtask
  
    task automatic test_commit();
-@@ -894,6 +1053,33 @@
+@@ -892,6 +1143,66 @@
+     expect_bits(REG_STATUS, 32'hF, 32'h6, "STATUS in blanking");
+   endtask
+ 
++  // Stray beats of ID 3 at the first half edges after rst_core_n rises, released the given
++  // number of core cycles after quarter phase 0. The bench drives R itself here and leaves a
++  // beat that was not taken in place for the model, which holds it until it is taken.
++  task automatic beats_at_release(input int offset);
++    int beats;
++    int taken;
++    int edges;
++    clear_irq(32'h1 << IRQ_AXI_ERROR);
++    assert_core_reset();
++    u_axi.frame_open = 0;
++    #(80.0);
++    @(posedge clk_core);
++    while (!quarter_edge)
++      @(posedge clk_core);
++    wait_core_cycles(offset);
++    #(0.5 * period_ns);
++    beats = u_axi.beats;
++    release_core_reset();
++    u_axi.rvalid = 1;
++    u_axi.rid = 4'd3;
++    u_axi.rresp = 2'b00;
++    u_axi.rlast = 1;
++    u_axi.rdata = {4{32'h2AAA_5555}};
++
++    // rready waits for the reset synchronizer, so it is low at the first two core edges
++    for (int i = 0; i < 2; i++) begin
++      @(negedge clk_core);
++      if (axi_rready !== 1'b0)
++        fail($sformatf("rready high %0d core edges after rst_core_n rose", i + 1));
++    end
++
++    edges = 0;
++    taken = 0;
++    while (edges < 8) begin
++      @(posedge clk_core);
++      if (!half_edge)
++        continue;
++      if (axi_rvalid && u_axi.sample_rready)
++        taken++;
++      edges++;
++      #(0.05);
++      if (edges < 8) begin
++        u_axi.rvalid = 1;
++        u_axi.rid = 4'd3;
++        u_axi.rlast = 1;
++      end
++    end
++    wait_core_cycles(20);
++    if (axi_rready !== 1'b1)
++      fail("rready low 20 core cycles after the stray beats");
++    if (taken == 0 || u_axi.beats - beats < taken)
++      fail($sformatf("%0d stray beats taken after the core reset release", taken));
++    $display("%0.3f ns: %0d stray beats taken in the first 8 half edges after a release %0d cycles after phase 0",
++             $realtime, taken, offset);
++    #(200.0);
++    expect_bits(REG_IRQ_STATUS, 32'h1 << IRQ_AXI_ERROR, 32'h1 << IRQ_AXI_ERROR,
++                $sformatf("AXI_ERROR after stray beats at a release %0d cycles after phase 0", offset));
++    clear_irq(32'h1 << IRQ_AXI_ERROR);
++  endtask
++
+   // Core reset alone, the first frame right after it, and resets across quad and AR handshakes
+   task automatic test_reset_core();
+     logic [31:0] data;
+@@ -969,6 +1280,37 @@
        wait_core_cycles(10);
      end
  
@@ -222,6 +381,10 @@ Bench tests for four faults: AXI_ERROR from a read beat in vertical blanking and
 +      u_sink.ready_off = 0;
 +      wait_core_cycles(10);
 +    end
++
++    // Stray beats right after the release, in each core cycle of a quarter period
++    for (int i = 0; i < 4; i++)
++      beats_at_release(i);
 +
      commit();
      #(200.0);
