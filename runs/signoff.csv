@@ -1,23 +1,24 @@
 name,figure,value
-fse,bench_active_end_ns,15844
-fse,bench_active_start_ns,4952
-fse,bench_blank_end_ns,20844
-fse,bench_blank_start_ns,16845
+fse,bench_active_end_ns,15838
+fse,bench_active_start_ns,4949
+fse,bench_blank_end_ns,20838
+fse,bench_blank_start_ns,16839
 fse,bench_pixels_per_kcycle,1000
 fse,bench_underflow_count,0
-fse,cell_area_um2,19256.1
+fse,cell_area_um2,19648.6
 fse,core_area_um2,78331.2
 fse,die_area_um2,79570.3
-fse,excepted_endpoints,4154
-fse,exceptions,11
-fse,hold_slack_ns,0.006887
+fse,excepted_endpoints,4156
+fse,exceptions,13
+fse,hold_slack_ns,0.00726
 fse,max_delays_ns,0.74
+fse,multicycles,3
 fse,period_ns,0.74074
-fse,power_mw,205.798
-fse,setup_slack_ns,0.04919
-fse,synth_cells,93765
-fse,timed_endpoints,118191
-fse,wire_length_um,1.39924e+06
+fse,power_mw,208.427
+fse,setup_slack_ns,0.064408
+fse,synth_cells,94275
+fse,timed_endpoints,120630
+fse,wire_length_um,1.39592e+06
 fse_1500,bench_active_end_ns,14395
 fse_1500,bench_active_start_ns,4593
 fse_1500,bench_blank_end_ns,19395
