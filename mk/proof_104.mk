@@ -8,10 +8,13 @@ PROOF_104_FAIL := DONE (FAIL, rc=2)
 
 # Each line is one job: an sby file and the tasks it runs one after another. Jobs run side by
 # side, each in a folder of its own, because two sby runs of one file in one folder share a
-# status database and can break it.
+# status database and can break it. The control lemma's tasks prove the reset window, the output
+# path and the quiet sequencer, each assuming only what the tasks before it prove.
 PROOF_104_RUNS := \
     power_select:prove \
+    control:reset \
     control:prove \
+    control:quiet \
     read:walk \
     read:seq_frame,coord,entry_0_1,entry_1_0,entry_1_5,entry_2_4,bank,sel_now,queue_0_2,queue_1_1,queue_2_0,queue_2_5,request_1 \
     read:seq_one,row,entry_0_2,entry_1_1,entry_2_0,entry_2_5,monotone,sel_after,queue_0_3,queue_1_2,queue_2_1,current_0,request_2 \

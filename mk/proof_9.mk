@@ -7,7 +7,9 @@ PROOF_9_RTL := fse_pkg fse_reset_sync fse_sync fse_sram_64x256 fse_lerp fse_bili
     fse_level_sel_square fse_level_sel_coord fse_level_sel_issue fse_level_sel fse_clock_gate fse_clock_ctrl \
     fse_cfg_cdc
 PROOF_9_MODELS := sim/models/fakeram7_64x256.v sim/models/ICGx2_ASAP7_75t_L.v
-PROOF_9_RUNS := miter:prove lanes:prove select:prove config:prove control:prove
+# The control lemma is proved in two tasks: the reset window and clocks at full depth, then the
+# output path with those facts assumed.
+PROOF_9_RUNS := miter:prove lanes:prove select:prove config:prove control:reset control:prove
 
 .PHONY: proof-9 proof-9-bad
 
@@ -27,8 +29,8 @@ proof-9:
 	@start=$$(date +%s); status=0; \
 	for run in $(PROOF_9_RUNS); do \
 	    lemma=$${run%%:*}; task=$${run##*:}; \
-	    (cd $(PROOF_9_DIR) && sby -f -j $(PROOF_9_JOBS) mutant_9_$$lemma.sby $$task > $$lemma.log 2>&1); \
-	    line=$$(grep "DONE (" $(PROOF_9_DIR)/$$lemma.log | tail -1); \
+	    (cd $(PROOF_9_DIR) && sby -f -j $(PROOF_9_JOBS) mutant_9_$$lemma.sby $$task > $${lemma}_$$task.log 2>&1); \
+	    line=$$(grep "DONE (" $(PROOF_9_DIR)/$${lemma}_$$task.log | tail -1); \
 	    echo "proof-9: $$lemma $$task: $${line:-no status line}"; \
 	    case "$$line" in *"DONE (PASS, rc=0)"*) ;; *) status=1 ;; esac; \
 	done; \

@@ -24,7 +24,9 @@ module mutant_104_control
   input  logic [2:0]                  take_stream,
   input  logic [9:0]                  take_row,
   output logic                        assume_ok,
+  output logic                        reset_window_ok,
   output logic                        assert_ok,
+  output logic                        quiet_window_ok,
   output logic                        guarantee_ok,
   output logic                        reach_frame,
   output logic                        reach_stop
@@ -50,6 +52,8 @@ module mutant_104_control
   logic frame_busy;
   logic capture_enable;
   logic quad_load_enable;
+  logic quad_early_enable;
+  logic half_closed;
   logic done_toggle;
   logic stream_valid;
 
@@ -82,7 +86,9 @@ module mutant_104_control
     .frame_overrun(frame_overrun),
     .frame_busy(frame_busy),
     .capture_enable(capture_enable),
-    .quad_load_enable(quad_load_enable)
+    .quad_load_enable(quad_load_enable),
+    .quad_early_enable(quad_early_enable),
+    .half_closed(half_closed)
   );
 
   fse_packer #(
@@ -93,6 +99,7 @@ module mutant_104_control
     .rst(rst),
     .rst_core_n(rst_core_n),
     .scan_mode(1'b0),
+    .quad_early_enable(quad_early_enable),
     .quad_load_enable(quad_load_enable),
     .frame_start(frame_start),
     .cfg(cfg),
@@ -267,14 +274,14 @@ module mutant_104_control
 `endif
                      && lanes_guarantee && select_guarantee;
 
-  assign assert_ok = (reset_pulse || low_edges == '0) && low_edges <= 5'd24
-                     && (!quarter_saw_reset || quarter_in_reset)
-                     && (reset_pulse || reset_seen || reset_edges == '0)
-                     && (!(reset_seen || reset_pulse) || reset_ok)
-                     && (!reset_seen || control_ok)
-                     && (!reset_seen || quiet_ok)
-                     && (!core_reset_seen || rst || reset_seen)
-                     && (!frame_reset_seen || rst || reset_seen);
+  assign reset_window_ok = (reset_pulse || low_edges == '0) && low_edges <= 5'd24
+                           && window_ok
+                           && (!core_reset_seen || rst || reset_seen)
+                           && (!frame_reset_seen || rst || reset_seen);
+
+  assign assert_ok = !reset_seen || control_ok;
+
+  assign quiet_window_ok = !reset_seen || quiet_ok;
 
   // Guarantees
   // The configuration guarantee combines the control invariant (an active packer sees the

@@ -46,6 +46,7 @@ module mutant_104_power_fill
   logic frame_busy;
   logic capture_enable;
   logic quad_load_enable;
+  logic half_closed;
 
   logic [11:0]                 ready_y;
   logic [NUM_RINGS-1:0]        ready_cur;
@@ -112,7 +113,9 @@ module mutant_104_power_fill
     .frame_overrun    (frame_overrun),
     .frame_busy       (frame_busy),
     .capture_enable   (capture_enable),
-    .quad_load_enable (quad_load_enable)
+    .quad_load_enable (quad_load_enable),
+    .quad_early_enable(),
+    .half_closed      (half_closed)
   );
 
   fse_frame_seq u_frame_seq (
@@ -145,10 +148,12 @@ module mutant_104_power_fill
   fse_fill u_fill (
     .clk_half       (clk_half),
     .clk            (clk),
+    .clk_core       (clk_core),
     .rst            (rst),
     .rst_core_n     (rst_core_n),
     .scan_mode      (1'b0),
     .capture_enable (capture_enable),
+    .half_closed    (half_closed),
     .cfg            (cfg),
     .fetch_valid    (fetch_valid),
     .fetch_row      (fetch_row),
@@ -338,7 +343,15 @@ module mutant_104_power_fill
                      && !wr.valid && !u_bank.write_late && u_frame_seq.fetch_valid == '0;
 
   // Write-side lemma G1's helpers, and the clock control's frame states
+  // Burst of stream 0 before its AR handshake
+  logic burst_ahead;
+
+  assign burst_ahead = (u_fill.select_valid && u_fill.select_stream == 3'd0)
+                       || (u_fill.product_valid && u_fill.product_stream == 3'd0)
+                       || (u_fill.ar_valid && u_fill.axi_arid == 4'd0);
+
   assign control_ok = (!(u_fill.outstanding[0] && row_one) || slot_filling)
+                      && (!(burst_ahead && row_one) || slot_filling)
                       && (!(u_fill.half_wr.valid && u_fill.half_wr.bank == 5'd1) || slot_filling)
                       && (!(wr.valid && wr.bank == 5'd1) || slot_filling)
                       && (!u_bank.write_late || slot_filling)
@@ -352,26 +365,31 @@ module mutant_104_power_fill
                           || cfg.ring[0].width == cfg_at_frame_start.ring[0].width);
 
   // The burst of slot 1 from the take to its last beat
-  assign fill_ok = (2'(u_fill.take_valid) + 2'(u_fill.select_valid) + 2'(u_fill.product_valid)
+  assign fill_ok = (!u_fill.take_valid || u_fill.take_stream < 3'd6)
+                   && (!u_fill.select_valid || u_fill.select_stream < 3'd6)
+                   && (!u_fill.product_valid || u_fill.product_stream < 3'd6)
+                   && (!u_fill.ar_valid || u_fill.axi_arid < 4'd6)
+                   && (2'(u_fill.take_valid) + 2'(u_fill.select_valid) + 2'(u_fill.product_valid)
                     + 2'(u_fill.ar_valid) <= 2'd1)
                    && (!(u_fill.take_valid && u_fill.take_stream == 3'd0) || !u_fill.outstanding[0])
                    && (u_fill.outstanding[0] || u_fill.beat[0] == '0)
                    && (!(u_fill.select_valid && u_fill.select_stream == 3'd0)
-                       || (u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0
+                       || (!u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0
                            && u_fill.row_low[0] == u_fill.select_row[1:0]))
                    && (!(u_fill.product_valid && u_fill.product_stream == 3'd0)
-                       || (u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0))
+                       || (!u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0))
                    && (!(u_fill.select_valid && u_fill.select_stream == 3'd0 && row_one)
                        || u_fill.select_width == cfg_at_frame_start.ring[0].width)
                    && (!(u_fill.product_valid && u_fill.product_stream == 3'd0 && row_one)
                        || u_fill.product_length == word_bound)
                    && (!(u_fill.ar_valid && u_fill.axi_arid == 4'd0)
-                       || (u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0
+                       || (!u_fill.outstanding[0] && !burst_open && u_fill.beat[0] == '0
                            && (!row_one || u_fill.axi_arlen == word_bound)))
                    && (!burst_open || (u_fill.outstanding[0] && burst_beats == {1'b0, u_fill.beat[0]}
                                        && burst_beats <= {1'b0, burst_length}))
                    && (!(burst_open && row_one) || burst_length == word_bound)
                    && (!(u_fill.outstanding[0] && row_one && !burst_open) || (u_fill.beat[0] == '0 && in_flight == '0))
+                   && (!(burst_ahead && row_one) || in_flight == '0)
                    && (!(u_fill.outstanding[0] && row_one && burst_open)
                        || (in_flight == {1'b0, u_fill.beat[0]} && u_fill.beat[0] <= word_bound));
 
@@ -388,6 +406,7 @@ module mutant_104_power_fill
                     && (!(slot_filling && !(u_fill.outstanding[0] && row_one))
                         || (u_fill.take_valid && u_fill.take_stream == 3'd0 && u_fill.take_row[1:0] == 2'd1
                             && in_flight == '0)
+                        || (burst_ahead && row_one && in_flight == '0)
                         || in_flight == {1'b0, word_bound} + 9'd1)
                     && (!u_bank.row_done || next_word == {1'b0, word_bound} + 9'd1);
 

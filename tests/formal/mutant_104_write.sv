@@ -56,6 +56,7 @@ module mutant_104_write
   logic frame_busy;
   logic capture_enable;
   logic quad_load_enable;
+  logic half_closed;
 
   logic [11:0]                 ready_y;
   logic [NUM_RINGS-1:0]        ready_cur;
@@ -122,7 +123,9 @@ module mutant_104_write
     .frame_overrun(frame_overrun),
     .frame_busy(frame_busy),
     .capture_enable(capture_enable),
-    .quad_load_enable(quad_load_enable)
+    .quad_load_enable(quad_load_enable),
+    .quad_early_enable(),
+    .half_closed(half_closed)
   );
 
   fse_frame_seq u_frame_seq (
@@ -155,10 +158,12 @@ module mutant_104_write
   fse_fill u_fill (
     .clk_half(clk_half),
     .clk(clk),
+    .clk_core(clk_core),
     .rst(rst),
     .rst_core_n(rst_core_n),
     .scan_mode(1'b0),
     .capture_enable(capture_enable),
+    .half_closed(half_closed),
     .cfg(cfg),
     .fetch_valid(fetch_valid),
     .fetch_row(fetch_row),
@@ -301,7 +306,15 @@ module mutant_104_write
                      && u_fill.request_valid == '0 && u_fill.outstanding == '0 && !u_fill.half_wr.valid;
   assign fill_idle = half_idle && !wr.valid && !u_bank.write_late && u_frame_seq.fetch_valid == '0;
 
+  // Burst of stream 0 before its AR handshake
+  logic burst_ahead;
+
+  assign burst_ahead = (u_fill.select_valid && u_fill.select_stream == 3'd0)
+                       || (u_fill.product_valid && u_fill.product_stream == 3'd0)
+                       || (u_fill.ar_valid && u_fill.axi_arid == 4'd0);
+
   assign slot_ok = (!(u_fill.outstanding[0] && u_fill.row_low[0] == 2'd1) || slot_filling)
+                   && (!(burst_ahead && u_fill.row_low[0] == 2'd1) || slot_filling)
                    && (!(u_fill.half_wr.valid && u_fill.half_wr.bank == 5'd1) || slot_filling)
                    && (!bank_write || slot_filling)
                    && (!u_bank.write_late || slot_filling)
@@ -313,9 +326,10 @@ module mutant_104_write
 
   // Clocks
   // In a frame the half gate passes every second clk edge, and capture_enable marks the cycle
-  // after each of them.
+  // after each of them. Outside a frame a half edge that the closed gate held back has no capture.
   assign clock_ok = div_seen
-                    && capture_enable == !u_clock_ctrl.phase[0]
+                    && (!capture_enable || !u_clock_ctrl.phase[0])
+                    && (u_clock_ctrl.state != 2'd3 || capture_enable == !u_clock_ctrl.phase[0])
                     && (u_clock_ctrl.state[1] == 1'b0 || (u_clock_ctrl.gate_core_en
                                                           && u_clock_ctrl.gate_half_en == u_clock_ctrl.phase[0]))
                     && (clk_core || (u_clock_ctrl.u_gate_core.u_icg.enable_latch == u_clock_ctrl.gate_core_en
@@ -339,10 +353,14 @@ module mutant_104_write
                     && (!(rst && port_stage == 2'b11) || (half_idle && open_bursts == '0));
 
   // Bursts of stream 0
-  assign axi_ok = (!(u_fill.take_valid && u_fill.take_stream == 3'd0) || (!u_fill.outstanding[0] && open_bursts == '0))
-                  && (!(u_fill.select_valid && u_fill.select_stream == 3'd0) || (u_fill.outstanding[0] && open_bursts == '0))
-                  && (!(u_fill.product_valid && u_fill.product_stream == 3'd0) || (u_fill.outstanding[0] && open_bursts == '0))
-                  && (!(u_fill.ar_valid && u_fill.axi_arid == 4'd0) || (u_fill.outstanding[0] && open_bursts == '0));
+  // A stream is outstanding from its AR handshake to its last beat, and the handshake marks the
+  // stream of its ID.
+  assign axi_ok = (!u_fill.take_valid || u_fill.take_stream < 3'd6)
+                  && (!u_fill.select_valid || u_fill.select_stream < 3'd6)
+                  && (!u_fill.product_valid || u_fill.product_stream < 3'd6)
+                  && (!u_fill.ar_valid || u_fill.axi_arid < 4'd6)
+                  && (!(u_fill.take_valid && u_fill.take_stream == 3'd0) || (!u_fill.outstanding[0] && open_bursts == '0))
+                  && (!burst_ahead || (!u_fill.outstanding[0] && open_bursts == '0));
 
   // Earliest cycle of each step of a fill after frame_start
   // A register on clk_half first holds a new frame's value in a cycle with capture_enable,

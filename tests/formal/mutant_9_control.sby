@@ -1,10 +1,12 @@
 [tasks]
+reset
 prove
 
 [options]
 mode prove
 multiclock on
-depth 44
+reset: depth 44
+prove: depth 2
 
 [engines]
 smtbmc yices
@@ -15,8 +17,10 @@ read_rtlil -overwrite mutant_9_toggle.il
 prep -top mutant_9_control
 cutpoint w:u_packer.row w:u_packer.quad_x w:u_packer.last_x w:u_packer.last_row w:u_packer.run_lane w:u_packer.run_quad
 add -assume assume_ok mutant_9_control
-add -assert assert_ok mutant_9_control
-add -assert guarantee_ok mutant_9_control
+reset: add -assert reset_window_ok mutant_9_control
+prove: add -assume reset_window_ok mutant_9_control
+prove: add -assert assert_ok mutant_9_control
+prove: add -assert guarantee_ok mutant_9_control
 
 [files]
 src/fse_pkg.sv

@@ -15,6 +15,7 @@ module mutant_9_control
   input  logic [2:0]                  quad_valid,
   input  logic                        pix_ready,
   output logic                        assume_ok,
+  output logic                        reset_window_ok,
   output logic                        assert_ok,
   output logic                        guarantee_ok
 );
@@ -39,6 +40,8 @@ module mutant_9_control
   logic frame_busy;
   logic capture_enable;
   logic quad_load_enable;
+  logic quad_early_enable;
+  logic half_closed;
   logic done_toggle;
   logic stream_valid;
   cfg_t cfg;
@@ -79,7 +82,9 @@ module mutant_9_control
     .frame_overrun(frame_overrun),
     .frame_busy(frame_busy),
     .capture_enable(capture_enable),
-    .quad_load_enable(quad_load_enable)
+    .quad_load_enable(quad_load_enable),
+    .quad_early_enable(quad_early_enable),
+    .half_closed(half_closed)
   );
 
   fse_packer #(
@@ -90,6 +95,7 @@ module mutant_9_control
     .rst(rst),
     .rst_core_n(rst_core_n),
     .scan_mode(1'b0),
+    .quad_early_enable(quad_early_enable),
     .quad_load_enable(quad_load_enable),
     .frame_start(frame_start),
     .cfg(cfg),
@@ -178,8 +184,9 @@ module mutant_9_control
                      && (!reset_pulse || low_edges >= 5'd24 || !rst_core_n)
                      && (!core_edge_seen || {cfg_width, cfg_height} == cfg_before || cfg_loaded);
 
-  assign assert_ok = (reset_pulse || low_edges == '0) && low_edges <= 5'd24 && (!quarter_saw_reset || quarter_in_reset) && (reset_pulse || reset_seen || reset_edges == '0) && (!(reset_seen || reset_pulse) || reset_ok)
-                     && (!reset_seen || control_ok);
+  assign reset_window_ok = (reset_pulse || low_edges == '0) && low_edges <= 5'd24 && window_ok;
+
+  assign assert_ok = !reset_seen || control_ok;
 
   assign guarantee_ok = !reset_seen
                         || rst

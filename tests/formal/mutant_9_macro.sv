@@ -1,6 +1,6 @@
-// Output macro for the control lemma: only bit 122 (the quad's last flag) is kept
+// Output macro for the control lemmas: only the last flags of a word's two quads are kept
 // The other read bits are 0. They reach only the stream's data, sof and eol, which the
-// control lemma does not look at.
+// control lemmas do not look at. Bit 122 is the lower quad's last flag and bit 245 the upper's.
 module fakeram7_64x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -10,18 +10,23 @@ module fakeram7_64x256 (
   output logic [255:0] rd_out
 );
 
-  logic [63:0] last_bit;
-  logic        read_last;
+  logic [63:0] low_last;
+  logic [63:0] high_last;
+  logic        read_low_last;
+  logic        read_high_last;
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
-        last_bit[addr_in] <= wd_in[122];
-      else
-        read_last <= last_bit[addr_in];
+      if (we_in) begin
+        low_last[addr_in] <= wd_in[122];
+        high_last[addr_in] <= wd_in[245];
+      end else begin
+        read_low_last <= low_last[addr_in];
+        read_high_last <= high_last[addr_in];
+      end
     end
   end
 
-  assign rd_out = {133'b0, read_last, 122'b0};
+  assign rd_out = {10'b0, read_high_last, 122'b0, read_low_last, 122'b0};
 
 endmodule

@@ -9,6 +9,7 @@ module mutant_9_unit
   input  logic                        rst,
   input  logic                        rst_core_n,
   input  logic                        scan_mode,
+  input  logic                        quad_early_enable,
   input  logic                        quad_load_enable,
   input  logic                        frame_start,
   input  cfg_t                        cfg,
@@ -76,6 +77,7 @@ module mutant_9_miter
   input  logic                        rst,
   input  logic                        rst_core_n,
   input  logic                        scan_mode,
+  input  logic                        quad_early_enable,
   input  logic                        quad_load_enable,
   input  logic                        frame_start,
   input  cfg_t                        cfg,
@@ -101,7 +103,7 @@ module mutant_9_miter
   logic                       stream_valid [2];
 
   mutant_9_unit #(.MUTANT(1'b0)) u_design (
-    .clk, .clk_quarter, .rst, .rst_core_n, .scan_mode, .quad_load_enable, .frame_start, .cfg,
+    .clk, .clk_quarter, .rst, .rst_core_n, .scan_mode, .quad_early_enable, .quad_load_enable, .frame_start, .cfg,
     .desc_valid, .desc, .desc_ready(desc_ready[0]), .slot_clear, .ret, .lane_quad_data(quad_data), .consume(consume[0]),
     .consume_slots(consume_slots[0]), .pix_valid(pix_valid[0]), .pix_ready, .pix_data(pix_data[0]),
     .pix_sof(pix_sof[0]), .pix_eol(pix_eol[0]), .done_toggle(done_toggle[0]),
@@ -109,7 +111,7 @@ module mutant_9_miter
   );
 
   mutant_9_unit #(.MUTANT(1'b1)) u_mutant (
-    .clk, .clk_quarter, .rst, .rst_core_n, .scan_mode, .quad_load_enable, .frame_start, .cfg,
+    .clk, .clk_quarter, .rst, .rst_core_n, .scan_mode, .quad_early_enable, .quad_load_enable, .frame_start, .cfg,
     .desc_valid, .desc, .desc_ready(desc_ready[1]), .slot_clear, .ret, .lane_quad_data(quad_data), .consume(consume[1]),
     .consume_slots(consume_slots[1]), .pix_valid(pix_valid[1]), .pix_ready, .pix_data(pix_data[1]),
     .pix_sof(pix_sof[1]), .pix_eol(pix_eol[1]), .done_toggle(done_toggle[1]),
@@ -137,26 +139,26 @@ module mutant_9_miter
     state_equal &= `SAME(g_packer.u_packer.macro_we);
     state_equal &= `SAME(g_packer.u_packer.macro_addr);
     state_equal &= `SAME(g_packer.u_packer.macro_wdata);
+    state_equal &= `SAME(g_packer.u_packer.checks_on);
     state_equal &= `SAME(g_packer.u_packer.run_lane);
     state_equal &= `SAME(g_packer.u_packer.run_quad);
     state_equal &= `SAME(g_packer.u_packer.quad_x);
     state_equal &= `SAME(g_packer.u_packer.row);
     state_equal &= `SAME(g_packer.u_packer.last_x);
     state_equal &= `SAME(g_packer.u_packer.last_row);
-    state_equal &= `SAME(g_packer.u_packer.quad_reg_valid);
+    state_equal &= `SAME(g_packer.u_packer.quad_count);
     state_equal &= `SAME(g_packer.u_packer.quad_reg);
-    state_equal &= `SAME(g_packer.u_packer.full);
-    state_equal &= `SAME(g_packer.u_packer.count);
-    state_equal &= `SAME(g_packer.u_packer.write_buffer);
-    state_equal &= `SAME(g_packer.u_packer.write_address);
-    state_equal &= `SAME(g_packer.u_packer.read_buffer);
-    state_equal &= `SAME(g_packer.u_packer.read_address);
+    state_equal &= `SAME(g_packer.u_packer.write_pointer);
+    state_equal &= `SAME(g_packer.u_packer.read_pointer);
+    state_equal &= `SAME(g_packer.u_packer.room);
+    state_equal &= `SAME(g_packer.u_packer.held_valid);
+    state_equal &= `SAME(g_packer.u_packer.held);
+    state_equal &= `SAME(g_packer.u_packer.tail_written);
+    state_equal &= `SAME(g_packer.u_packer.streaming);
     state_equal &= `SAME(g_packer.u_packer.read_pending);
-    state_equal &= `SAME(g_packer.u_packer.read_pending_buffer);
-    state_equal &= `SAME(g_packer.u_packer.out_valid);
+    state_equal &= `SAME(g_packer.u_packer.read_pending_macro);
+    state_equal &= `SAME(g_packer.u_packer.out_count);
     state_equal &= `SAME(g_packer.u_packer.out_entry);
-    state_equal &= `SAME(g_packer.u_packer.skid_valid);
-    state_equal &= `SAME(g_packer.u_packer.skid_entry);
     state_equal &= `SAME(g_packer.u_packer.done_toggle);
     state_equal &= `SAME(g_packer.u_packer.u_port_reset.stage_n);
   end
