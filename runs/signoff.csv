@@ -57,25 +57,26 @@ fse_1500_fix,setup_slack_ns,0.038321
 fse_1500_fix,synth_cells,93819
 fse_1500_fix,timed_endpoints,118199
 fse_1500_fix,wire_length_um,1.42765e+06
-fse_1500_spare,bench_active_end_ns,14395
-fse_1500_spare,bench_active_start_ns,4593
-fse_1500_spare,bench_blank_end_ns,19395
-fse_1500_spare,bench_blank_start_ns,15396
+fse_1500_spare,bench_active_end_ns,14390
+fse_1500_spare,bench_active_start_ns,4590
+fse_1500_spare,bench_blank_end_ns,19390
+fse_1500_spare,bench_blank_start_ns,15391
 fse_1500_spare,bench_pixels_per_kcycle,1000
 fse_1500_spare,bench_underflow_count,0
-fse_1500_spare,cell_area_um2,19438.6
+fse_1500_spare,cell_area_um2,19876.5
 fse_1500_spare,core_area_um2,78331.2
 fse_1500_spare,die_area_um2,79570.3
-fse_1500_spare,excepted_endpoints,4154
-fse_1500_spare,exceptions,11
-fse_1500_spare,hold_slack_ns,0.004548
+fse_1500_spare,excepted_endpoints,4160
+fse_1500_spare,exceptions,13
+fse_1500_spare,hold_slack_ns,0.009344
 fse_1500_spare,max_delays_ns,0.666
+fse_1500_spare,multicycles,3
 fse_1500_spare,period_ns,0.66667
-fse_1500_spare,power_mw,229.581
-fse_1500_spare,setup_slack_ns,0.038322
-fse_1500_spare,synth_cells,93434
-fse_1500_spare,timed_endpoints,118191
-fse_1500_spare,wire_length_um,1.42705e+06
+fse_1500_spare,power_mw,230.985
+fse_1500_spare,setup_slack_ns,0.018571
+fse_1500_spare,synth_cells,95596
+fse_1500_spare,timed_endpoints,120638
+fse_1500_spare,wire_length_um,1.43907e+06
 fse_eco,bench_active_end_ns,15844
 fse_eco,bench_active_start_ns,4952
 fse_eco,bench_blank_end_ns,20844
