@@ -185,8 +185,8 @@ dict for {domain net} $root_nets {
         [mean_arrival [dict get $sinks $domain]] [middle_arrival [dict get $sinks $domain]]]
 }
 set target [middle_arrival [dict get $sinks core]]
-# After routing, the always-on tree arrived 12 ps (FF) to 14 ps (SS) later against the gated tree
-# than this estimate showed, so at 1.35 GHz its target is set earlier by 10 ps (always_on_offset).
+# Routing moves the always-on tree against the gated tree by 5 to 15 ps from this estimate, so its
+# target is set apart from the gated tree's middle by always_on_offset (flow/settings.tcl).
 set routed_offset [list always_on $always_on_offset half 0.0 quarter 0.0]
 set delays {}
 foreach domain {always_on half quarter} {

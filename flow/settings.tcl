@@ -78,6 +78,9 @@ set setup_margin 0
 # Clock tree
 # The always-on root delay aims this much earlier than the gated core tree's middle arrival, for the
 # shift that routing gives against the placement estimate. At 1.5 GHz the routed always-on tree came
-# 23 ps early with the 1.35 GHz offset, which put 63.5 ps of hold skew on always-on to gated paths.
-set always_on_offset 10.0
-if {$grade == 1500} { set always_on_offset 0.0 }
+# 23 ps early with an offset of 10 ps, which put 63.5 ps of hold skew on always-on to gated paths.
+# With the always-on registers of the port fixes, the routed layouts of releases 1.3 (offset 10 ps)
+# and 2.3 (offset 0) gave 67.5 and 67.6 ps of that hold skew against 26.4 and 35.8 ps of setup
+# skew, with the always-on tree 5.4 and 5.9 ps early by the estimate. Both grades now aim 10 ps
+# late, which takes one root delay stage of about 15 ps.
+set always_on_offset -10.0
