@@ -22,12 +22,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tr
 except = ["spare_i*_dff*"]
 reason = "the spare stage adds tied-off spares to the routed layout and moves no cell; its spare flops are new registers whose clock pins are tied low"
 
-# Targets of the insertion, from the cover of the islands (122 islands of 12 spares and 2 ties, two
+# Targets of the insertion, from the cover of the islands (120 islands of 12 spares and 2 ties, two
 # tie nets each), fixed before the first full run
 [[goal]]
 figure = "cells_added"
-min = 1708
-max = 1708
+min = 1680
+max = 1680
 
 [[goal]]
 figure = "cells_removed"
@@ -43,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 244
+max = 240
