@@ -20,6 +20,8 @@ set spare_reach 24.0
 set spare_reach_dense 18.0
 # The cover of the release 2.3 placement; the stage stops on any other count.
 set spare_islands 120
-set spare_window 15.0
+# Free sites are searched up to this far from an island's centre. At 15 um the 2.3 placement left no
+# free site for the second flop of island 74; the spare check judges the reach of every cell placed.
+set spare_window 20.0
 # Sites keep one M2 pitch from release 2.0 wires, for the 31 nm end-of-line keep-out of M2.
 set spare_wire_margin 0.036
