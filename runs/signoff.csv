@@ -10,12 +10,12 @@ fse,core_area_um2,78331.2
 fse,die_area_um2,79570.3
 fse,excepted_endpoints,4156
 fse,exceptions,13
-fse,hold_slack_ns,0.00726
+fse,hold_slack_ns,0.007806
 fse,max_delays_ns,0.74
 fse,multicycles,3
 fse,period_ns,0.74074
 fse,power_mw,208.427
-fse,setup_slack_ns,0.064408
+fse,setup_slack_ns,0.039487
 fse,synth_cells,94275
 fse,timed_endpoints,120630
 fse,wire_length_um,1.39592e+06
