@@ -68,12 +68,12 @@ fse_1500_spare,core_area_um2,78331.2
 fse_1500_spare,die_area_um2,79570.3
 fse_1500_spare,excepted_endpoints,4160
 fse_1500_spare,exceptions,13
-fse_1500_spare,hold_slack_ns,0.009344
+fse_1500_spare,hold_slack_ns,0.007108
 fse_1500_spare,max_delays_ns,0.666
 fse_1500_spare,multicycles,3
 fse_1500_spare,period_ns,0.66667
 fse_1500_spare,power_mw,230.985
-fse_1500_spare,setup_slack_ns,0.018571
+fse_1500_spare,setup_slack_ns,0.038618
 fse_1500_spare,synth_cells,95596
 fse_1500_spare,timed_endpoints,120638
 fse_1500_spare,wire_length_um,1.43907e+06
