@@ -313,3 +313,55 @@ The plan of the spare-cell base (release 2.1) was reviewed before its first run 
      - Release 2.2 has its own RTL copy (build/g1500/design22), synthesis, bench, cases and model, and the grade's copy and every input of releases 2.0 and 2.1 stay as they were. The stage stops unless the release 2.1 DEF has the committed sha256.
      - ``make signoff GRADE=1500 RELEASE=2.1`` and ``RELEASE=2.0`` with ``record`` after the change, and ``make fix-bad-start``, the stage on a start DEF with one line more
      - the stage stopped on the changed start as it must; ``make signoff GRADE=1500 RELEASE=2.1 --release`` after the change gave SIGNOFF PASS with ``record`` 21 of 21 and every project check passing; the sign-off command of release 2.0 on the same build gave SIGNOFF PASS with ``record`` 21 of 21 (its project checks were not run again) (runs: apb_error_fix)
+
+Review of the port fixes
+========================
+
+The fixes of the AXI4 read port and the pixel stream (releases 1.3 and 2.3) change the fill unit's outstanding rule, add an always-on capture of R beats while the half gate is closed, and replace the packer's ping-pong buffers by a ring of two-quad words. The changed specification was reviewed against the requirements by one reader who had no part in it and did not read the RTL, and who worked cases through it at frame ends, resets, mode changes and the limits. Each finding has the answer that the design gives, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 24 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - F1
+     - high
+     - With a burst outstanding only from its AR handshake, a frame end that waits only for outstanding bursts could close the gates while a decided AR still waits for ``axi_arready``: ``axi_arvalid`` would stay high through blanking and the fabric would take an AR at every ``clk_half`` edge that no register sees.
+     - The design already waits: the fill unit's busy flag covers every stage from the decision to the AR handshake and the last beat, and the gates close only with it low. The specification (Stopping and starting) and the interface (Frames) now say so.
+     - The RTL assertion ``ports_idle_when_closed`` (gates closed only with the fill idle and ``pix_valid`` low) in every bench run, and the ``axi_error`` run's case that holds the AR of a row past the frame's last quad on ``axi_arready`` for 3 us: ``FRAME_DONE`` must stay clear until the read is no longer pending, and both frames must be exact
+     - passed: the held-AR case of ``axi_error`` and the assertion in every run, bench 16 of 16 at both grades in the landing check of commit 53be5e7 (runs: port_fixes)
+   * - F2
+     - medium
+     - The rule that a word is read only when the output FIFO can take both its quads left open whether the quad that the port passes at that edge is counted. Without it, a reader that waits behind the writer at every other edge delivers two quads in three edges, and a 64-quad lead can still gap.
+     - The packer counts it (``pix_ready`` reaches the read issue), so a waiting reader loses one edge at most and the four-quad FIFO covers it; the specification says so. The path from ``pix_ready`` to the macro enables has half a ``clk_quarter`` period.
+     - The ``gaze`` run's typical frames with slow reads (no gap), the ``backpressure`` and ``slow_display`` runs, and sign-off timing of the ``pix_ready`` paths
+     - passed: ``gaze``, ``backpressure`` and ``slow_display`` in the same bench runs; sign-off setup on the pixel stream ports met at both grades
+   * - F3
+     - low
+     - The passed-over counts of the fill scheduler were said to reset when a stream's burst is outstanding, which no longer names the time from a decision to its AR handshake.
+     - No decision is made in that time, since one burst at a time moves from the decision to the AR handshake, so no count changes; the specification says so.
+     - The ``frames`` and ``axi_error`` runs (one burst per ID, bench check)
+     - passed: ``frames`` and ``axi_error`` in the same bench runs
+   * - F4
+     - low
+     - A ``div_sync`` pulse in another phase moves the neighbours' divided edges before ours follow, so a transfer that they make at their edge in between is seen by no register.
+     - Not a change of this work. The specification now states that transfers are not defined until the counter follows, and that software recovers with ``rst_core_n``.
+     - The ``phase`` run (phase mismatch and lock); no bench case makes a transfer at a mismatched edge
+     - open: the specification states it; no bench case
+   * - F5
+     - low
+     - If the AXI port enable released before the core domain leaves reset, a beat at a ``clk_half`` edge in between would be taken while the fill unit is in reset, with the half gate open, so no register reports it.
+     - ``axi_rready`` stays low until the first ``clk_half`` edge after the core leaves reset, because the ``rready`` register is cleared by that reset. The interface says so.
+     - The ``reset_core`` run's case with a stray beat at each of the first 8 ``clk_half`` edges after four core resets: ``axi_rready`` low at the first two core edges, and ``AXI_ERROR`` set once a beat is taken
+     - passed: the stray-beat case of ``reset_core`` in the same bench runs; without the fixes it takes 5 to 7 beats and sets no ``AXI_ERROR``
+   * - F6
+     - low
+     - The 64-quad slack is not renewed within a frame when the selector itself stalls, since it never runs faster than one pixel per core cycle, so several separate stalls in one frame add up.
+     - The specification states the budget: lane lag is caught up, selector stalls are not, and a frame whose stalls add up to more than 64 quads has gaps.
+     - The ``gaze`` and ``workload`` runs (no underflow, no gap, at least 1000 pixels per 1,000 cycles)
+     - passed: ``gaze`` and ``workload`` in the same bench runs, 1000 pixels per 1,000 cycles and no underflow

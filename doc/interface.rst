@@ -63,7 +63,7 @@ A quad is transferred at a ``clk_quarter`` edge where ``pix_valid`` and ``pix_re
 AXI4 read port
 --------------
 
-The engine issues one burst per source row and keeps at most one burst outstanding per ``arid`` (six in all). Every burst is INCR of 16-byte beats and lies within one 4 KB page. ``axi_rready`` is high whenever ``rst_core_n`` is high and the core is out of reset, so the fabric never sees backpressure on R. Beats of different IDs may interleave. A beat with ``axi_rresp`` other than OKAY is written to the ring bank as received and sets ``AXI_ERROR``. Read data for an ID with no burst outstanding also sets ``AXI_ERROR`` and is dropped. A burst is outstanding from its AR handshake until its last beat, so this holds for a beat that comes before or at the edge of its AR handshake, and for a beat taken while the engine is idle in vertical blanking.
+The engine issues one burst per source row and keeps at most one burst outstanding per ``arid`` (six in all). Every burst is INCR of 16-byte beats and lies within one 4 KB page. ``axi_rready`` is high whenever ``rst_core_n`` is high and the core is out of reset (it rises at the first ``clk_half`` edge after the release), so the fabric never sees backpressure on R. Beats of different IDs may interleave. A beat with ``axi_rresp`` other than OKAY is written to the ring bank as received and sets ``AXI_ERROR``. Read data for an ID with no burst outstanding also sets ``AXI_ERROR`` and is dropped. A burst is outstanding from its AR handshake until its last beat, so this holds for a beat that comes before or at the edge of its AR handshake, and for a beat taken while the engine is idle in vertical blanking.
 
 APB
 ---
@@ -128,7 +128,7 @@ An interconnect that drops ``PSLVERR`` on its way to the processor therefore sti
 Frames
 ======
 
-A frame starts at a rising edge of ``disp_vsync`` while the engine is idle. The engine first takes a pending commit (setting ``COMMIT_TAKEN``), then runs the frame if the active ``ENABLE`` is 1 and otherwise stays idle. A frame ends once its last quad has been accepted and no read burst is outstanding. It is reported then: ``FRAME_DONE`` is set, ``UNDERFLOW`` too if the frame stalled, and ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` take the frame's figures. A rising edge of ``disp_vsync`` before the frame has ended is ignored and sets ``FRAME_OVERRUN``. The first ``pix_valid`` follows ``disp_vsync`` within the start latency of the block specification.
+A frame starts at a rising edge of ``disp_vsync`` while the engine is idle. The engine first takes a pending commit (setting ``COMMIT_TAKEN``), then runs the frame if the active ``ENABLE`` is 1 and otherwise stays idle. A frame ends once its last quad has been accepted and no read is pending, neither an AR waiting for ``axi_arready`` nor a burst outstanding. It is reported then: ``FRAME_DONE`` is set, ``UNDERFLOW`` too if the frame stalled, and ``FRAME_COUNT`` and ``UNDERFLOW_COUNT`` take the frame's figures. A rising edge of ``disp_vsync`` before the frame has ended is ignored and sets ``FRAME_OVERRUN``. The first ``pix_valid`` follows ``disp_vsync`` within the start latency of the block specification.
 
 Resets
 ======

@@ -139,7 +139,7 @@ A row becomes valid only after its last SRAM write. These rules keep a slot from
 Fill unit
 ---------
 
-The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. A burst is outstanding from its AR handshake until its last beat, and the scheduler passes over a stream from its decision until then. Read data of different IDs may interleave. A beat of an ID with no burst outstanding, one that comes before its AR handshake included, is dropped and sets ``AXI_ERROR``. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
+The fill unit runs on ``clk_half``. It fetches one row per AXI burst (INCR, 16-byte beats, ``arlen`` = words - 1, ``arid`` = stream number, ``arcache`` = 0011, ``arprot`` = 000) and keeps at most one burst outstanding per stream, so up to six. One burst at a time moves from the scheduling decision through the selection, address and AR stages, and the scheduler decides again only once that AR has been accepted, so the counts below change only at decisions. A burst is outstanding from its AR handshake until its last beat. Read data of different IDs may interleave. A beat of an ID with no burst outstanding, one that comes before its AR handshake included, is dropped and sets ``AXI_ERROR``. ``axi_rready`` is high whenever the core domain is out of reset, because every bank write is performed within two core cycles (see below).
 
 The scheduler chooses among streams that have a free slot for their next target row. A stream's margin is the number of output rows from the selector's current row until the stream's first missing row is needed: for first missing row ``m`` and scale ``2**L`` it is ``max(0, ((m - v1(y)) << L) - 1)``. The stream with the smallest margin is served, with ties going to the lower stream number, except that a stream which has been passed over in W = 4 decisions is served first. Among several such streams, the smaller margin and then the lower stream number go first. A stream's count returns to 0 at a decision that serves it or at which it cannot be chosen (no row to fetch, or its burst still outstanding), and otherwise only ``rst_core_n`` clears it, so the counts carry over from one frame to the next. A fovea row is needed every output row and a periphery coarse row every eighth, so this serves the ring nearest underflow first without starving the others.
 
@@ -152,7 +152,7 @@ Fill bandwidth: per output row (3,680 core cycles) the engine needs at most one 
 Level selector
 --------------
 
-The selector walks the frame one pixel per core cycle. It computes ``d2`` incrementally, picks the ring, the blend factor and the texel coordinates on both levels, and sends each pixel to lane ``(n div 16) mod NUM_LANES`` for raster pixel index ``n``. A lane thus gets runs of four consecutive quads and reuses the words of its own run. From release 1.2 the gate takes a lane code at or above ``NUM_LANES`` (code 3 at three lanes, which the walk never produces) as a full lane, so such a pixel waits and nothing is issued to a lane that does not exist.
+The selector walks the frame one pixel per core cycle. It computes ``d2`` incrementally, picks the ring, the blend factor and the texel coordinates on both levels, and sends each pixel to lane ``(n div 16) mod NUM_LANES`` for raster pixel index ``n``. A lane thus gets runs of four consecutive quads and reuses the words of its own run. The gate takes a lane code at or above ``NUM_LANES`` (code 3 at three lanes, which the walk never produces) as a full lane, so such a pixel waits and nothing is issued to a lane that does not exist.
 
 Every lane has its own issue stage in the selector, fed by a descriptor FIFO so that a lane that waits does not hold up the walk. For each pixel the stage needs up to two words (``u0 >> 2`` and ``u1 >> 2``) from each of four banks: the base rows ``v0`` and ``v1`` and the coarse rows ``v0`` and ``v1``. A lane keeps two words for each of its twelve return ports, one per word parity, tagged with the row and the word address. A word that a slot already holds, with the same row and address, is merged: no request is sent and the lane reuses it. Tags are cleared at frame start, so a word can never be reused from a previous frame or from a row that has since been refilled. A new word may overwrite a slot only when no waiting pixel of that lane still needs the slot's old word. A straddling pixel (``u0`` and ``u1`` in different words) therefore costs one request to each word and later pixels of the run merge against both, so the periphery's pixels between texels 3 and 4 need two reads for the whole run, not one per pixel.
 
@@ -179,7 +179,7 @@ The packer takes quads from the lanes in run order (lane ``r mod NUM_LANES`` for
 
 The quarter side pairs the quads into 256-bit words of two 123-bit entries (quad, ``sof``, ``eol`` and last flag) and writes at most one word per edge into a ring of 128 words over both 64 x 256 macros. Word ``w`` lies at address ``w[6:1]`` of macro ``w[0]``, so consecutive words alternate between the macros. An even quad waits in a register for its partner. A frame has an even number of quads, since its width is a multiple of 16, so its last quad always completes a word. The reader streams each word as soon as it has been written, once the frame has 64 quads buffered or its last quad written. Streaming therefore starts 64 quads (256 core cycles) after the first quad is ready.
 
-From then on the 64 buffered quads are slack. The writer can take two quads per ``clk_quarter`` cycle and the stream sends one, so a lane that falls behind is caught up afterwards, and the stream has no gap while ``pix_ready`` is high unless the engine falls a whole 64 quads behind. Each macro does one access per edge. When the writer and the reader want the same macro, the writer goes first and the reader waits one edge. A four-quad output FIFO, whose head is the port register, covers that wait and ``pix_ready`` going low, and a word is read only when the FIFO can take both its quads at the next edge, because the macro's read data is valid for one quarter cycle only. The ring holds 256 quads, and the core side takes quads only while a word of it is free.
+From then on the 64 buffered quads are slack. The writer can take two quads per ``clk_quarter`` cycle and the stream sends one, so a lane that falls behind is caught up afterwards, and the stream has no gap while ``pix_ready`` is high unless the engine falls a whole 64 quads behind. The selector itself never runs faster than one pixel per core cycle, so the cycles in which it stalls (an underflow, or lanes that back up into it) are not made up within the frame: in a frame whose stalls add up to more than 64 quads (256 core cycles) the stream has gaps. Each macro does one access per edge. When the writer and the reader want the same macro, the writer goes first and the reader waits one edge. A four-quad output FIFO, whose head is the port register, covers that wait and ``pix_ready`` going low, and a word is read only when the FIFO can take both its quads at the next edge, counting the quad that the port passes at that edge, because the macro's read data is valid for one quarter cycle only. That puts ``pix_ready`` on the path to the macros' enables, well inside its budget of half a ``clk_quarter`` period. The ring holds 256 quads, and the core side takes quads only while a word of it is free.
 
 Clocks
 ======
@@ -207,12 +207,12 @@ The fabric and the display neighbour divide the same PLL output, so our phase mu
     clk_half               ‾‾‾          ‾‾‾                    (pulses at e, e+2, e+4)
     clk_quarter            ‾‾‾                          ‾‾‾    (pulses at e, e+4)
 
-The counter loads from ``div_sync`` and is never reset by ``rst_core_n``. It locks at the first pulse. A pulse at any other phase, or a missing pulse at phase 0, sets the sticky ``PHASE_MISMATCH`` flag, and the counter then follows the new pulse. Reset release waits for lock.
+The counter loads from ``div_sync`` and is never reset by ``rst_core_n``. It locks at the first pulse. A pulse at any other phase, or a missing pulse at phase 0, sets the sticky ``PHASE_MISMATCH`` flag, and the counter then follows the new pulse. Until it does, our divided clocks are out of the neighbours' phase, so a transfer that the fabric or the display makes at their own edges in that time is not defined, and software recovers with ``rst_core_n``. Reset release waits for lock.
 
 Stopping and starting
 ---------------------
 
-In vertical blanking the three root gates are closed and only the always-on core runs: the phase counter, the reset and ``disp_vsync`` synchronizers, the wake logic and the core side of the configuration crossing. The frame ends once its last quad has been accepted, ``pix_valid`` has been clocked low by a ``clk_quarter`` edge and no AXI read burst is outstanding. Its status is reported then (interface specification, Frames), and the gates close. They open again on the next synchronized ``disp_vsync``. Because the phase counter never stops, the first edge through a reopened gate is in the same phase as before the stop. The half and quarter gates also run whenever their domain is in reset, so that synchronous resets take effect.
+In vertical blanking the three root gates are closed and only the always-on core runs: the phase counter, the reset and ``disp_vsync`` synchronizers, the wake logic and the core side of the configuration crossing. The frame ends once its last quad has been accepted, ``pix_valid`` has been clocked low by a ``clk_quarter`` edge and the fill unit has nothing in flight: no decision whose AR is still waiting for ``axi_arready``, no burst outstanding and no bank write pending (assertion ``ports_idle_when_closed``). Its status is reported then (interface specification, Frames), and the gates close. They open again on the next synchronized ``disp_vsync``. Because the phase counter never stops, the first edge through a reopened gate is in the same phase as before the stop. The half and quarter gates also run whenever their domain is in reset, so that synchronous resets take effect.
 
 Start latency
 -------------
@@ -250,7 +250,7 @@ Signals route on M1 to M7, and the power grid may use M8 and M9, crossing the ma
 Speed grades
 ============
 
-The block has two speed grades built from the same RTL, function and testbench. Release 1.2 runs ``clk_core`` at 1.35 GHz for a 3680 x 3680 panel at 90 Hz. Release 2.0 runs it at 1.5 GHz for the same panel at 100 Hz. Half and quarter scale with core, because the fabric and the display neighbour divide the same faster PLL output.
+The block has two speed grades built from the same RTL, function and testbench. Release 1.3 runs ``clk_core`` at 1.35 GHz for a 3680 x 3680 panel at 90 Hz. Release 2.3 runs it at 1.5 GHz for the same panel at 100 Hz, and also has the APB error interrupt (section The APB error interrupt) and spare cells (section Spare cells). Half and quarter scale with core, because the fabric and the display neighbour divide the same faster PLL output.
 
 At one pixel per core cycle a frame of 13.54 Mpixel takes 13.54 M core cycles, and a frame period is 15.0 M core cycles at both grades (1.35 GHz / 90 Hz and 1.5 GHz / 100 Hz). The frame therefore takes 90.3% of the frame time at either grade, and the clocks are stopped for the rest: 1.08 ms of 11.11 ms at 90 Hz, 0.97 ms of 10 ms at 100 Hz. Every budget counted in core cycles (fill bandwidth, the 5-cycle return, the output buffer) is the same at both grades.
 
@@ -264,7 +264,7 @@ clock           1.35 GHz     1.5 GHz      setup uncertainty
 
 The setup uncertainties are therefore 22.2, 44.4 and 88.9 ps at 1.35 GHz and 20.0, 40.0 and 80.0 ps at 1.5 GHz. Hold uncertainty stays 8 ps. Crossings and asynchronous inputs are bounded to one core period, 740 ps and 666 ps. The port budgets stay in absolute terms, since the neighbours keep theirs: the AXI4 port leaves 743 ps of a ``clk_half`` period inside the block at 1.5 GHz (891 ps at 1.35 GHz), and ``div_sync`` leaves 367 ps of a core period (441 ps).
 
-The 1.5 GHz grade keeps the die, core and pin positions of release 1.2, so that it drops into the chip floorplan with the same LEF abstract. Its floorplan takes that die instead of sizing one from the synthesized area, and fails before placement if the expected routed cell area (the floorplan's estimate with 16% growth) exceeds 62% of the core less the macros, which is 20,172 um2. The SRAMs are accessed more often per second, so their power budgets for IR drop scale with the clock: 4.45 mW per ring bank and 3.34 mW per output macro (4.0 and 3.0 mW times 1.5 / 1.35). At 1.5 GHz the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), and the sum of section Start latency comes to 3.28 us, so the start latency is at most 3.3 us plus twice the DRAM read latency.
+Both grades keep the die, core and pin positions of release 1.2, so that either drops into the chip floorplan with the same LEF abstract. The floorplan takes that die instead of sizing one from the synthesized area, and fails before placement if the expected routed cell area exceeds 62% of the core less the macros, which is 20,172 um2. The estimate adds the scan swap (0.07 um2 a flop) and 13% of growth to the synthesized cells. The routed layouts grew by 10.3 to 11.3% over the scan netlist (releases 1.1 and 2.0, and the release 1.2 RTL laid out again on this die), so 13% keeps two points above the largest. The SRAMs are accessed more often per second, so their power budgets for IR drop scale with the clock: 4.45 mW per ring bank and 3.34 mW per output macro (4.0 and 3.0 mW times 1.5 / 1.35). At 1.5 GHz the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), and the sum of section Start latency comes to 3.28 us, so the start latency is at most 3.3 us plus twice the DRAM read latency.
 
 Scan
 ====
@@ -274,7 +274,7 @@ Every register except the asynchronous flops of the reset synchronizers is a sca
 Spare cells
 ===========
 
-Release 2.1 is release 2.0 with islands of unused standard cells, tied off, so that a logic fix found after the base layers are made can be built by changing metal and vias only. The islands are added to the routed release 2.0 database by a scripted stage (flow/spare.tcl). Every release 2.0 cell keeps its place, and every release 2.0 net keeps its wires, so the timing, clock trees and power of release 2.0 carry over and only the spares are new. The 1.35 GHz releases have no spare cells.
+The 1.5 GHz grade carries islands of unused standard cells, tied off, so that a logic fix found after the base layers are made can be built by changing metal and vias only. The islands are added to the grade's routed database by a scripted stage (flow/spare.tcl). Every cell of that database keeps its place, and every net keeps its wires, so its timing, clock trees and power carry over and only the spares are new. The 1.35 GHz grade has no spare cells.
 
 An island holds the cells that a fix of a few gates and a flop or two in this design needs:
 
@@ -295,43 +295,13 @@ cell                per island used for
 
 All are LVT (``_ASAP7_75t_L``). The flow reads only the LVT and SLVT libraries and keeps RVT out, so an RVT spare would have no timing, simulation or equivalence model. The flops are scan flops because every functional register of the design is on a chain. An island is 5.62 um of row and 1.52 um2.
 
-Every logic cell must have a spare of each kind within 30 um, Manhattan, centre to centre. The stage bins the logic of the release 2.0 database in 2.7 um squares and places islands by a greedy cover: each island goes to the middle of the bin that brings the most logic area within reach, until every bin is covered. The reach from a bin's middle to the island's centre is 24 um, which leaves 2.7 um for a cell anywhere in its bin and 3.3 um for the spread of the island's cells. Where a bin is at least 60% full of cells, the reach is 18 um, so that dense logic gets more islands. That is where a fix is most likely, and where one island may not hold enough gates. On the release 2.0 database the cover gives 124 islands: 54 in the centre band (mostly over the lanes and the level selector), 32 in the upper bank channels and by the fill unit and the frame sequencer, and 38 in the lower channels and around the packer. That is 1,488 spares and 248 ties, 1,736 cells (1.5% of the placed cells) and 188 um2. The routed standard cells come to 19,439 um2, within the 20,170 um2 that 62% of the core leaves beside the macros, and the worst reach found by the spare check is 25.2 um.
+Every logic cell must have a spare of each kind within 30 um, Manhattan, centre to centre. The stage bins the logic of the routed database in 2.7 um squares and places islands by a greedy cover: each island goes to the middle of the bin that brings the most logic area within reach, until every bin is covered. The reach from a bin's middle to the island's centre is 24 um, which leaves 2.7 um for a cell anywhere in its bin and 3.3 um for the spread of the island's cells. Where a bin is at least 60% full of cells, the reach is 18 um, so that dense logic gets more islands. That is where a fix is most likely, and where one island may not hold enough gates. On the release 2.3 database the cover gives 120 islands, 1,440 spares and 240 ties, 1,680 cells and 182 um2. The routed standard cells come to 20,046 um2, within the 20,170 um2 that 62% of the core leaves beside the macros, and the worst reach found by the spare check is 25.9 um (an OAI22). The stage stops if the cover gives another count than the one in flow/spare_settings.tcl, which the goals of the sign-off configuration also hold.
 
-The cells of an island go on the free sites nearest its centre, one by one, widest first. A site is free if only fill or decaps stand on it and no release 2.0 wire or via crosses it on M1, V1 or M2, with one M2 pitch (36 nm) to spare for the 31 nm end-of-line keep-out of M2. The scan flop has M2 in its own pins and obstructions, and a gate's pins need a clear M2 track above them to be reached. Every input of a spare is tied to a tie cell of its own island, never to a rail: the flops' clock, data, scan enable and scan input and the inputs of the inverters, buffer, NOR2, AOI22 and XOR2 to the low tie, and those of the NAND2 and OAI22 to the high tie. Outputs are left open. The clock pins of the spare flops are therefore held low, and no clock tree drives them.
+The cells of an island go on the free sites nearest its centre, one by one, widest first, at most 20 um from it, and the spare check judges the reach of each cell where it stands. A site is free if only fill or decaps stand on it and no wire or via of the base crosses it on M1, V1 or M2, with one M2 pitch (36 nm) to spare for the 31 nm end-of-line keep-out of M2. The scan flop has M2 in its own pins and obstructions, and a gate's pins need a clear M2 track above them to be reached. Every input of a spare is tied to a tie cell of its own island, never to a rail: the flops' clock, data, scan enable and scan input and the inputs of the inverters, buffer, NOR2, AOI22 and XOR2 to the low tie, and those of the NAND2 and OAI22 to the high tie. Outputs are left open. The clock pins of the spare flops are therefore held low, and no clock tree drives them.
 
-A later fix that uses a spare flop connects its clock pin to a leaf net of the right clock domain in metal, and measures the clock figures again. The core trees have about 6 ps to their 60 ps limit in release 2.0, and one 30 um leaf connection adds about 2 ps. The flop goes into the nearest scan chain in metal: the fix cuts the link between two neighbouring flops of one chain and routes the first one's output to the spare's scan input and the spare's output to the second one's scan input. The chain is then one flop longer, and since ``SDFHx1`` has only an inverted output it also changes the chain's polarity, which the scan patterns must follow. Scan enable comes from the chain's own enable net. Sign-off of such a fix keeps the base layers, ports, pins, pin order and outline, with no exceptions, because a metal-only change moves and replaces no cell.
+A later fix that uses a spare flop connects its clock pin to a leaf net of the right clock domain in metal, and measures the clock figures again. One 30 um leaf connection adds about 2 ps of skew, against the margin of the core trees to their 60 ps limit (hand-off figures, Clocks). The flop goes into the nearest scan chain in metal: the fix cuts the link between two neighbouring flops of one chain and routes the first one's output to the spare's scan input and the spare's output to the second one's scan input. The chain is then one flop longer, and since ``SDFHx1`` has only an inverted output it also changes the chain's polarity, which the scan patterns must follow. Scan enable comes from the chain's own enable net. Sign-off of such a fix keeps the base layers, ports, pins, pin order and outline, with no exceptions, because a metal-only change moves and replaces no cell.
 
-The APB error interrupt (release 2.2)
-=====================================
+The APB error interrupt
+=======================
 
-Release 2.2 is the first fix built from the spares: ``IRQ_STATUS.APB_ERROR`` and its enable (interface specification, APB error interrupt). The RTL change is a patch (eco/apb_error.patch) that is applied to a copy of its own with the bench, model and cases patches, and synthesized at the grade's clock for sign-off and the equivalence proof. The layout is not rebuilt from it. A scripted stage (flow/fix.tcl) starts from the routed release 2.1 database, checks its DEF against the checksum that was signed off, and changes metal and vias only: no cell is added, removed, moved or resized, fill included.
-
-The stage finds the existing nets by their function, not by name. scripts/fix_nets.py reads the release 2.1 netlist and the Liberty functions of its cells, and computes the truth table of every net whose cone has at most 18 sources over the APB ports and the two response registers. A net is used where its table equals the wanted one: the buffered ``apb_psel``, ``apb_penable``, ``apb_pwdata[6]`` and ``apb_pstrb[0]`` (and its inverse), ``apb_pready`` (the synchronized APB reset), the registered ``apb_pslverr``, the inverted write strobe, the write strobe of ``IRQ_STATUS``, the inverted decodes of words 4 and 5, and the read enable of the response register. Where several nets qualify, the stage takes the one behind the most cells, so that an input taken after existing hold buffers keeps their margin, and then the nearest. The read data register of bit 6 is the flop behind ``apb_prdata[6]``, and the interrupt's driver is the output buffer of ``irq``.
-
-Both flops come from island 31, the one nearest the interrupt registers (7.9 um), and the 18 gates from islands 31, 44 and 66, each the nearest free spare of its kind. Spare flops have no reset pin and the block's registers reset synchronously, so the reset is a term of D. With ``s`` and ``e`` the stored bits, both flops hold the true value, so their ``QN`` gives the inverse:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 60 22
-
-   * - flop input
-     - function
-     - cells
-   * - ``IRQ_STATUS[6]``
-     - set (``psel & penable & pready & pslverr``), or ``s`` while not in reset and not cleared
-     - 3 NAND2, 2 OAI22
-   * - ``IRQ_ENABLE[6]``
-     - ``pwdata[6]`` on a strobed write of word 5, else ``e``, and 0 in reset
-     - NOR2, 2 NAND2, INV, OAI22
-   * - read data bit 6
-     - old input, or read enable and (word 4 and ``s``, or word 5 and ``e``)
-     - 2 NOR2, AOI22, INV, NAND2
-   * - ``irq``
-     - old ``irq``, or ``pready`` and ``s`` and ``e``
-     - NOR2, AOI22, INV
-
-The status flop's input is one OAI22 whose first pair is the two NANDs of the set term and whose second pair is ``QN`` and "reset or clear", so a set and a clear at one edge leave the bit set. The enable flop's OAI22 selects between the inverted write data and ``QN``, with the reset folded into the select. The read data register's D and the ``irq`` output buffer's input move to the new logic's outputs, and the old nets feed the new gates.
-
-Both flops are clocked from ``clknet_leaf_6_clk_apb``, the leaf of the ``IRQ_STATUS`` flops, and take scan enable from the leaf of the nearest interrupt register. The scan stitcher orders flops by tree with the APB tree last, and the 1,246 APB scan flops all lie in chain 15. The two flops go into chain 15 at the APB link nearest them (``shadow[47]`` to ``shadow[562]``). To keep every chain within one flop of the others without a lockup latch, chain 15's first flop (``u_fill.product_low[8]``, half tree) moves to the end of chain 14, whose last flop is on the same tree and is no synchronizer. The buffers and inverters that drove ``scan_out[14]`` from the old last flop stay in front of the port, driven by the moved flop. Chains 14 and 15 then hold 1,734 flops each, and the stage writes the new chain description for the scan shift and the hand-off.
-
-Only the 45 nets that the stage changes are routed: the 20 new nets, the existing nets that gain or lose a pin (the clock leaf, the scan enable leaf and the scan links among them), and the tie nets of the three islands. Their old wires are removed, and every other net is held as a special net with its own shapes while the router runs, as in the spare stage. The stage fails if any other net's wires change or if any cell changes, and its list of used spares must equal the committed one (flow/fix_spares.tsv), which the clock, spare and hand-off checks read.
+At the 1.5 GHz grade ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6, ``APB_ERROR`` (interface specification, APB error interrupt). The bit is set at the edge at which an access completes with ``apb_pslverr`` high, and a set wins over a clear of the same edge, as for the core events. It is part of the RTL of the grade (eco/apb_error.patch on the grade's copy) and is synthesized and laid out with the rest. The 1.35 GHz grade has bits 5:0 only.

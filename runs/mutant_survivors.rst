@@ -301,3 +301,14 @@ Open
 ====
 
 The proofs hold for ``NUM_LANES`` 3 and for a comparison that starts at the first reset (9, 18) or from a shared power-up state with the reset in the first cycle (19). The proof of 9 allows a reset of 24 core edges and up to two irregular ``div_sync`` cycles in it, and it argues, without a tool, that lemmas stepping on the core clock and on half core cycles share their facts soundly. Its bad copy tests the output stage, not the path through ``active``. The catch of mutant 6 rests on where the output buffer boundaries fall in the workload frame, so a change of the buffer depth, the lane FIFOs or the run length can move the three stalls and needs this run checked again. The run was not repeated on the routed netlist.
+
+The fixed RTL (releases 1.3 and 2.3)
+====================================
+
+The port fixes (runs: port_fixes) rewrote the packer and changed the fill unit's outstanding rule. Sign-off's mutants check on the fixed RTL caught 27 of 30 in the full draw and 18 of 20 control mutants at both grades (record runs of ``fse`` and ``fse_1500_spare``). The full draw's survivors are 9, 18 and 19 as before. Mutant 6 is caught. The control draw numbers the old mutant 104 as 102, the same change (``urgent`` inverted in bank 1's write grant), and has a new survivor, 109.
+
+Proofs 18 and 19 passed on the fixed RTL as they were, once the miter of 18 connected the fill's new inputs and compared its new registers (``captured_error``, ``idle_beat``). Proofs 9 and 104 share the invariants of the packer (mutant_9_control_state.svh), which named the registers of the ping-pong buffers and had to be written again for the ring. The path of a quad, oldest first, is now the output FIFO below ``out_count``, the pending read's two quads, the ring words from ``read_pointer`` to ``write_pointer``, the held quad, and the quad register entries below ``quad_count``. While the packer is active no entry on the path carries the last flag, after the last pop exactly the youngest does, and once ``done_toggle`` moves the path is empty. Helper facts bound the ring to 128 words, tie ``room`` to a ring that is not full, and tie ``quad_early_enable`` to phase 1. The control lemma runs as two tasks (reset window and clock facts at depth 44, then the output path at depth 2 assuming them), and proof 104's as three. Its write and fill lemmas mark an ID outstanding at the AR handshake, with every stage's stream number below 6. Mutant 9's patch applies the same change as the draw, ``active``'s next value held at 1 behind the frame start branch.
+
+On a machine loaded to about 11 of 15 cores, at 4 threads in all, ``make proof-9`` passed its 6 tasks in 358 s and ``make proof-104`` its 85 tasks in 387 s. ``proof-9-bad`` failed at step 1 (8 s), and all 11 checks of ``proof-104-bad`` failed where they failed before (175 s). Mutant 9's miter now takes about 220 s against 84 s before, spent in one inductive step over the ring; ``abc pdr``, z3 and a rotated form of the ring check did not shorten it. Beside the points argued and not checked by a tool that are listed above, the split lemmas share facts between tasks of one harness, and the macro stand-in keeps only the two last flags of a word (bits 122 and 245), since the other bits reach only data, ``sof`` and ``eol``.
+
+Control mutant 109 holds bit 2 of entry 17 of ``queue_rank`` in bank slice 8 at 0. That bit is lane 2's second queue entry, and it is set only when lane 2's second read reaches bank 8 while four other reads are queued there. A probe with the bit stuck at 0 passed all 12 runs, and no bank ever held more than 3 queued reads in them, bank 8 no more than 2. By the specification a lane issues one pixel at a time with at most two reads of one bank in flight, a 16-pixel run of the middle ring needs at most three words of a row, and a bank serves a read at least every second cycle, so five queued reads seem out of reach at three lanes. That is an argument with a probe behind it and not a proof, so mutant 109 stays a survivor. No bench run is written for it.
