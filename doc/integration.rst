@@ -146,7 +146,7 @@ The views are meant to be used as follows. The LEF serves chip floorplanning and
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the block into build/handoff/ from the final routed database (for release 1.2 the revised one, build/flow/revision), and ``make handoff-check`` reads each of them back with the tool that would consume it. Every view is written from one copy of the database (``fse.odb``), so all of them describe the same layout.
+``make handoff`` writes the views of the block into build/handoff/ from the final routed database (at 1.5 GHz into build/g1500/handoff/ from the database with spares, section The 1.5 GHz grade), and ``make handoff-check`` reads each of them back with the tool that would consume it. Every view is written from one copy of the database (``fse.odb``), so all of them describe the same layout.
 
 ======================== ==================================================================== ==============================================================
 file                     contains                                                             leaves out
@@ -185,31 +185,26 @@ Read-back
 
 ``make handoff-check`` reads the LEF into the router in a fresh session and compares its outline, pins and pin layers with the DEF. It reads each model into the timer and checks that every pin and arc of the file is there. The netlist, the SPEF and each SDC are then timed at each mode and corner, and no endpoint may be unconstrained. Every SDC must hold only SDC commands, with no Tcl variable, expression or path of our machine. The check fails on a missing view, a failed session, a warning that it does not expect, or a report line that it cannot parse.
 
-The release 1.1 run (``make signoff`` from a clean checkout of commit 26dd0fc, whose stage inputs are those of release 1.1, and which runs ``make handoff handoff-check``) gave these worst slacks:
+The release runs of releases 1.3 and 2.3 (runs: port_fixes) wrote the views and read them back with these worst slacks of the netlist, SPEF and standalone SDC, in ps, with no endpoint unconstrained:
 
-====== ====== ============ ============ ===============
-mode   corner setup (ps)   hold (ps)    unconstrained
-====== ====== ============ ============ ===============
-func   SS     41.2         22.8         0
-func   FF     230.2        8.8          0
-shift  SS     4444.3       6.6          0
-shift  FF     4544.4       8.8          0
-====== ====== ============ ============ ===============
+====== ====== ============= ============= ============= =============
+mode   corner 1.3 setup     1.3 hold      2.3 setup     2.3 hold
+====== ====== ============= ============= ============= =============
+func   SS     26.3          20.5          31.9          22.2
+func   FF     211.2         7.9           104.8         9.9
+shift  SS     4439.6        19.2          4440.2        12.1
+shift  FF     4552.6        7.9           4541.8        9.9
+====== ====== ============= ============= ============= =============
 
-Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release 1.1 run the largest difference was 3.0 ps, on the earliest clock-to-output of the AXI4 outputs at SS, over 862 port arcs at each corner, and the input arcs agreed within 0.2 ps. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
+Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release runs the largest difference was 2.6 ps at 1.35 GHz and 2.5 ps at 1.5 GHz, over 862 port arcs at each corner. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
 
-Release 1.2
-===========
+The 1.5 GHz grade
+=================
 
-Release 1.2 adds one gate to the routed layout of release 1.1 (runs: release_1_2), and nothing changes for chip integration. The ports, pins and outline are those of release 1.1 (sign-off's ``frozen`` check: ports, pins, pin order and outline unchanged), and the clock tree is untouched. We compared the views of the release 1.1 run with those that ``make handoff`` wrote from the release 1.2 layout, file by file. The LEF and the four SDC files are identical. The two Liberty models differ only in the block's area (47,057.902 against 47,057.989 um2, the new cell's 0.087 um2) and in one clock-to-output table of ``pix_valid``, where six entries moved by 0.01 ps. ``make handoff-check`` passed on the release 1.2 views, with the same worst slacks as the table above and every model arc within 8 ps of the flat timing. The netlist, SPEF, DEF, GDS and database change by the one cell and its three rerouted nets, so chip LVS, flat timing and the chip's layout merge must take the release 1.2 files.
-
-Release 2.0
-===========
-
-Release 2.0 is the 1.5 GHz grade of the block: the release 1.2 RTL laid out again from synthesis for a 666.67 ps core clock, on the die and pin positions of release 1.2 (block specification, Speed grades). The ports, registers, resets, scan, supply and bumps are those of release 1.2, and so is every port budget in absolute terms, since the neighbours keep theirs. What changes for the chip:
+The 1.5 GHz grade (release 2.3) runs the block at a 666.67 ps core clock on the die and pin positions of the 1.35 GHz grade (block specification, Speed grades). The ports, resets, scan, supply and bumps are the same at both grades, and so is every port budget in absolute terms, since the neighbours keep theirs. What differs for the chip:
 
 =============================================== ========================= =========================
-item                                            release 1.2               release 2.0
+item                                            1.35 GHz (release 1.3)    1.5 GHz (release 2.3)
 =============================================== ========================= =========================
 ``clk_core`` from the PLL                       1.35 GHz (740.74 ps)      1.5 GHz (666.67 ps)
 ``clk_half``, ``clk_quarter``                   675, 337.5 MHz            750, 375 MHz
@@ -223,31 +218,24 @@ panel refresh                                   90 Hz                     100 Hz
 frame at one pixel per core cycle               10.03 of 11.11 ms         9.03 of 10.00 ms
 start latency after ``disp_vsync``              3.7 us + 2 DRAM latencies 3.3 us + 2 DRAM latencies
 macro budget, ring bank / output macro          4.0 / 3.0 mW              4.45 / 3.34 mW
+``IRQ_STATUS`` bits                             5:0                       6:0 (``APB_ERROR``)
+spare cells                                     none                      120 islands, 1,680 cells
 hand-off views                                  build/handoff/            build/g1500/handoff/
 =============================================== ========================= =========================
 
-Each "left inside" figure is the port's clock period less its budget, so the block's own share of the AXI4 period shrinks by 148 ps and that of ``div_sync`` by 74 ps. Hold uncertainty stays 8 ps, ``clk_apb`` and ``clk_scan`` stay at 100 MHz, and in shift every timed port still takes 3.0 ns each way. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), which sets the shorter start latency. The display's vertical back porch must still cover it.
+Each "left inside" figure is the port's clock period less its budget, so at 1.5 GHz the block's own share of the AXI4 period is 148 ps smaller and that of ``div_sync`` 74 ps. Hold uncertainty is 8 ps, ``clk_apb`` and ``clk_scan`` are 100 MHz, and in shift every timed port takes 3.0 ns each way, at both grades. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), which sets the shorter start latency. The display's vertical back porch must cover it.
 
-The chip's IR budget must take the scaled macro budgets, 86.78 mW for the 20 macros in all (78.0 mW at release 1.2). Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.252% on VDD and 1.272% on VSS, within its 2% (hand-off figures, Release 2.0 at 1.5 GHz).
+The chip's IR budget must take the grade's macro budgets, 78.0 mW for the 20 macros at 1.35 GHz and 86.78 mW at 1.5 GHz. Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.05% on VDD and 1.15% on VSS at 1.35 GHz and 1.22% and 1.44% at 1.5 GHz, within its 2% (hand-off figures).
 
-``make handoff GRADE=1500`` writes the release 2.0 views into build/g1500/handoff/ from the grade's final routed database (build/g1500/flow/final, since the grade has no revision stage), and ``make handoff-check GRADE=1500`` reads them back. The chip must take every view of the grade together. The netlist, SPEF, DEF, GDS, database, Liberty models and SDCs all differ from release 1.2's, because the layout was made again and the clocks are faster. Only the LEF abstract is meant to stay the same, so that the grade drops into the chip floorplan unchanged.
+``make handoff`` writes the views of the 1.35 GHz grade from its final routed database into build/handoff/, and ``make handoff GRADE=1500`` those of the 1.5 GHz grade from the database of its spare stage into build/g1500/handoff/. ``make handoff-check`` reads them back. The chip must take every view of a grade together. The 1.5 GHz views add ``fse_spares.tsv``, the spare list: one line per spare or tie cell with its instance, cell, island, place (lower left, um), orientation and tie net, and ``make handoff-check GRADE=1500`` compares it with the one the stage wrote and runs the spare check on the delivered DEF, netlist and list. A later fix that uses a spare takes its name and place from this list. The ``fse.lef`` of the two grades' release runs are byte-identical (``cmp``), so either grade drops into the chip floorplan with the same abstract.
 
-The release run of release 2.0 (``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` on a clean checkout of commit 7b4d752) wrote the views and read each back (handoff-check: PASS, models against flat timing within 8 ps). We then compared its ``fse.lef`` with release 1.2's: the two files are byte-identical (``diff``), and a comparison of the outline, every pin with its shapes (458 pins, 583 shapes) and the obstructions (15 shapes) found them equal. The pin lists of the two grades' Liberty models at SS and at FF are identical too (23 scalar pins, 18 buses, 456 signal bits and the two supply pins). Sign-off's ``frozen`` check of the same run agrees (ports, pins, pin order and outline unchanged). On an earlier 1.5 GHz layout, made before the floorplan took the pin positions of release 1.2, the same LEF comparison found 411 of the 456 signal pins moved, which is why the floorplan now places them from the pin table (runs: speed_grade_1500).
+For software, ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6, ``APB_ERROR``, at the 1.5 GHz grade only (interface specification, APB error interrupt). An access to an unmapped address completes with ``apb_pslverr`` = 1 and also sets the bit, which ``irq`` reports when bit 6 of ``IRQ_ENABLE`` is set. A driver that enables every interrupt by writing all ones to ``IRQ_ENABLE``, or that masks reads of ``IRQ_STATUS`` with 0x3F, sees the bit and should handle or mask it.
 
-Release 2.1
-===========
+Releases 1.3 and 2.3
+====================
 
-Release 2.1 is release 2.0 with 124 islands of tied-off spare cells (block specification, Spare cells). Every release 2.0 cell stands where it stood and every release 2.0 net keeps its wires, so the ports, budgets, clocks, power budgets and timing of release 2.0 hold for release 2.1, and the chip takes the release 2.1 views together in its place. The netlist, SPEF, DEF, GDS and database gain the 1,736 spare and tie cells and their 248 tie nets, so chip LVS, flat timing and the layout merge must take the release 2.1 files.
+Releases 1.3 and 2.3 carry the same fixes of the AXI4 read port and the pixel stream (block specification, Fill unit and Output packer) and are laid out again from synthesis, release 1.3 in place of release 1.2 and release 2.3 in place of release 2.2. The ports, pins, outline, bumps and budgets stay as they were, and so does the register map. Every other view is new, because the layouts were made again: the netlist, SPEF, DEF, GDS, database, Liberty models and SDCs, and at 1.5 GHz the spare list, whose 120 islands stand elsewhere than the 124 of release 2.2. No spare is used. What the chip and its software see differently:
 
-``make handoff GRADE=1500`` writes the views from the database of the spare stage (build/g1500/flow/spare) into build/g1500/handoff/, and adds ``fse_spares.tsv``, the spare list: one line per spare or tie cell with its instance, cell, island, place (lower left, um), orientation and tie net. ``make handoff-check GRADE=1500`` reads the views back as for release 2.0, compares the spare list with the one the stage wrote, and runs the spare check on the delivered DEF, netlist and list. A later fix that uses a spare takes its name and place from this list.
-
-We compared the ``fse.lef`` of the release 2.1 release run (commit f98380e) with the one of the release 2.0 release run: the two files are byte-identical (``cmp``), as they must be, since the spares sit inside the outline and below the closed layers of the abstract.
-
-Release 2.2
-===========
-
-Release 2.2 is release 2.1 with the APB error interrupt built from 20 of its spares in metal only (block specification, The APB error interrupt). No cell was added, removed, moved or resized, and the ports, pins and outline are those of release 2.1, so the chip takes the release 2.2 views in its place. The netlist, SPEF, DEF, GDS and database change in the 45 nets that the fix routed, so chip LVS, flat timing and the layout merge must take the release 2.2 files. ``irq`` is now driven through three spare gates, and its Liberty arcs in ``fse_func_ss.lib`` and ``fse_func_ff.lib`` are those of the new layout.
-
-``make handoff GRADE=1500`` writes the views from the fix stage's database (build/g1500/flow/fix). ``fse_spares.tsv`` lists all 1,736 spare and tie cells in the format of release 2.1, used ones included, and ``fse_spares_used.tsv`` lists the 20 used spares with the nets on their outputs. ``make handoff-check GRADE=1500`` reads the views back as before, compares the used view with the committed list flow/fix_spares.tsv, and runs the spare check with the used spares exempt from its tie and open-output rules. The scan chain description of the release is build/g1500/flow/fix/scan_chains.txt. Chains 14 and 15 changed: chain 15's first flop (``u_fill.product_low[8]``) is now the last flop of chain 14, and chain 15 holds the two new flops between ``u_apb_regs.shadow[47]`` and ``shadow[562]``. Both hold 1,734 flops, and a chain's shift polarity follows from its length, as ``SDFHx1`` inverts.
-
-For software, ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6, ``APB_ERROR``, in release 2.2 (interface specification, APB error interrupt). An access to an unmapped address still completes with ``apb_pslverr`` = 1, and now also sets the bit, which ``irq`` reports when bit 6 of ``IRQ_ENABLE`` is set. A driver that enables every interrupt by writing all ones to ``IRQ_ENABLE``, or that masks reads of ``IRQ_STATUS`` with 0x3F, sees the new bit and should handle or mask it. Releases 1.1 to 2.1 read 0 in bit 6.
+- A read beat that the fabric presents while the engine is idle in vertical blanking, or for an ID before its AR handshake, now sets ``AXI_ERROR`` and is dropped. Before, the first set nothing, and the second was taken as burst data and could corrupt pixels.
+- The stream has no gap while ``pix_ready`` is high and the selector does not stall. Before, a quad that reached the packer one slot late cost one ``clk_quarter`` cycle at the next 64-quad boundary.
+- The start latency bounds are unchanged. The first quad of a frame is still sent once 64 quads are buffered.
