@@ -382,3 +382,47 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 19,251 cells
      - apb_error_fix.rst
+   * - release 1.3 and 2.3, first layouts (idle beat on the port's ``axi_rready``), 2.3 record run
+     - deea6ca (working build)
+     - GDS
+     - 2.3: 96,048 (sign-off's count)
+     - +49.4 / +17.3 (flow)
+     - 0
+     - +10.1 / +10.0 (flow)
+     - 0
+     - 0
+     - 20,033 (2.3, with 124 islands)
+     - port_fixes.rst
+   * - release 1.3, idle beat on ``rready``, record run
+     - 07c1735 (working build)
+     - GDS
+     - 94,275
+     - +64.4
+     - 0
+     - +7.3 (shift SS)
+     - 0
+     - 0
+     - 19,649 cells
+     - port_fixes.rst
+   * - release 1.3, always-on tree aimed 10 ps late, release run
+     - d17c76f (working build, byte-identical to the landing check's)
+     - GDS
+     - 94,275
+     - +39.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 19,722 cells
+     - port_fixes.rst
+   * - release 2.3, always-on tree aimed 10 ps late, release run
+     - d17c76f (working build, byte-identical to the landing check's)
+     - GDS
+     - 95,596, 1,680 spares and ties added
+     - +38.6
+     - 0
+     - +7.1 (shift FF)
+     - 0
+     - 0
+     - 20,046 cells
+     - port_fixes.rst
