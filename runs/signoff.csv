@@ -18,7 +18,7 @@ fse,power_mw,208.427
 fse,setup_slack_ns,0.039487
 fse,synth_cells,94275
 fse,timed_endpoints,120630
-fse,wire_length_um,1.39592e+06
+fse,wire_length_um,1.42429e+06
 fse_1500,bench_active_end_ns,14395
 fse_1500,bench_active_start_ns,4593
 fse_1500,bench_blank_end_ns,19395
