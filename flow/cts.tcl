@@ -169,7 +169,8 @@ estimate_parasitics -placement
 
 # Root delays
 # The always-on, half and quarter trees are brought to the gated core tree, the largest, by a chain
-# of small buffers right behind their roots. The worst launch-to-capture skew between two trees is
+# of small buffers right behind their roots (always_on_delay_cell for the always-on tree, BUFx4 for
+# the others). The worst launch-to-capture skew between two trees is
 # set by their earliest and latest sinks, so the middles of the arrival ranges are matched, not the
 # means. A stage stays only when it brings the middles closer, so the chain ends within half a
 # stage of the target.
@@ -204,7 +205,8 @@ foreach domain {always_on half quarter} {
         # The trunk's last net is kept from the tree builder, so it is opened for the insertion alone.
         set trunk_net [[[$block findInst [get_full_name [lindex $trunk end]]] findITerm Y] getNet]
         $trunk_net setDoNotTouch 0
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_input \
+        set delay_cell [expr {$domain eq "always_on" ? $always_on_delay_cell : "BUFx4_ASAP7_75t_L"}]
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $root_input \
             -location [list $gates_x_um [expr {$gates_y_um + 1.0 + $stage}]] \
             -buffer_name clk_${domain}_delay_$stage -net_name clk_${domain}_delay_$stage]
         set buffer_inst [$block findInst [get_full_name $buffer]]
