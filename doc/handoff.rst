@@ -2,7 +2,7 @@
 Hand-off figures
 ================
 
-These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades): release 1.3 runs ``clk_core`` at 1.35 GHz and release 2.3 at 1.5 GHz. Every figure comes from the release run of its grade, ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=1500 SIGNOFF_ARGS=--release`` at commit d17c76f (runs: port_fixes). Timing is sign-off's own, and clocks, power and the Vt mix come from the project's scripts (``make own-clocks own-power own-vt``) in the same runs. Figures that rest on the SRAMs' typical-only Liberty views, with a 10% derate, are estimates.
+These are the figures that chip integration takes with the views of ``make handoff`` (doc/integration.rst, Hand-off views) for the block's two speed grades (specification, Speed grades): release 1.3 runs ``clk_core`` at 1.35 GHz and release 2.3 at 1.5 GHz. Every figure comes from the release runs of its grade (runs: port_fixes, Release runs). Timing is sign-off's own, from ``make signoff-run SIGNOFF_ARGS=--release`` with ``GRADE=1350`` and ``GRADE=1500`` at commit 77582a4, and clocks, power and the Vt mix come from the project's scripts (``make own-clocks own-power own-vt``): at 1.5 GHz on the same layout at the same commit, and at 1.35 GHz from the first release run at commit d17c76f, whose layout is byte-identical to the one judged at 77582a4 (DEF and netlist). Figures that rest on the SRAMs' typical-only Liberty views, with a 10% derate, are estimates.
 
 Summary
 =======
@@ -10,20 +10,20 @@ Summary
 =============================================== ============================ ============================
 figure                                          release 1.3, 1.35 GHz        release 2.3, 1.5 GHz
 =============================================== ============================ ============================
-setup WNS, func SS / TT / FF (ps)               39.5 / 174.6 / 210.9         38.6 / 145.6 / 149.7
-hold WNS, func SS / TT / FF (ps)                21.0 / 13.9 / 7.8            21.7 / 12.7 / 8.4
-hold WNS, shift SS / TT / FF (ps)               21.0 / 13.9 / 7.8            13.6 / 11.2 / 7.1
-insertion, core whole / half / quarter, SS (ps) 332.3 / 308.4 / 308.4        333.3 / 314.8 / 309.1
-skew, core whole / half / quarter, SS (ps)      36.6 / 14.9 / 15.3           36.4 / 20.1 / 14.8
-worst path skew, core and half or quarter (ps)  51.2 (SS)                    59.4 (SS)
-worst path skew, core trees (ps)                51.3 (SS)                    69.1 (SS), over the limit
-full-load standard-cell power, TT (mW)          60.04                        66.80
-idle standard-cell power, TT (mW)               1.287                        1.368
-idle over full load                             2.14%                        2.05%
-SLVT share of cells                             3.02%                        5.91%
+setup WNS, func SS / TT / FF (ps)               39.5 / 174.6 / 210.9         30.7 / 160.6 / 165.5
+hold WNS, func SS / TT / FF (ps)                21.0 / 13.9 / 7.8            24.6 / 14.5 / 8.3
+hold WNS, shift SS / TT / FF (ps)               21.0 / 13.9 / 7.8            19.4 / 14.5 / 8.3
+insertion, core whole / half / quarter, SS (ps) 332.3 / 308.4 / 308.4        327.5 / 312.3 / 308.0
+skew, core whole / half / quarter, SS (ps)      36.6 / 14.9 / 15.3           34.0 / 20.2 / 14.7
+worst path skew, core and half or quarter (ps)  51.2 (SS)                    51.0 (SS)
+worst path skew, core trees (ps)                51.3 (SS)                    53.3 (SS)
+full-load standard-cell power, TT (mW)          60.04                        66.68
+idle standard-cell power, TT (mW)               1.287                        1.332
+idle over full load                             2.14%                        2.00%
+SLVT share of cells                             3.02%                        4.43%
 synthesized cells (sign-off's count)            94,275                       95,596
 routed standard-cell area (um2)                 19,722                       20,046
-static IR drop, VDD / VSS (estimate)            1.05% / 1.15%                1.22% / 1.44%
+static IR drop, VDD / VSS (estimate)            1.05% / 1.15%                1.23% / 1.44%
 =============================================== ============================ ============================
 
 Timing
@@ -78,45 +78,45 @@ Release 2.3 at 1.5 GHz
 ===== ====== ========= ========= ======== ======== ============
 mode  corner setup WNS setup TNS hold WNS hold TNS timed checks
 ===== ====== ========= ========= ======== ======== ============
-func  SS     38.6      0.0       21.7     0.0      62349
-func  TT     145.6     0.0       12.7     0.0      62349
-func  FF     149.7     0.0       8.4      0.0      62349
-shift SS     4439.7    0.0       13.6     0.0      60314
-shift TT     4513.0    0.0       11.2     0.0      60314
-shift FF     4542.7    0.0       7.1      0.0      60314
+func  SS     30.7      0.0       24.6     0.0      62349
+func  TT     160.6     0.0       14.5     0.0      62349
+func  FF     165.5     0.0       8.3      0.0      62349
+shift SS     4434.1    0.0       19.4     0.0      60314
+shift TT     4502.3    0.0       14.5     0.0      60314
+shift FF     4535.2    0.0       8.3      0.0      60314
 ===== ====== ========= ========= ======== ======== ============
 
 ========================== ============= ============= ============= =============
 ports                      func SS       func FF       shift SS      shift FF
 ========================== ============= ============= ============= =============
-AXI4 (clk_half)            218.3 / 65.0  491.7 / 25.2  6094.9 / 46.9 6362.2 / 15.0
-pixel stream (clk_quarter) 860.4 / 91.0  1049.4 / 47.5 6006.1 / 90.1 6321.2 / 39.5
-APB (clk_apb)              3799.3 / 59.7 4216.8 / 21.9 5841.9 / 13.6 6220.6 / 16.7
-div_sync (clk_core)        91.8 / 45.9   207.4 / 13.2  6443.9 / 48.5 6562.4 / 15.2
-scan data                  131.5 / 45.1  279.0 / 14.2  6272.2 / 47.7 6485.8 / 16.2
-asynchronous inputs        128.7 / none  364.5 / none  6502.7 / 58.3 6594.4 / 19.2
+AXI4 (clk_half)            155.5 / 67.7  500.2 / 26.1  6117.6 / 49.3 6378.7 / 17.1
+pixel stream (clk_quarter) 887.9 / 101.8 1062.7 / 48.4 6002.6 / 91.1 6319.9 / 36.4
+APB (clk_apb)              3808.7 / 45.6 4221.6 / 14.4 5827.7 / 19.4 6213.0 / 21.2
+div_sync (clk_core)        81.5 / 65.0   201.6 / 20.6  6431.8 / 63.8 6557.1 / 22.0
+scan data                  142.9 / 42.0  291.6 / 13.9  6349.2 / 40.8 6497.1 / 15.3
+asynchronous inputs        159.8 / none  382.9 / none  6504.8 / 59.9 6594.1 / 22.7
 ========================== ============= ============= ============= =============
 
-===== ====== ===== =========== ====== ============================================== ===========================================
-mode  corner check path group  slack  start                                          end
-===== ====== ===== =========== ====== ============================================== ===========================================
-func  SS     setup clk_apb     3799.3 apb_paddr[5]                                   u_apb_regs.shadow[559]$_DFFE_PP_
-func  SS     setup clk_core    38.6   u_level_sel.u_square_x.low_square[7]$_DFFE_PP_ u_level_sel.u_square_x.square[18]$_DFFE_PP_
-func  SS     setup clk_half    115.4  u_clock_ctrl.rst$_DFFE_PP_                     u_fill.half_wr[42]$_DFFE_PP_
-func  SS     setup clk_quarter 92.2   u_packer.quad_count[0]$_DFFE_PP_               u_packer.room$_DFF_P_
-func  SS     setup path delay  128.7  rst_core_n                                     u_fill.half_wr[42]$_DFFE_PP_
-func  FF     hold  clk_apb     9.9    u_cfg_cdc.held[364]$_DFFE_PP_                  u_cfg_cdc.held[375]$_DFFE_PP_
-func  FF     hold  clk_core    8.4    u_fill.wr[100]$_DFFE_PP_                       g_bank[5].u_bank.u_sram.u_macro
-func  FF     hold  clk_half    10.9   u_fill.product_low[13]$_DFFE_PP_               u_fill.product_low[10]$_DFFE_PP_
-func  FF     hold  clk_quarter 9.3    u_packer.out_entry[360]$_DFFE_PP_              u_packer.out_entry[367]$_DFFE_PP_
-shift SS     setup clk_scan    4439.7 scan_lockup_2                                  u_packer.done_toggle$_DFFE_PP_
-shift FF     hold  clk_scan    7.1    u_cfg_cdc.held[351]$_DFFE_PP_                  u_cfg_cdc.active[351]$_DFFE_PP_
-===== ====== ===== =========== ====== ============================================== ===========================================
+===== ====== ===== =========== ====== ================================ =============================================
+mode  corner check path group  slack  start                            end
+===== ====== ===== =========== ====== ================================ =============================================
+func  SS     setup clk_apb     3808.7 apb_paddr[5]                     u_apb_regs.shadow[82]$_DFFE_PP_
+func  SS     setup clk_core    30.7   u_cfg_cdc.active[539]$_DFFE_PP_  u_level_sel.u_square_x.distance[11]$_DFFE_PP_
+func  SS     setup clk_half    129.9  u_clock_ctrl.rst$_DFFE_PP_       u_fill.half_wr[46]$_DFFE_PP_
+func  SS     setup clk_quarter 93.1   u_packer.quad_count[0]$_DFFE_PP_ u_packer.room$_DFF_P_
+func  SS     setup path delay  159.8  rst_core_n                       u_fill.half_wr[46]$_DFFE_PP_
+func  FF     hold  clk_apb     10.0   u_cfg_cdc.held[364]$_DFFE_PP_    u_cfg_cdc.held[375]$_DFFE_PP_
+func  FF     hold  clk_core    8.3    u_fill.wr[100]$_DFFE_PP_         g_bank[5].u_bank.u_sram.u_macro
+func  FF     hold  clk_half    10.9   u_fill.half_wr[5]$_DFFE_PP_      u_fill.half_wr[52]$_DFFE_PP_
+func  FF     hold  clk_quarter 10.1   u_packer.out_entry[82]$_DFFE_PP_ u_packer.out_entry[145]$_DFFE_PP_
+shift SS     setup clk_scan    4434.1 scan_lockup_2                    u_packer.done_toggle$_DFFE_PP_
+shift FF     hold  clk_scan    8.3    u_fill.wr[100]$_DFFE_PP_         g_bank[5].u_bank.u_sram.u_macro
+===== ====== ===== =========== ====== ================================ =============================================
 
 Clocks
 ======
 
-The clock enters at ``clk_core`` on the west edge. A trunk of three BUFx24 cells takes it to the die centre, where the three root clock gates (ICGx2, half, core and quarter from west to east at y = 115.0 um) and the always-on root buffer stand side by side. Each drives its own tree. Behind the always-on root one BUFx4 delays that tree so that the middle of its arrival range lies 10 ps after the gated core tree's, by the estimate of the clock tree step (flow/settings.tcl). ``clk_apb`` enters on the west edge and passes a chain of BUFx4 before its tree, so that in shift the APB registers are clocked with the core registers that they feed. Both grades build their trees with the same scripts.
+The clock enters at ``clk_core`` on the west edge. A trunk of three BUFx24 cells takes it to the die centre, where the three root clock gates (ICGx2, half, core and quarter from west to east at y = 115.0 um) and the always-on root buffer stand side by side. Each drives its own tree. Behind the always-on root one buffer delays that tree so that its paths to and from the gated core tree have about equal setup and hold skew at SS after routing: a BUFx4 (LVT) aimed 10 ps after the middle of the gated tree's arrival range at 1.35 GHz, and a BUFx6f (SLVT) aimed 3 ps after it at 1.5 GHz, by the estimate of the clock tree step (flow/settings.tcl). ``clk_apb`` enters on the west edge and passes a chain of BUFx4 before its tree, so that in shift the APB registers are clocked with the core registers that they feed. Both grades build their trees with the same scripts.
 
 Insertion delay is the late arrival of the rising clock at each register or macro clock pin, from the clock port, with the 5% derate. Func and shift give the same figures, because shift drives the same trees from ``clk_scan``. The core domain is judged whole as well as by part. The skew of a path is the capture clock's arrival, with the reconvergence credit, less the launch clock's arrival. Every distinct startpoint of each endpoint is taken. Setup takes the late launch and the early capture, hold the reverse. The path tables give the worst magnitude in func, and paths from a scan lockup latch or into a scan input, which carry nothing in func, are counted apart.
 
@@ -152,31 +152,31 @@ The worst path of each pair lies on the same registers as before the port fixes,
 Release 2.3 at 1.5 GHz
 ----------------------
 
-The project's clock check at SS in func (``scripts/clock_report.py --corners ss --modes func``) on the release layout, in ps. The full check of both corners and modes was stopped when the machine ran short of memory beside the other grade's sign-off run, and was not run again, so the FF and shift figures of this layout are not given.
+``make own-clocks GRADE=1500`` on the release layout, in ps:
 
-================ ======================= ========= =========
-domain           SS min / mean / max     SS skew   limit
-================ ======================= ========= =========
-core, whole      296.9 / 310.0 / 333.3   36.4      380, 60
-core, gated      296.9 / 309.7 / 330.1   33.3      380, 60
-core, always-on  311.6 / 319.1 / 333.3   21.7      380, 60
-half             294.8 / 307.3 / 314.8   20.1      450, 60
-quarter          294.3 / 304.6 / 309.1   14.8      450, 60
-APB              360.7 / 362.3 / 364.6   4.0       none
-================ ======================= ========= =========
+================ ======================= ========= ======================= ========= =========
+domain           SS min / mean / max     SS skew   FF min / mean / max     FF skew   limit
+================ ======================= ========= ======================= ========= =========
+core, whole      293.5 / 307.9 / 327.5   34.0      190.1 / 202.5 / 222.6   32.5      380, 60
+core, gated      295.3 / 308.1 / 327.5   32.2      190.1 / 202.5 / 222.6   32.5      380, 60
+core, always-on  293.5 / 300.8 / 315.3   21.8      195.2 / 202.9 / 219.4   24.2      380, 60
+half             292.0 / 304.6 / 312.3   20.2      192.0 / 201.0 / 207.5   15.5      450, 60
+quarter          293.4 / 303.5 / 308.0   14.7      198.5 / 204.1 / 207.1   8.6       450, 60
+APB              334.7 / 336.3 / 338.6   3.9       197.3 / 199.5 / 202.7   5.5       none
+================ ======================= ========= ======================= ========= =========
 
-=============================== ================ =========
-paths                           SS setup / hold  limit
-=============================== ================ =========
-core to half                    55.4 / 31.6      60
-half to core                    32.2 / 54.5      60
-core to quarter                 59.4 / 36.1      60
-quarter to core                 31.4 / 56.4      60
-core always-on to core gated    69.1 / 37.9      60
-core gated to core always-on    18.4 / 56.6      60
-=============================== ================ =========
+=============================== ================ ================ =========
+paths                           SS setup / hold  FF setup / hold  limit
+=============================== ================ ================ =========
+core to half                    40.1 / 42.1      38.2 / 23.7      60
+half to core                    31.4 / 51.0      18.3 / 40.0      60
+core to quarter                 42.5 / 36.7      35.1 / 27.1      60
+quarter to core                 32.8 / 39.4      21.2 / 32.9      60
+core always-on to core gated    52.8 / 53.3      43.2 / 36.8      60
+core gated to core always-on    33.6 / 39.9      21.0 / 32.7      60
+=============================== ================ ================ =========
 
-The always-on to gated setup skew, 69.1 ps, is over the limit of 60 ps, and CLOCKS FAILS on it (signoff/pending). Its worst path starts at ``u_clock_ctrl.rst`` on the always-on tree. Core to quarter setup (59.4 ps) and gated to always-on hold (56.6 ps) are within the limit by less than 4 ps. The root delay stage moved the always-on tree too far for setup, while without it the hold skew was 67.6 ps (runs: port_fixes).
+The worst always-on to gated setup path starts at ``u_clock_ctrl.rst``, and the worst hold path at a register of the configuration crossing's active set. Paths from a scan lockup latch or into a scan input, counted apart, have at most 38.7 ps (core to half setup, SS) in func; in shift the worst gated to always-on path runs from ``scan_lockup_0`` to ``u_fill.captured_error`` (37.9 ps, SS). The clock-pin slew is at most 68.6 ps at SS and 62.6 ps at FF over 32,446 tree pins; the SDC sets no clock-path transition limit, and sign-off's clock check passed. The 240 clock pins of the spare flops are tied off, and all are on the spare list. CLOCKS PASS.
 
 Power and IR drop
 =================
@@ -188,22 +188,22 @@ window                                 time (ns)          cells (mW)   of which 
 ====================================== ================== ============ ================ =================
 1.3 full load: first to last quad      4,949 to 15,838    60.04        20.16            69.87 (estimate)
 1.3 idle: blanking, root gates shut    16,839 to 20,838   1.287        0.759            2.58 (estimate)
-2.3 full load: first to last quad      4,590 to 14,390    66.80        22.38            77.35 (estimate)
-2.3 idle: blanking, root gates shut    15,391 to 19,390   1.368        0.762            2.58 (estimate)
+2.3 full load: first to last quad      4,590 to 14,390    66.68        22.38            77.35 (estimate)
+2.3 idle: blanking, root gates shut    15,391 to 19,390   1.332        0.763            2.58 (estimate)
 ====================================== ================== ============ ================ =================
 
-Idle power is 2.14% of full-load power at 1.35 GHz and 2.05% at 1.5 GHz, against the limit of 15% (``make own-power``, POWER PASS at both grades). The full window is 14,700 core cycles at both grades, and 1,000 pixels went out for every 1,000 core cycles with no underflow. The macro figures come from the SRAMs' typical Liberty and are left out of the ratio.
+Idle power is 2.14% of full-load power at 1.35 GHz and 2.00% at 1.5 GHz, against the limit of 15% (``make own-power``, POWER PASS at both grades). The full window is 14,700 core cycles at both grades, and 1,000 pixels went out for every 1,000 core cycles with no underflow. The macro figures come from the SRAMs' typical Liberty and are left out of the ratio.
 
 Sign-off's ``ir`` check feeds each rail at the bumps of the grade's list with the power of the same workload, and adds the grade's macro budgets to each macro's typical Liberty power: 4.0 mW for each of the 18 ring banks and 3.0 mW for each of the two output macros at 1.35 GHz (78.0 mW in all), and 4.45 and 3.34 mW at 1.5 GHz (86.78 mW). These are estimates.
 
 ==== ============================ ============================ =====
 rail release 1.3                  release 2.3                  limit
 ==== ============================ ============================ =====
-VDD  1.045% (7.32 mV)             1.224% (8.57 mV)             2%
-VSS  1.149% (8.04 mV)             1.444% (10.1 mV)             2%
+VDD  1.045% (7.32 mV)             1.225% (8.57 mV)             2%
+VSS  1.149% (8.04 mV)             1.435% (10.0 mV)             2%
 ==== ============================ ============================ =====
 
 Vt mix
 ======
 
-The project's Vt check (``make own-vt``) counted the SLVT cells of each final layout, with taps, fill and the 20 macros left out: 3.02% at 1.35 GHz and 5.91% at 1.5 GHz, against the limit of 28% (VT MIX PASS at both). The other cells are LVT, the spares included.
+The project's Vt check (``make own-vt``) counted the SLVT cells of each final layout, with taps, fill and the 20 macros left out: 3.02% at 1.35 GHz and 4.43% at 1.5 GHz, against the limit of 28% (VT MIX PASS at both). The other cells are LVT, the spares included.

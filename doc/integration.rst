@@ -185,18 +185,18 @@ Read-back
 
 ``make handoff-check`` reads the LEF into the router in a fresh session and compares its outline, pins and pin layers with the DEF. It reads each model into the timer and checks that every pin and arc of the file is there. The netlist, the SPEF and each SDC are then timed at each mode and corner, and no endpoint may be unconstrained. Every SDC must hold only SDC commands, with no Tcl variable, expression or path of our machine. The check fails on a missing view, a failed session, a warning that it does not expect, or a report line that it cannot parse.
 
-The release runs of releases 1.3 and 2.3 (runs: port_fixes) wrote the views and read them back with these worst slacks of the netlist, SPEF and standalone SDC, in ps, with no endpoint unconstrained:
+The release runs of releases 1.3 (at commit d17c76f, on the same layout) and 2.3 (at commit 77582a4) (runs: port_fixes) wrote the views and read them back with these worst slacks of the netlist, SPEF and standalone SDC, in ps, with no endpoint unconstrained:
 
 ====== ====== ============= ============= ============= =============
 mode   corner 1.3 setup     1.3 hold      2.3 setup     2.3 hold
 ====== ====== ============= ============= ============= =============
-func   SS     26.3          20.5          31.9          22.2
-func   FF     211.2         7.9           104.8         9.9
-shift  SS     4439.6        19.2          4440.2        12.1
-shift  FF     4552.6        7.9           4541.8        9.9
+func   SS     26.3          20.5          28.0          24.9
+func   FF     211.2         7.9           133.0         8.5
+shift  SS     4439.6        19.2          4432.0        17.6
+shift  FF     4552.6        7.9           4534.0        8.5
 ====== ====== ============= ============= ============= =============
 
-Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release runs the largest difference was 2.6 ps at 1.35 GHz and 2.5 ps at 1.5 GHz, over 862 port arcs at each corner. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
+Finally, the check compares each model's port timing with the flat timing of the same netlist and SPEF. It compares the setup and hold of every input against its clock port, and the latest and earliest clock-to-output of every output, with the model read at zero slew and at the SDC's 10 fF load. The tolerance is 8 ps, the hold uncertainty of every clock, because a larger model error would use up the margin that the top keeps for its own hold paths. In the release runs the largest difference was 2.6 ps at 1.35 GHz (an AXI4 output) and 6.3 ps at 1.5 GHz, over 862 port arcs at each corner. At 1.5 GHz the ``scan_out`` ports' clock-to-output in the models lies 6.3 ps (late) and 5.3 ps (early) under flat timing at SS and 3.0 ps at FF, more than any other port (2.6 ps at worst); the cause was not traced. The asynchronous inputs (``disp_vsync``, ``rst_core_n``, ``rst_apb_n``) are not compared, since the flat timing bounds them only by ``set_max_delay``, which the model leaves out. Arcs whose flat paths all lie under a crossing exception are not compared either. ``make handoff-check-selftest`` raises one setup arc of ``axi_rdata[5]`` by 20 ps in a copy of the SS model, and passes only when the comparison fails on that arc.
 
 The 1.5 GHz grade
 =================
@@ -225,7 +225,7 @@ hand-off views                                  build/handoff/            build/
 
 Each "left inside" figure is the port's clock period less its budget, so at 1.5 GHz the block's own share of the AXI4 period is 148 ps smaller and that of ``div_sync`` 74 ps. Hold uncertainty is 8 ps, ``clk_apb`` and ``clk_scan`` are 100 MHz, and in shift every timed port takes 3.0 ns each way, at both grades. At 100 Hz the clocks stop for 0.97 ms of every frame, and the prefetch at frame start takes at most 3.07 us (2.97 us in the typical frame), which sets the shorter start latency. The display's vertical back porch must cover it.
 
-The chip's IR budget must take the grade's macro budgets, 78.0 mW for the 20 macros at 1.35 GHz and 86.78 mW at 1.5 GHz. Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.05% on VDD and 1.15% on VSS at 1.35 GHz and 1.22% and 1.44% at 1.5 GHz, within its 2% (hand-off figures).
+The chip's IR budget must take the grade's macro budgets, 78.0 mW for the 20 macros at 1.35 GHz and 86.78 mW at 1.5 GHz. Sign-off adds them to each macro's typical Liberty power, and the block's static drop with them is 1.05% on VDD and 1.15% on VSS at 1.35 GHz and 1.23% and 1.44% at 1.5 GHz, within its 2% (hand-off figures).
 
 ``make handoff`` writes the views of the 1.35 GHz grade from its final routed database into build/handoff/, and ``make handoff GRADE=1500`` those of the 1.5 GHz grade from the database of its spare stage into build/g1500/handoff/. ``make handoff-check`` reads them back. The chip must take every view of a grade together. The 1.5 GHz views add ``fse_spares.tsv``, the spare list: one line per spare or tie cell with its instance, cell, island, place (lower left, um), orientation and tie net, and ``make handoff-check GRADE=1500`` compares it with the one the stage wrote and runs the spare check on the delivered DEF, netlist and list. A later fix that uses a spare takes its name and place from this list. The ``fse.lef`` of the two grades' release runs are byte-identical (``cmp``), so either grade drops into the chip floorplan with the same abstract.
 

@@ -426,3 +426,25 @@ One row per run that decided something. Slack is in ps at the slow corner (SS, 0
      - 0
      - 20,046 cells
      - port_fixes.rst
+   * - release 2.3, one BUFx6f always-on stage aimed 3 ps late, release run
+     - 77582a4 (working build)
+     - GDS
+     - 95,596, 1,680 spares and ties added
+     - +30.7
+     - 0
+     - +8.3 (func and shift FF)
+     - 0
+     - 0
+     - 20,046 cells
+     - port_fixes.rst
+   * - release 1.3, wire length recorded again, release run
+     - 77582a4 (working build, byte-identical to d17c76f's)
+     - GDS
+     - 94,275
+     - +39.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 19,722 cells
+     - port_fixes.rst

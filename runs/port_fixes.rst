@@ -76,16 +76,21 @@ layout                                          setup SS  hold      islands   wh
 2.3, the same, offset 0                         +13.2     +10.0     122       core path skew 67.6 ps (hold, SS)
 1.3, always-on aimed 10 ps late                 +55.5     +7.9      none      core path skew 51.3 ps, CLOCKS PASS
 2.3, always-on aimed 10 ps late                 +31.9     +9.0      120       core path skew 69.1 ps (setup, SS)
+2.3, one BUFx6f stage aimed 3 ps late           +27.9     +8.5      120       core path skew 53.3 ps, CLOCKS PASS
 =============================================== ========= ========= ========= ======================================
 
-The first pair failed sign-off's ``crossings`` check (above). With that fixed, the record runs of both grades passed, but the project's clock check failed on paths between the always-on and gated core trees. The new always-on registers (``idle_beat`` and ``captured_error`` by the fill unit) left the always-on tree earlier than before against the gated tree: 5.4 ps (1.3) and 5.9 ps (2.3) early by the clock tree step's estimate, and 67.5 and 67.6 ps of hold skew at SS after routing, against 59.1 and 53.8 ps at releases 1.2 and 2.0. The always-on root now aims 10 ps later than the gated tree's middle, which adds one root delay stage (a BUFx4, about 15 ps by the estimate) at both grades. At 1.35 GHz the routed tree moved by about 24 ps and every core path skew came within the limit (51.3 ps setup, 43.5 ps hold, always-on to gated, at SS). At 1.5 GHz it moved by about 31 ps, and the always-on to gated setup skew went from 35.8 to 69.1 ps while the hold skew went from 67.6 to 37.9 ps. The step of one BUFx4 is too coarse for the 1.5 GHz tree: balanced, both would sit near 53 ps. A finer root delay was not tried in this work, so the miss stands in signoff/pending (runs: port_fixes, Sign-off).
+The first pair failed sign-off's ``crossings`` check (above). With that fixed, the record runs of both grades passed, but the project's clock check failed on paths between the always-on and gated core trees. The new always-on registers (``idle_beat`` and ``captured_error`` by the fill unit) left the always-on tree earlier than before against the gated tree: 5.4 ps (1.3) and 5.9 ps (2.3) early by the clock tree step's estimate, and 67.5 and 67.6 ps of hold skew at SS after routing, against 59.1 and 53.8 ps at releases 1.2 and 2.0. The always-on root now aims 10 ps later than the gated tree's middle, which adds one root delay stage (a BUFx4, about 15 ps by the estimate) at both grades. At 1.35 GHz the routed tree moved by about 24 ps and every core path skew came within the limit (51.3 ps setup, 43.5 ps hold, always-on to gated, at SS). At 1.5 GHz it moved by about 31 ps, and the always-on to gated setup skew went from 35.8 to 69.1 ps while the hold skew went from 67.6 to 37.9 ps. The step of one BUFx4 is too coarse for the 1.5 GHz tree: balanced, both would sit near 53 ps.
+
+The clock tree step estimates the arrivals after placement with every corner loaded, and the pin arrival it reads is the earliest over the corners, so the estimate is at FF: there the BUFx4 stage took about 15 ps, against 31 ps routed at SS, where the limit binds. To find a finer step, the routed 2.3 layout was timed at SS on its own extracted wires (the SPEF of the clock check) with the stage swapped for each buffer of the library in turn, reading the always-on tree's latest and earliest sinks. The fastest stages, BUFx6f and BUFx12f in SLVT, came 14.2 and 14.1 ps earlier than the BUFx4 (LVT); BUFx4 in SLVT only 4.6 ps, and the always-on root buffer in LVT or RVT 5 to 15 ps later, the wrong way. A stage 14.2 ps faster should give about 55 ps of setup and 52 ps of hold skew. The 1.5 GHz grade now takes one BUFx6f (SLVT) stage (flow/settings.tcl, ``always_on_delay_cell``). Its estimate at FF is about 8 ps, so the aim was moved from 10 to 3 ps late, which takes exactly one stage for an always-on tree from 4 to 12 ps early by the estimate; this layout's was 5.9 ps early, and the stage left it 0.5 ps from the aim. The 1.35 GHz grade keeps its BUFx4 and its aim, and its layout made again after the change is byte-identical to the one judged (DEF and netlist, ``sha256sum``). Only the always-on root delay changed at 1.5 GHz; the APB root delay came out one stage shorter (9 BUFx4) on the new placement of the tree's cells.
+
+The routed 1.5 GHz layout with the new stage gave 52.8 ps of setup skew and 53.3 ps of hold skew on always-on to gated paths at SS, within 2.5 ps of the prediction, and CLOCKS PASS in every session (below). Its spare stage found 120 islands again, so the settings and goals stayed as they were.
 
 The spare stage checks that its cover gives the planned number of islands. The cover follows the logic's placement, so each layout gave its own count (124, 122, 120), and the settings and the goals of signoff/fse_1500_spare.toml were set to each before its sign-off run. On the last layout the stage found no free site within 15 um of the centre of island 74 for its second flop, and searches up to 20 um now. The spare check judged the reach of every placed spare.
 
-Sign-off
-========
+First release runs
+==================
 
-Both grades were judged at commit d17c76f on the layouts above. The first ``make signoff --release`` of each grade ran side by side with the other and with the landing check, and the machine ran out of memory: the kernel killed both sign-off commands (about 11 GB each) while ``make -k`` went on with the project's checks. The sign-off commands then ran again with ``make signoff-run SIGNOFF_ARGS=--release``, the 1.5 GHz one first and the 1.35 GHz one starting before it ended, and the project's checks of the 1.5 GHz grade were run again by their own targets; its full clock check was stopped when memory ran short again, so only its SS session in func ran on the final layout.
+Both grades were judged at commit d17c76f on the last two layouts but one above (the 1.5 GHz one with the BUFx4 stage). The first ``make signoff --release`` of each grade ran side by side with the other and with the landing check, and the machine ran out of memory: the kernel killed both sign-off commands (about 11 GB each) while ``make -k`` went on with the project's checks. The sign-off commands then ran again with ``make signoff-run SIGNOFF_ARGS=--release``, the 1.5 GHz one first and the 1.35 GHz one starting before it ended, and the project's checks of the 1.5 GHz grade were run again by their own targets; its full clock check was stopped when memory ran short again, so only its SS session in func ran on the final layout.
 
 ============================== ============================== ==============================
 check                          release 1.3                    release 2.3
@@ -106,4 +111,57 @@ After the always-on tree moved, the slack of each grade left the record's 2% ban
 
     fail wire_length_um: 1.4243e+06, recorded as 1.3959e+06 (within 2.79e+04)
 
-A ``signoff run signoff/fse.toml --record --only routing`` to renew that figure was started and stopped unfinished at the end of this work, so release 1.3 needs that record and one more release run. At 1.5 GHz every figure stayed within its band (record 22 of 22).
+At 1.5 GHz every figure stayed within its band (record 22 of 22).
+
+Release runs
+============
+
+Release 1.3's wire length was recorded again by ``signoff run signoff/fse.toml --record --only routing`` (routing PASS, 940 s, 1,424,290 um written to runs/signoff.csv; its record item then failed only because the pending row for the figure was still listed, and the row was taken out). Both grades were then judged at commit 77582a4, one sign-off command at a time: ``make signoff-run GRADE=1500 SIGNOFF_ARGS=--release`` first, with the project's checks of that grade running beside it by their own targets (``own-check scan-shift reset-x bumps-check handoff-all spare-check``, and the route and spare route checks), then ``make signoff-run SIGNOFF_ARGS=--release`` for release 1.3. The 1.35 GHz layout judged is the one of the first release runs, made again from the new settings with a byte-identical DEF and netlist, so its project checks of the first release run stand and were not run again. The 1.5 GHz layout is the new one with the BUFx6f stage. Both were built in the working folder.
+
+============================== ============================== ==============================
+check                          release 1.3                    release 2.3
+============================== ============================== ==============================
+sign-off command, --release    SIGNOFF PASS, 29 passed        SIGNOFF PASS, 30 passed
+record                         22 of 22                       22 of 22
+clocks (own)                   CLOCKS PASS, SS and FF, both   CLOCKS PASS, SS and FF, both
+                               modes (first release run)      modes
+Vt mix (own)                   3.02% SLVT, pass (first run)   4.43% SLVT, pass
+idle power (own)               2.14%, pass (first run)        2.00%, pass
+scan shift, reset X, bumps     pass, hand-off read back       pass, spare check and hand-off
+                               (first run)                    read back
+============================== ============================== ==============================
+
+The sign-off command's figures of release 2.3: setup +30.7 ps (func SS), hold +8.3 ps (func and shift FF), static IR drop 1.23% on VDD and 1.44% on VSS, routed standard cells 20,046 um2 against the 20,170 um2 that 62% of the core leaves beside the macros, wire length 1,440,093 um, 1,680 spares and ties added with every cell and the clock tree of the layout kept (``frozen``, ``goals``), 27 of 30 and 18 of 20 mutants, coverage 99.7% of lines and 99.2% of branches. Excerpt of its summary::
+
+    PASS  frozen       8 of 8 items passed, 510 s
+    PASS  slack        39 of 39 items passed, 911 s
+    PASS  clocks       19 of 19 items passed, 1792 s
+    PASS  mutants      2 of 2 items passed, 2386 s
+    PASS  drc          3 of 3 items passed, 2413 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS fse_1500_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off command's figures of release 1.3 equal those of its first release run, as the layout is the same: setup +39.5 ps (func SS), hold +7.8 ps (func and shift FF), static IR drop 1.05% on VDD and 1.15% on VSS, routed standard cells 19,722 um2, wire length 1,424,286 um, 27 of 30 and 18 of 20 mutants, coverage 99.7% of lines and 99.2% of branches. Excerpt of its summary::
+
+    PASS  slack        39 of 39 items passed, 573 s
+    PASS  clocks       19 of 19 items passed, 1684 s
+    PASS  drc          3 of 3 items passed, 2514 s
+    PASS  mutants      2 of 2 items passed, 2602 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS fse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's clock check of release 2.3, worst skew magnitudes in ps over every startpoint of each endpoint (func; shift gives the same core path figures), against the limit of 60:
+
+=============================== ================ ================
+paths                           SS setup / hold  FF setup / hold
+=============================== ================ ================
+core to half                    40.1 / 42.1      38.2 / 23.7
+half to core                    31.4 / 51.0      18.3 / 40.0
+core to quarter                 42.5 / 36.7      35.1 / 27.1
+quarter to core                 32.8 / 39.4      21.2 / 32.9
+core always-on to core gated    52.8 / 53.3      43.2 / 36.8
+core gated to core always-on    33.6 / 39.9      21.0 / 32.7
+=============================== ================ ================
+
+Its hand-off read-back passed, with the models within 6.3 ps of flat timing (a ``scan_out`` clock-to-output at func SS, against 2.5 ps before), and its ``fse.lef`` is byte-identical to release 1.3's. The spare check's worst reach is 25.4 um (a flop), against 30.
