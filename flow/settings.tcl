@@ -76,19 +76,14 @@ set place_density 0.60
 set setup_margin 0
 
 # Clock tree
-# The always-on root delay aims this much earlier than the gated core tree's middle arrival, for the
-# shift that routing gives against the placement estimate, with a chain of always_on_delay_cell.
-# At 1.5 GHz the routed always-on tree came 23 ps early with an offset of 10 ps, which put 63.5 ps of
-# hold skew on always-on to gated paths. With the always-on registers of the port fixes, the routed
-# layouts of releases 1.3 (offset 10 ps) and 2.3 (offset 0) gave 67.5 and 67.6 ps of that hold skew
-# against 26.4 and 35.8 ps of setup skew, with the always-on tree 5.4 and 5.9 ps early by the
-# estimate. At 1.35 GHz the tree aims 10 ps late, which takes one BUFx4 (LVT) stage: about 15 ps by
-# the estimate, 24 ps routed at SS, and the setup and hold skews came to 51.3 and 43.5 ps. At 1.5 GHz
-# that stage moved the routed tree by 31 ps at SS, to 69.1 ps of setup skew and 37.9 ps of hold skew,
-# so the grade takes the fastest stage of the library instead: a BUFx6f (SLVT), which on the same
-# routed layout and wires at SS came 14.2 ps faster than the BUFx4, for about 17 ps in all. The
-# estimate is at FF, where that stage takes about 8 ps, so the grade aims 3 ps late: one stage then
-# lands closest for an estimate from 4 to 12 ps early.
+# The always-on root delay, a chain of always_on_delay_cell behind the always-on root, aims
+# always_on_offset earlier than the gated core tree's middle arrival by the placement estimate,
+# which reads the FF corner. The stage and the offset are chosen so that the routed paths between
+# the always-on and gated core trees have about equal setup and hold skew at SS (runs: port_fixes).
+# At 1.35 GHz one BUFx4 (LVT) stage takes about 15 ps by the estimate and 24 ps routed at SS. At
+# 1.5 GHz that stage took 31 ps routed at SS, a step too coarse for the limit, so the grade takes a
+# BUFx6f (SLVT) stage: about 8 ps by the estimate and 17 ps routed at SS. Aimed 3 ps late, one such
+# stage lands closest to the aim for an always-on tree from 4 to 12 ps early by the estimate.
 if {$grade == 1500} {
     set always_on_offset -3.0
     set always_on_delay_cell BUFx6f_ASAP7_75t_SL
