@@ -361,7 +361,7 @@ The fixes of the AXI4 read port and the pixel stream (releases 1.3 and 2.3) chan
      - passed: the stray-beat case of ``reset_core`` in the same bench runs; without the fixes it takes 5 to 7 beats and sets no ``AXI_ERROR``
    * - F6
      - low
-     - The 64-quad slack is not renewed within a frame when the selector itself stalls, since it never runs faster than one pixel per core cycle, so several separate stalls in one frame add up.
-     - The specification states the budget: lane lag is caught up, selector stalls are not, and a frame whose stalls add up to more than 64 quads has gaps.
+     - The slack of the output ring is not renewed within a frame when the selector itself stalls, since it never runs faster than one pixel per core cycle, so several separate stalls in one frame add up.
+     - The specification states the budget: lane lag is caught up, selector stalls are not, and a frame whose stalls add up to more than 60 quads (240 core cycles) has gaps.
      - The ``gaze`` and ``workload`` runs (no underflow, no gap, at least 1000 pixels per 1,000 cycles)
      - passed: ``gaze`` and ``workload`` in the same bench runs, 1000 pixels per 1,000 cycles and no underflow

@@ -179,7 +179,7 @@ The packer takes quads from the lanes in run order (lane ``r mod NUM_LANES`` for
 
 The quarter side pairs the quads into 256-bit words of two 123-bit entries (quad, ``sof``, ``eol`` and last flag) and writes at most one word per edge into a ring of 128 words over both 64 x 256 macros. Word ``w`` lies at address ``w[6:1]`` of macro ``w[0]``, so consecutive words alternate between the macros. An even quad waits in a register for its partner. A frame has an even number of quads, since its width is a multiple of 16, so its last quad always completes a word. The reader streams each word as soon as it has been written, once the frame has 64 quads buffered or its last quad written. Streaming therefore starts 64 quads (256 core cycles) after the first quad is ready.
 
-From then on the 64 buffered quads are slack. The writer can take two quads per ``clk_quarter`` cycle and the stream sends one, so a lane that falls behind is caught up afterwards, and the stream has no gap while ``pix_ready`` is high unless the engine falls a whole 64 quads behind. The selector itself never runs faster than one pixel per core cycle, so the cycles in which it stalls (an underflow, or lanes that back up into it) are not made up within the frame: in a frame whose stalls add up to more than 64 quads (256 core cycles) the stream has gaps. Each macro does one access per edge. When the writer and the reader want the same macro, the writer goes first and the reader waits one edge. A four-quad output FIFO, whose head is the port register, covers that wait and ``pix_ready`` going low, and a word is read only when the FIFO can take both its quads at the next edge, counting the quad that the port passes at that edge, because the macro's read data is valid for one quarter cycle only. That puts ``pix_ready`` on the path to the macros' enables, well inside its budget of half a ``clk_quarter`` period. The ring holds 256 quads, and the core side takes quads only while a word of it is free.
+From then on 60 of the 64 buffered quads are slack. The other four are on their way to the port, because a quad is streamed only once its word is complete, written to the ring and read into the output FIFO, and that takes at least four ``clk_quarter`` edges from the quad register. The writer can take two quads per ``clk_quarter`` cycle and the stream sends one, so a lane that falls behind is caught up afterwards, and the stream has no gap while ``pix_ready`` is high unless the engine falls 60 quads (240 core cycles) behind. The selector itself never runs faster than one pixel per core cycle, so the cycles in which it stalls (an underflow, or lanes that back up into it) are not made up within the frame: in a frame whose stalls add up to more than 60 quads (240 core cycles) the stream has gaps, about one ``clk_quarter`` cycle for each further quad. The exact threshold moves by a few core cycles with the phase of the stalls against ``clk_quarter``. Each macro does one access per edge. When the writer and the reader want the same macro, the writer goes first and the reader waits one edge. A four-quad output FIFO, whose head is the port register, covers that wait and ``pix_ready`` going low, and a word is read only when the FIFO can take both its quads at the next edge, counting the quad that the port passes at that edge, because the macro's read data is valid for one quarter cycle only. That puts ``pix_ready`` on the path to the macros' enables, well inside its budget of half a ``clk_quarter`` period. The ring holds 256 quads, and the core side takes quads only while a word of it is free.
 
 Clocks
 ======

@@ -165,3 +165,24 @@ core gated to core always-on    33.6 / 39.9      21.0 / 32.7
 =============================== ================ ================
 
 Its hand-off read-back passed, with the models within 6.3 ps of flat timing (a ``scan_out`` clock-to-output at func SS, against 2.5 ps before), and its ``fse.lef`` is byte-identical to release 1.3's. The spare check's worst reach is 25.4 um (a flop), against 30.
+
+The slack of the output ring
+============================
+
+The block specification first said that all 64 buffered quads of the ring are slack, so that a frame would stream without a gap until its selector stalls added up to 256 core cycles. The ring keeps 60. Reading the packer gives the cause: a quad reaches the port at least four ``clk_quarter`` edges after the quad register, because it waits for its partner, then the word is written, read and moved into the output FIFO before the port passes it. The specification now gives 60 quads (240 core cycles), and review row F6 follows. No RTL, test or layout changed.
+
+Two probes were run on copies of the release 1.3 RTL outside the repository, and neither is kept. The first drove the packer alone (3 lanes) with one quad every 4 core cycles and a delay from quad 256 on: a delay of 244 core cycles gave no gap at any of the four phases against ``clk_quarter``, and the first gap came at 245 to 248. The second ran the bench on a 128 x 16 frame whose fovea covers every pixel, with every burst's first beat 2 ``clk_half`` cycles after its AR, except fovea base row 8, whose beat was held back by 220 to 262 half cycles. Its gaps against ``UNDERFLOW_COUNT``, the same at two and three lanes:
+
+=========================== ============== ==============
+``UNDERFLOW_COUNT``         gaps, 1.35 GHz gaps, 1.5 GHz
+=========================== ============== ==============
+233 to 239                  0              0
+241                         0              1
+243                         1              1
+247                         2              2
+255                         4              4
+273                         8              9
+317                         19             20
+=========================== ============== ==============
+
+So the stream has no gap up to 240 counted stall cycles and then loses about one quarter cycle per further quad. The packer alone absorbs a few core cycles more at its input than the selector's count, and that difference was not traced. The 1.5 GHz column ran the release 1.3 RTL with the 1.5 GHz clock, not the release 2.3 copy, which differs from it only in the APB registers.
