@@ -86,3 +86,5 @@ The release 2.1 check at f98380e adds the spare stage and its checks to the 1.5 
 The release 2.2 check at 67381f3 passed in 2,190 s, on a clean clone with an empty HOME, while the release 2.2 run's project checks and hand-off used the machine for its first 19 minutes. The two grades ran side by side from about 10.5 minutes in, and the 1.35 GHz grade ended 14 minutes before the 1.5 GHz one. In the 1.5 GHz grade, by the times of the files they wrote, the spare stage and its checks took 164 s after the route checks of release 2.0, the fix stage 46 s and its route checks and sign-off timing 71 s. Then side by side: the proof of the 2.2 netlist 55 s, the spare check with the used spares and its bad inputs 4 s, the 2.2 bench on the release 2.1 RTL 59 s, the stage on a changed start under 1 s, and the clock checks on a used flop left tied and on a floating spare clock pin, one session at SS each and run together, 617 s, the longest step. The scan shift of the 2.2 chains followed. The 1.35 GHz outputs were byte-identical to release 1.2's.
 
 The check of releases 1.3 and 2.3 at 53be5e7 passed in 3,460 s beside the two grades' sign-off runs and clock checks. The check at 18f4d1a, after the 1.5 GHz grade's always-on root delay changed, passed in 2,869 s on a clean clone with an empty HOME and the machine to itself. The two grades ran side by side from about 15 minutes in (the process start of the grades' make), after the bench, coverage, mutants and mutant proofs. Its final DEFs and netlists of both grades are byte-identical (``sha256sum``) to the ones the release runs judged at 77582a4.
+
+The check at 024f7b6, after a change of documents only, passed in 2,808 s on a clean clone with an empty HOME and the machine to itself, and its final DEFs and netlists of both grades are again byte-identical (``sha256sum``) to the judged ones.
