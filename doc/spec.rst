@@ -28,7 +28,7 @@ run length         pixels handed to one lane in a row        16
 fill window W      scheduling decisions a stream may wait    4
 write threshold    margin below which fill writes go first   2 output rows
 write wait         core cycles a fill write may wait         1
-output buffer      quads per output macro (ping and pong)    64
+output ring        two-quad words over both output macros   128
 =================  =======================================  =========
 
 The lane count sets the size. Synthesis at SS with LVT and SLVT cells gives these cell counts (runs: synthesis_lanes):
@@ -217,7 +217,7 @@ In vertical blanking the three root gates are closed and only the always-on core
 Start latency
 -------------
 
-From the rising edge of ``disp_vsync`` to the first ``pix_valid`` the engine needs at most 3.7 us plus twice the DRAM read latency. That is 10 core cycles to synchronize and wake, at most 2,304 beats of prefetch (two rows of each of six streams, 3.41 us at one beat per half cycle, where each stream's second row waits for its first), about 40 cycles of pipeline and 256 cycles to fill the first output buffer, 3.64 us in all. The prefetch is largest when every image is 1,024 texels wide, with 3 x 2 x 256 beats of base rows and 3 x 2 x 128 beats of coarse rows. The typical frame (section Ring images) needs 2,226 beats, because its periphery rows are 920 and 460 texels wide. The display's vertical back porch must cover the whole start latency.
+From the rising edge of ``disp_vsync`` to the first ``pix_valid`` the engine needs at most 3.7 us plus twice the DRAM read latency. That is 10 core cycles to synchronize and wake, at most 2,304 beats of prefetch (two rows of each of six streams, 3.41 us at one beat per half cycle, where each stream's second row waits for its first), about 40 cycles of pipeline and 256 cycles until the first 64 quads are buffered, 3.64 us in all. The prefetch is largest when every image is 1,024 texels wide, with 3 x 2 x 256 beats of base rows and 3 x 2 x 128 beats of coarse rows. The typical frame (section Ring images) needs 2,226 beats, because its periphery rows are 920 and 460 texels wide. The display's vertical back porch must cover the whole start latency.
 
 Resets
 ======

@@ -9,7 +9,7 @@ Survivor 6 and the slow display
 
 Mutant 6 holds ``unreferenced`` high in slot 7 of lane 0's issue stage (the fovea's coarse level, odd row, odd word). The issue stage can then send a new word to that slot while a pixel that the lane has not yet filtered still reads the old one. The lane filters that pixel with the new word.
 
-That needs a lane 0 pixel to stay in the lane for several cycles, and only a full output buffer does that. The packer stops taking quads only at a 64-quad buffer boundary while the display is slower than the engine, so the places where lanes stall are fixed by the frame. In the workload frame lane 0 stalls three times (rows 1 to 3) with a later pixel waiting for a new word of slot 7. All three lie inside the fovea, where the blend factor is 0 and the coarse word has no weight, so the pixels came out right even with the mutant on. The display patterns we tried (random ready from 5 to 90%, toggling ready, stalls at row ends, slower DRAM) and the other cases never put such a stall in a blended pixel.
+That needs a lane 0 pixel to stay in the lane for several cycles, and only a full output buffer does that. The packer of release 1.2, with ping-pong buffers of 64 quads, stopped taking quads only at a buffer boundary while the display was slower than the engine, so the places where lanes stalled were fixed by the frame. In the workload frame lane 0 stalled three times (rows 1 to 3) with a later pixel waiting for a new word of slot 7. All three lay inside the fovea, where the blend factor is 0 and the coarse word has no weight, so the pixels came out right even with the mutant on. The display patterns we tried (random ready from 5 to 90%, toggling ready, stalls at row ends, slower DRAM) and the other cases never put such a stall in a blended pixel.
 
 The new run ``+test=slow_display +case=workload +seed=12`` takes the workload case and runs three frames with a display that is ready at half of its edges:
 
@@ -19,7 +19,7 @@ The new run ``+test=slow_display +case=workload +seed=12`` takes the workload ca
 
 Pixels depend only on the configuration and the DRAM image (block specification, Per-pixel arithmetic), so frames 2 and 3 must match. The sink also checks ``pix_sof`` and ``pix_eol`` of the recorded frame against their quad positions. Any case can be named with ``+case=NAME``.
 
-With mutant 6 on, frame 3 differs in one quad at each of the three stalls::
+On the release 1.2 RTL with mutant 6 on, frame 3 differed in one quad at each of the three stalls::
 
     ERROR 55564.750 ns sink: frame 1 quad 1356: got sof 0 eol 0 data be1d754aa470130981425e66832de8,
           expected sof 0 eol 0 data be1d754aa470130981425e64f331e2
@@ -300,7 +300,7 @@ The mutant scores are sign-off's, which does not count a proof of our own. The b
 Open
 ====
 
-The proofs hold for ``NUM_LANES`` 3 and for a comparison that starts at the first reset (9, 18) or from a shared power-up state with the reset in the first cycle (19). The proof of 9 allows a reset of 24 core edges and up to two irregular ``div_sync`` cycles in it, and it argues, without a tool, that lemmas stepping on the core clock and on half core cycles share their facts soundly. Its bad copy tests the output stage, not the path through ``active``. The catch of mutant 6 rests on where the output buffer boundaries fall in the workload frame, so a change of the buffer depth, the lane FIFOs or the run length can move the three stalls and needs this run checked again. The run was not repeated on the routed netlist.
+The proofs hold for ``NUM_LANES`` 3 and for a comparison that starts at the first reset (9, 18) or from a shared power-up state with the reset in the first cycle (19). The proof of 9 allows a reset of 24 core edges and up to two irregular ``div_sync`` cycles in it, and it argues, without a tool, that lemmas stepping on the core clock and on half core cycles share their facts soundly. Its bad copy tests the output stage, not the path through ``active``. On the release 1.2 RTL the catch of mutant 6 rested on where the 64-quad buffer boundaries fell in the workload frame, so a change of the output buffering, the lane FIFOs or the run length can move the stalls and needs the catch checked again, as it was after the port fixes (section The fixed RTL). The run was not repeated on the routed netlist.
 
 The fixed RTL (releases 1.3 and 2.3)
 ====================================
