@@ -88,3 +88,14 @@ The release 2.2 check at 67381f3 passed in 2,190 s, on a clean clone with an emp
 The check of releases 1.3 and 2.3 at 53be5e7 passed in 3,460 s beside the two grades' sign-off runs and clock checks. The check at 18f4d1a, after the 1.5 GHz grade's always-on root delay changed, passed in 2,869 s on a clean clone with an empty HOME and the machine to itself. The two grades ran side by side from about 15 minutes in (the process start of the grades' make), after the bench, coverage, mutants and mutant proofs. Its final DEFs and netlists of both grades are byte-identical (``sha256sum``) to the ones the release runs judged at 77582a4.
 
 The check at 024f7b6, after a change of documents only, passed in 2,808 s on a clean clone with an empty HOME and the machine to itself, and its final DEFs and netlists of both grades are again byte-identical (``sha256sum``) to the judged ones.
+
+The check at f7f9762, after a change of documents only, passed in 4,007 s on a clean clone with an empty HOME and the machine to itself, started 3 minutes after the machine was. The judged layouts were no longer on the machine, so its outputs were not compared with them; its stages were not timed, and the 20 minutes over the check at 024f7b6 are not explained. Its final DEFs and netlists, for later checks to compare against (``sha256sum``):
+
+==================================== ================================================================
+file                                 sha256
+==================================== ================================================================
+1.35 GHz ``fse_final.def``           693607f0269b7a2b6356ff36f3b71a60fc598a989209518f66b75fd8c36a4986
+1.35 GHz ``fse_final.v``             8a021eac868c40fae4b070da7771d7ecfe52c67f10c2de78b4329a17e7b0853f
+1.5 GHz ``fse_spare.def``            c20576a012b130ff56e1afc854b7664e5e22ebe99299271acbc2eccecc7db5e8
+1.5 GHz ``fse_spare.v``              0d572f4e8c78f36295d71c5b9adae461d2fa771548bab69e0082afe9cafc36f6
+==================================== ================================================================
